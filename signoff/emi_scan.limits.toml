@@ -1,0 +1,58 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 26000
+
+[timing]
+max_delay_ns = 7.5
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["func"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.port]]
+name = ["smp*", "dwl*"]
+modes = ["func"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["res*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["reg*"]
+modes = ["func"]
+input_ns = [0.0, 22.0]
+output_ns = [0.0, 22.0]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[[goal]]
+figure = "bench_transform_interval_ratio"
+min = 1.0
+max = 1.0
+
+[[goal]]
+figure = "bench_merge_cycles_per_result"
+min = 1.0
+max = 2.0
