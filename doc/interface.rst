@@ -182,7 +182,10 @@ dwell. A step given while four wait is lost and counted in ``STEP_LOST``. A
 start marker that reaches the top level while no step number waits, or while
 the configuration is being sent again after a reset, is blocked: the whole
 dwell is taken as outside a dwell on all four streams, no lane counts it, and
-``BLOCKED`` counts it.
+``BLOCKED`` counts it. A start is also blocked while the top level already holds
+eight dwells whose traces are not finished. A blocked start removes the step
+number that waits for it, so the later step numbers stay paired with their
+dwells.
 
 Trace format
 ------------
@@ -210,7 +213,8 @@ Header word:
    * - 46:43
      - lane enable mask latched for this trace, bit k for lane k
    * - 42:39
-     - overrun flags, bit k set when lane k lost readings of this dwell
+     - overrun flags, bit k set when lane k lost readings of this dwell or
+       skipped it
    * - 38:32
      - 0
    * - 31:16
@@ -297,12 +301,12 @@ Word addresses.
      - ``TRACES``
      - RO
      - 0
-     - traces sent
+     - traces whose last word has entered the result buffer
    * - 0x0004
      - ``OVERRUNS``
      - RO
      - 0
-     - status words with the overrun flag
+     - status words with the overrun flag, of any lane and any dwell
    * - 0x0005
      - ``DROPPED``
      - RO
@@ -343,7 +347,8 @@ Lane registers
      - ``LANE_CONTROL``
      - 2
      - [1:0] N code: 0 is 64 points, 1 is 128, 2 is 256 (3 and codes above
-       ``MAX_POINTS`` are stored as the largest code)
+       ``MAX_POINTS`` are stored as the largest code, so the reset value
+       reads as 1 where ``MAX_POINTS`` is 128)
    * - 1
      - ``WINDOW_A0``
      - 0x6B85
