@@ -1,0 +1,231 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone, by
+working concrete cases through it and recomputing its budgets. Each row gives the
+failing case, its severity, the fix now in the Annecy-TDS specification or the
+reason for none, and the run or script that covers it. Testbench runs are those
+listed in the specification, section Verification plan, and unit testbench
+cases are those of the unit's own section. Rows S1 to S6 come from a
+second review of the plan. A row is marked covered only when its run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 14 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - At N = 256 and one sample a cycle a frame lasts 1.92 us. A 160 ms
+       discharge or meter constant is then a coefficient of 1.2e-5 a frame, which
+       is below one LSB of a 16-bit linear field. The charge never decays, or
+       stalls at 63% of full scale with rounding, and the meter stays at 0.
+     - high
+     - Every field's format and rounding is derived from the range of frame
+       periods and constants. Discharge and meter update once every 2^p frames,
+       the charge term is rounded with dither, and 64 bits a bin are kept.
+     - ``lane_back_tb`` cases ``band_b`` and ``band_cd`` against the model,
+       ``detector_bands``, and the model's error table in the specification
+       (Lane back end, Error against ideal detectors)
+     - planned
+   * - R2
+     - At N = 64 and overlap 4, entries 60 to 63 receive lane 0 bins 60 to 63,
+       which are negative frequencies, and lane 1 bins 0 to 3. The two are 61 to
+       64 bins apart, and the true overlap never meets.
+     - high
+     - The drain reads bins in frequency order (b XOR N/2), and the merge
+       indexes by that order.
+     - ``overlap_tone``
+     - planned
+   * - R3
+     - The host writes N = 64 for lane 1 during a dwell at 256. The drain of
+       that dwell runs after the write, so the merge maps 256 bins with N = 64
+       and writes entries up to 315, into other lanes' points.
+     - medium
+     - Each result word carries its N code and dwell number, and the overlap is
+       latched for each trace.
+     - ``resolution_change``, and ``top_data_tb`` case ``control_change``
+     - planned
+   * - R4
+     - At overlap 0 a trace is 256 points and a header, 257 words. Waiting for
+       room for a whole trace in the 256-word buffer never ends, and the lanes
+       stall for good.
+     - high
+     - The trace is copied into the buffer word by word as room appears.
+     - ``host_stall``, and ``top_data_tb`` case ``overlap0_stall``
+     - planned
+   * - R5
+     - Lane 0's east slot 0 carries stream 1 at the height of its west slot 1,
+       but lane 1 takes it at the height of west slot 0. 93 stream and 198
+       result wires jog inside every 20 um channel.
+     - medium
+     - East slot s lies at the height of west slot s, and the one-slot shift is
+       made inside the station.
+     - bus table script on the routed database, showing each hop straight and
+       on one layer
+     - planned
+   * - R6
+     - Back-to-back dwells at N = 256 leave the drain no SRAM cycles, so the
+       first frame of dwell d + 1 reads the state of dwell d and reports the
+       larger of two peaks under the step of d + 1. The same happens after a
+       core reset in mid-dwell, after power-up, after scan shift, and in the
+       merge SRAM.
+     - high
+     - The first frame of every dwell writes fresh state without using the
+       stored word. The merge keeps a written flag an entry, cleared at each
+       trace start.
+     - ``short_dwells``, ``resets``, ``lane_back_tb`` cases ``drain`` and
+       ``reset``, ``top_data_tb`` case ``bypass``, and netlist runs from random
+       register states
+     - planned
+   * - R7
+     - A dwell with no whole frame, or one whose drain was fully overrun, yields
+       no result word. The sequencer waits, and the next dwell's words close it
+       under the wrong step number. A host stall through two dwells does the
+       same.
+     - high
+     - Each lane closes every dwell with a status word from flip-flops (dwell
+       number, bins sent, overrun, dwells skipped). The sequencer matches dwell
+       numbers to its queue of step numbers and counts dropped traces.
+     - ``short_dwells`` and ``host_stall``, checking step numbers and counters,
+       and ``top_data_tb`` case ``dropped``
+     - planned
+   * - R8
+     - A core reset alone returns lane 2 to its default N while the register
+       copy still reads 64, and a register reset alone does the opposite. A
+       register reset 8 to 15 ns after the crossing's request rises lets the
+       core write 0 to address 0.
+     - medium
+     - Only the crossing's request is reset, not its holding registers. After
+       either reset ends, the whole configuration is sent again before the first
+       request is acknowledged.
+     - ``resets``, and ``top_control_tb`` (each reset alone, and 32 register
+       resets 8 to 15 ns after the request)
+     - planned
+   * - R9
+     - A lane at N = 256 switched to 64 across a gap of 191 cycles or less sends
+       the old dwell's last frame and the new dwell's first frame into stage 3 in
+       the same cycles.
+     - medium
+     - A dwell start that changes N flushes the bypassed stages and marks the
+       previous dwell as overrun.
+     - ``resolution_change``
+     - planned
+   * - R10
+     - Top registers clocked at the lanes' mean arrival (about 4.5 ns) leave
+       ``res_data`` 2.1 ns short of the 7.5 - 4.0 ns budget when measured from
+       the clock port.
+     - none
+     - No fault. Port budgets count from the mean register arrival, as sign-off
+       measures them, and the integration notes give that arrival. The lower
+       insertion of R13 also shortens it.
+     - sign-off constraint and slack checks on the ``res_*`` ports
+     - planned
+   * - R11
+     - A 64x64 SRAM is 784 um wide and a 256x32 two-port 703 um, each with all
+       pins on one long edge. One of each cannot stand side by side on an 865 um
+       lane edge, and a plain stack turns the outer one's pins against the inner
+       one's back.
+     - high
+     - Each lane edge holds a 64x64 against the edge, a 30 um pin channel with
+       its read registers, then the two-port facing the central band. The outer
+       SRAM's nets leave through the side gaps.
+     - lane placement and global route with no overflow at the stacks, and the
+       layout picture
+     - planned
+   * - R12
+     - An SRAM against the lane's south edge covers its middle on Metal1 to
+       Metal4, so ``clk`` and the test pins placed there have no route north.
+     - high
+     - The lane's south pins sit in the side gap at its south-west corner,
+       where the corridor taps meet them.
+     - floorplan check script (pin sides) and the clock tree run
+     - planned
+   * - R13
+     - With 4.9 ns of insertion, 4.1 ns of it unshared between lanes, 5% early
+       and late derates add about 0.41 ns to the 0.45 ns nominal skew, giving
+       0.86 ns against 0.7 ns.
+     - medium
+     - Insertion budget 3.2 ns (1.4 ns trunk, 1.8 ns lane) and nominal skew
+       0.35 ns, so the derated skew is 0.64 ns. Skew is reported with and
+       without derates, the derated figure is held to 0.7 ns, and the lane hold
+       budgets come from it.
+     - insertion and skew script on the routed databases at slow and fast
+     - planned
+   * - R14
+     - An outline of 4,300 x 1,430 um holds the 3.04 mm2 of cells and SRAM at
+       49.4%, not 52%.
+     - medium
+     - Utilization is taken over the whole core, channels and corridor
+       included, giving about 4,190 x 1,396 um with a narrower top column whose
+       SRAMs are turned.
+     - utilization script at the first floorplan, and the outline fixed at RTL
+       freeze
+     - planned
+   * - R15
+     - With a data register, a two-entry FIFO and a registered acknowledge, the
+       credit loop is three to four cycles, so a link carries at most two words
+       in three cycles.
+     - medium
+     - The receiver FIFO holds three words.
+     - ``lane_link_tb``, four stations chained with a word taken every cycle at
+       the west end, measuring one word a cycle on every slot
+     - planned
+   * - S1
+     - At N = 256 (1.92 us frame) with a 160 ms constant and p = 9, the average
+       takes only one frame in 512. A pulse in one frame of 512 reads A or 0
+       instead of A/512, up to 54 dB wrong.
+     - high
+     - The average updates in every frame with dithered rounding. Only
+       discharge and meter update once every 2^p frames.
+     - ``detector_pulses``, and the pulse row of the model's error table
+     - planned
+   * - S2
+     - After a host stall a lane skips dwell 3. The word that closes dwell 3 is
+       queued behind the held results of dwell 4, which wait for the trace of
+       dwell 3, and the merge deadlocks.
+     - high
+     - Any word with a later dwell number closes every earlier dwell of its
+       lane as soon as it reaches the top, even while it is held.
+     - ``host_stall``, and ``top_data_tb`` case ``skipped_dwell``
+     - planned
+   * - S3
+     - The quasi-peak reading is the meter's final value, not its maximum over
+       the dwell. A burst in the first 100 ms of a 1 s dwell reads about 30 dB
+       low.
+     - high
+     - The 64 bits a bin hold the dwell's maxima of meter and average, and the
+       drain sends those.
+     - ``detector_pulses``, and the burst row of the model's error table
+     - planned
+   * - S4
+     - Points that no reading reached carry readings from an earlier trace. With
+       lane 2 disabled at overlap 0, points 128 to 191 repeat the last trace in
+       which lane 2 was enabled.
+     - medium
+     - Every point whose written flag is clear is sent with zero readings, and
+       the flag is bit 62 of the point word.
+     - ``lane_disable``, and ``top_data_tb`` case ``unwritten_points``
+     - planned
+   * - S5
+     - A dwell that starts during the configuration replay after a reset runs
+       with some lane registers replayed and the rest still at their reset
+       values.
+     - medium
+     - New dwells are blocked ahead of the deskew until the replay's last write
+       has reached its lane.
+     - ``resets``, and ``top_control_tb`` (dwell start during the replay)
+     - planned
+   * - S6
+     - A core reset between a step number and its start marker empties the step
+       queue. The start marker then takes the next step number given, and every
+       later trace carries the step number of the one before.
+     - medium
+     - Each step number precedes its start marker, and a start marker is
+       blocked until a step number waits.
+     - ``resets``, and ``top_control_tb`` (step number before a core reset)
+     - planned

@@ -1,0 +1,195 @@
+Integration notes
+=================
+
+``emi_scan`` is a hard block of about 4,231 x 1,440 um that fills the strip
+between the channelizer and the acquisition memory controller. The channelizer
+abuts its west edge and feeds it four decimated subband streams and the dwell
+control. The merged traces leave through a 64-bit valid/ready link on the north
+edge, toward the host interface across the die, and the host configures the block
+through a register port beside it. The east edge carries no signal pins. The
+chip has one instance of the block. The outline is an estimate until the first
+synthesis and is fixed at RTL freeze.
+
+The ports, registers and word formats are given in the Interface document. The
+block's function and floorplan are given in the Annecy-TDS specification.
+
+Ports by edge
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Clock
+     - Budget
+   * - south-west corner
+     - ``clk``, ``rst_n``
+     - 2
+     -
+     - ``rst_n`` asynchronous
+   * - west
+     - ``smpK_i[13:0]``, ``smpK_q[13:0]``, ``smpK_valid``, ``smpK_dwell[1:0]``
+       for K = 0 to 3
+     - 124
+     - ``clk``
+     - input 3.3 ns
+   * - west
+     - ``dwl_valid``, ``dwl_step[15:0]``, ``dwl_last``
+     - 18
+     - ``clk``
+     - input 3.3 ns
+   * - north, x < 620 um
+     - ``res_valid``, ``res_data[63:0]`` out, ``res_ready`` in
+     - 66
+     - ``clk``
+     - input and output 4.0 ns
+   * - north, x < 620 um
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[15:0]``,
+       ``reg_wdata[31:0]`` in, ``reg_ack``, ``reg_rdata[31:0]`` out
+     - 85
+     - ``reg_clk``
+     - input and output 22 ns
+   * - south, below the top column
+     - ``scan_en``, ``test_mode``, ``scan_in[17:16]``, ``scan_out[17:16]``
+     - 6
+     - ``clk``, ``reg_clk`` for chain 17
+     - by mode, see the specification
+   * - south, below lane k
+     - ``scan_in[4k + 3:4k]``, ``scan_out[4k + 3:4k]``
+     - 8 a lane
+     - ``clk``
+     - by mode, see the specification
+
+Every input budget is the delay that the driving block takes after the clock
+edge, and every output budget is the time that the receiving block needs before
+the next edge. The minimum delays, and the drivers and loads assumed at each
+port, are given in the Annecy-TDS specification, section Port budgets, drivers
+and loads.
+
+The budgets count from the mean arrival of the clock at the block's registers,
+not from the clock port, because that is the time at which the block's port
+registers are clocked. The clock tree's budget allows at most 3.2 ns from
+``clk`` to any register. The mean arrival for ``clk`` and for ``reg_clk`` is
+given here after the clock tree is built. The chip's clock tree must balance the
+channelizer's launch registers to the mean arrival of ``clk`` within 0.3 ns,
+because the minimum input delay of the west ports rests on it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Source
+   * - ``clk``
+     - 133 MHz (7.5 ns)
+     - 25 MHz
+     - channelizer clock
+   * - ``reg_clk``
+     - 20 MHz (50 ns), asynchronous to ``clk``
+     - 25 MHz
+     - host interface clock
+
+The streams, the dwell control and the result link are synchronous to ``clk``,
+and the register port to ``reg_clk``. The only crossing between the two domains
+is inside the block.
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Both are
+active low, and may be asserted and released at any time without regard to
+either clock. Assertion is asynchronous. The release is synchronized inside the
+block, so it takes effect only while the domain's clock runs. The core registers
+leave reset at the fifth rising edge of ``clk`` after ``rst_n`` rises, and the
+register domain at the second rising edge of ``reg_clk`` after ``reg_rst_n``
+rises. One domain can be reset while the other keeps running. While a domain is
+in reset its ports accept nothing, so ``res_valid`` and ``reg_ack`` stay low and
+no sample is taken during a core reset. While the register domain is in reset,
+start markers are blocked.
+
+After a reset
+-------------
+
+The host must wait for the acknowledge of its first request after either reset.
+When a reset ends, the block sends its whole configuration from the register file
+to the lanes by itself, and only then acknowledges a request. The replay is 37
+transfers and takes about 9.5 us at 20 MHz. The host neither repeats its writes
+nor polls for the end of this replay. A start marker that arrives before the
+replay has reached every lane is blocked and counted in ``BLOCKED``.
+
+After a core reset the register file keeps its contents, and the counters, the
+dwell numbers and the trace numbers start again from 0. The queue of step numbers
+is empty, so the channelizer must give a step number before the next start
+marker, and a trace that was being sent when the reset came is cut short. The
+host should discard a trace that has fewer points than its header states.
+
+After a register reset every register returns to its reset value, and these are
+the values sent to the lanes. The host must therefore write its configuration
+again, and each lane takes it at its next dwell start.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, and every clock gate has a test enable.
+There are 18 chains. Chains 4k to 4k + 3 lie in lane k, chain 16 holds the top's
+core registers and chain 17 the register domain. The chain lengths are given
+here after scan insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - 133 MHz and 20 MHz
+   * - scan shift
+     - 1
+     - 1
+     - 25 MHz on ``clk`` and ``reg_clk``
+
+While ``test_mode`` is 1 the synchronized resets are held inactive, so every
+register is controlled by scan. ``scan_in`` and ``scan_out`` are timed against
+the shift clock of their chain's domain, with the budgets given in the
+specification together with the other ports.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its supply pins are the
+ring and straps of the top level on TopMetal1 and TopMetal2, and the chip's grid
+connects to them. The SRAMs' array supply is tied to ``VDD`` inside the block. The static IR
+drop limit of 3% per rail counts from these pins, so the chip's own drop up to
+them is outside it. Signals use Metal1 to Metal5, and TopMetal1 and TopMetal2
+carry power only.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - ``emi_scan`` with the four lanes and all SRAMs merged in
+   * - LEF
+     - abstract of ``emi_scan``: outline, signal and supply pins, obstructions
+       on Metal1 to TopMetal2
+   * - Liberty
+     - timing model of ``emi_scan`` at slow_1p08V_125C and fast_1p32V_m40C,
+       with arcs from the clock ports
+   * - netlist
+     - Verilog of ``emi_scan`` and ``emi_lane`` after scan insertion and routing
+   * - SPEF
+     - extracted parasitics of both levels
+   * - SDC
+     - constraints of ``emi_scan`` for the ``func`` and ``shift`` modes

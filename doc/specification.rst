@@ -1,0 +1,725 @@
+Annecy-TDS specification
+========================
+
+Design
+------
+
+Annecy-TDS is a four-lane FFT time-domain EMI scan detector. It sits in the
+digital ASIC of an automotive EMC test receiver that runs CISPR 25 scans, and it
+measures the spectrum of four channelizer subbands during each dwell of a stepped
+scan. Each subband is processed by a lane, a hardened partition that windows the
+samples, transforms them with a streaming FFT of 64, 128 or 256 points, takes the
+magnitude of every bin and keeps a peak, a quasi-peak and an average detector for
+each bin. After each dwell the lanes drain their readings to the top level, where
+the overlap merge joins the four subbands into one trace of up to 256 points. The
+trace leaves through the result buffer over a 64-bit valid/ready link. A
+request/acknowledge register port on its own 20 MHz clock configures the block
+and reads its counters.
+
+The block is built in IHP SG13G2 (PDK ihp-sg13g2) for a 133 MHz core clock
+(7.5 ns). The top level is ``emi_scan``. The lane is ``emi_lane``, hardened once
+and placed four times as ``u_lane0`` to ``u_lane3`` from west to east. The ports,
+registers, word formats and link protocols are given in the Interface document
+and are not repeated here.
+
+Data flow
+~~~~~~~~~
+
+Samples flow west to east and results flow back east to west. Every stage takes
+one sample or one bin a cycle, so a lane finishes a transform every N samples
+without gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Data
+   * - stream input and deskew
+     - ``emi_scan``
+     - four slots of 31 bits: 14-bit I and Q, valid, 2-bit dwell marker
+   * - stations
+     - ``emi_lane``
+     - slots 1 to 3 passed east, one register a lane
+   * - window
+     - ``emi_lane``
+     - three-term cosine window on the samples
+   * - FFT
+     - ``emi_lane``
+     - radix-2^2 single-path delay feedback, 16-bit I and Q, scaled in every
+       stage
+   * - magnitude
+     - ``emi_lane``
+     - 16-bit unsigned, one bin a cycle
+   * - detectors
+     - ``emi_lane``
+     - 64 bits of state a bin, read-modify-write once a frame
+   * - drain
+     - ``emi_lane``
+     - 64-bit reading words in frequency order, then one status word
+   * - result links
+     - ``emi_lane``
+     - one 64-bit word a cycle a slot, passed west
+   * - dwell sequencer
+     - ``emi_scan``
+     - matches status words to step numbers
+   * - overlap merge
+     - ``emi_scan``
+     - 48-bit entries (peak, quasi-peak, average), one result every two cycles
+   * - result buffer
+     - ``emi_scan``
+     - 256 x 64-bit FIFO, drained over ``res_*``
+
+Levels and sizes
+~~~~~~~~~~~~~~~~
+
+The cell counts are estimates until the first synthesis measures them. The
+sizing parameter is ``MAX_POINTS``, the largest transform length. 256 is planned
+and 128 is accepted. It is set after the first synthesis to come nearest the
+lane estimate, and per-lane throughput does not depend on it. At 128 the first
+FFT stage and its 64x64 SRAM are left out, and the figures below, which are for
+256, drop by one SRAM a lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (estimate)
+     - SRAMs
+   * - ``emi_lane``
+     - 19,000
+     - 2 x RM_IHPSG13_1P_64x64_c2_bm_bist, 2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+   * - ``emi_scan``, own logic
+     - 13,000
+     - 1 x RM_IHPSG13_1P_256x48_c2_bm_bist, 2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+   * - whole block
+     - 89,000
+     - 19
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (mm2)
+     - Use
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 0.0505
+     - FFT delay lines of 128 and 64 samples, two samples a word
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 0.0963
+     - detector state (lane, two make 64 bits a bin), result buffer (top, two
+       make 64 bits a word)
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - 0.0708
+     - overlap merge, one 48-bit entry a point
+
+With about 18 um2 a cell, the areas are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (mm2)
+     - SRAMs (mm2)
+     - Total (mm2)
+   * - ``emi_lane``
+     - 0.342
+     - 2 x 0.0505 + 2 x 0.0963 = 0.294
+     - 0.636
+   * - ``emi_scan``, own logic
+     - 0.234
+     - 0.0708 + 2 x 0.0963 = 0.263
+     - 0.497
+   * - whole block
+     - 4 x 0.342 + 0.234 = 1.602
+     - 4 x 0.294 + 0.263 = 1.437
+     - 3.04
+
+The outline derived from these figures is given in `Floorplan`_.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``, south-west corner
+     - 7.5 ns (133 MHz)
+     - 40 ns (25 MHz)
+   * - ``reg_clk``
+     - ``reg_clk``, north edge
+     - 50 ns (20 MHz), asynchronous to ``clk``
+     - 40 ns (25 MHz)
+
+Uncertainty is 0.25 ns for setup and 0.05 ns for hold in every mode. Setup is
+timed at slow_1p08V_125C with 5% OCV, and hold at slow_1p08V_125C and
+fast_1p32V_m40C. The kit's SRAM models have no fast library at -40 C, so their
+fast_1p32V_m55C library stands in at the fast corner.
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and
+each clock port carries a 25 MHz shift clock. Every flip-flop is a scan
+flip-flop, and every register with an enable sits behind a clock gate with a test
+enable (sg13g2_slgcp_1, through the ``clock_gate`` wrapper). The 18 scan chains
+are listed with the scan ports in the integration notes.
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each is
+synchronized once in the top level by a two-stage synchronizer (``reset_sync``).
+The synchronized core reset reaches the top logic and the ``rst_n`` port of every
+lane through the same number of registers, so every core register leaves reset
+in the same cycle. While ``test_mode`` is 1 the synchronized resets are held
+inactive. A reset of one domain alone leaves the other domain running, and no
+port accepts a transfer while the logic behind it is in reset. After either reset
+ends, the whole configuration is sent again to the lanes and the merge before the
+first request is acknowledged. The reset pipeline, what each reset does alone and
+the replay are specified in `Top-level control`_.
+
+Streams, dwells and traces
+--------------------------
+
+The channelizer delivers each lane's stream already decimated, at most one sample
+a cycle and never stalled. Each sample carries a 2-bit dwell marker, and the
+channelizer gives the same markers on all four streams in the same cycle. The
+codes, and the handling of malformed sequences, are given in the Interface
+document, section Dwell markers. In short, a dwell runs from a valid sample
+marked 1 to the next valid sample marked 3, and a sample marked 1 or 0 inside a
+dwell ends it at the previous valid sample.
+
+Dwells are numbered from 0 after a core reset, in the order of the start markers
+that are accepted. Every lane counts the same start markers in the same cycle
+(see `Feedthroughs and the shift rule`_), so the count is the dwell number in
+every lane and in the top. Lanes carry it modulo 32 in their words. Each dwell's
+step number must be given on ``dwl_step`` before its start marker. The top keeps
+up to four waiting step numbers, and a start marker that reaches the top while
+none waits is blocked.
+
+In normal operation each lane starts a transform at the dwell's first sample and
+updates its detectors with every whole frame inside the dwell. After the dwell's
+last frame it drains one reading word for each bin in frequency order (bin b XOR
+N/2), then a status word that closes the dwell. The top gives each accepted dwell
+the step number at the head of its queue and matches the lanes' words to the dwell
+by dwell number. When every enabled lane has closed the dwell, the merged trace is
+copied into the result buffer behind a header word.
+A trace has 256 - 3 x overlap points. The merge mapping and the trace format are
+given in the Interface document, section Trace format.
+
+Lane settings written by the host take effect at the lane's next dwell start, and
+``CONTROL`` takes effect in the merge at the next trace. Every result word carries
+its N code and dwell number, and the overlap and lane enables are latched for each
+trace, so a write in the middle of a drain never changes how the drain is merged.
+
+Overrun and lost readings
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detector update has priority over the drain. When the next dwell's first
+transform reaches the detectors before every bin of the previous dwell has been
+drained, the bins not yet drained are lost, and the previous dwell's status word
+carries the overrun flag with the number of bins sent. A dwell start that changes
+N flushes the frame still in the stages that the new N bypasses, because two
+frames would otherwise meet in the first shared stage, and the previous dwell is
+marked as overrun. The top counts status words with the overrun flag in
+``OVERRUNS`` and sets the lane's bit in the trace header.
+
+A lane also loses readings when the host holds the result link long enough that
+the drain cannot finish before the next dwell's first frame. The shortest gap
+between dwells that loses no reading at any resolution is derived, from the
+detector pipeline, in `Shortest gap between dwells`_. The time that the top's
+data path takes for each trace is given in `Throughput`_.
+
+Skipped and dropped dwells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A dwell that a lane could not close with a status word of its own is counted as
+skipped in that lane's next status word. A lane sends its dwells in order, so in
+the top any word of a lane that carries a later dwell number closes every earlier
+dwell of that lane as soon as it reaches the head of its receiver, even while the
+word is held behind the trace being built. A skipped dwell therefore never holds
+up the merge, and the lane's overrun flag is set in that trace's header.
+
+A dwell closed in every enabled lane without a single reading produces no trace.
+It is dropped and counted in ``DROPPED``. Every way in which readings are lost or
+traces are not sent is listed in `Lost readings and dropped traces`_.
+
+Blocked dwells
+~~~~~~~~~~~~~~
+
+A start marker is blocked when no step number waits, when eight dwells are
+already open in the sequencer, while the register domain is in reset, and from
+the start of a replay until its last write has reached lane 3. The gate judges
+the marker at the output of the input register, ahead of the deskew, and forces
+the markers of all four streams to 0 until the dwell ends, so no lane counts it.
+A blocked start takes its waiting step number with it, because that step number
+belongs to the blocked dwell. ``BLOCKED`` counts blocked starts. The queue of
+step numbers is empty after a core reset, so a reset that falls between a step
+number and its start marker blocks that start instead of shifting every later
+step number by one dwell. The rules are given in `Dwell gate and step queue`_.
+
+Lane
+----
+
+The stream enters at the lane's west edge, and the data flow inside the lane runs
+west to east. The units are specified in `Lane front end`_ and `Lane back end`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - input station
+     - registers stream slot 0 as the first window register and passes slots 1
+       to 3 on
+   * - window
+     - three-term cosine window, coefficients a0, a1 and a2 from registers,
+       cosine from a quarter-wave table
+   * - FFT
+     - radix-2^2 single-path delay feedback, 16-bit I and Q with scaling in every
+       stage. The delay lines of 128 and 64 samples are held in the two 64x64
+       SRAMs, two samples a word, read and written on alternate cycles. The other
+       delay lines are flip-flops. 128 and 64 points bypass the leading stages
+   * - magnitude
+     - pipelined, one bin a cycle
+   * - detectors
+     - read-modify-write of 64 bits a bin in the two 256x32 two-port SRAMs,
+       holding the peak, the quasi-peak charge and meter, the average, and the
+       dwell's maxima of meter and average. The first frame of a dwell writes
+       fresh state without using the stored word
+   * - number formats
+     - short floating-point fields whose format and rounding follow from the
+       range of frame periods and constants. Discharge and meter update once
+       every 2^p frames (p in ``SLOW_SHIFT``), charge and average update in
+       every frame with dithered rounding
+   * - drain
+     - after the dwell's last frame, reads each bin's peak, quasi-peak maximum
+       and average maximum in frequency order, paced by the result link, then
+       sends the status word from flip-flops
+   * - stations
+     - stream slots east, result slots west, configuration bus east, one station
+       a lane
+
+Resolution, window and detector constants reach the lane's registers over the
+configuration bus. An SRAM read takes 5.3 to 5.5 ns at the slow corner, so every
+SRAM output goes straight into a register placed at the macro's pins, with no
+logic in between.
+
+.. include:: spec/front.rst
+
+.. include:: spec/lane_back.rst
+
+Top level
+---------
+
+The top level holds the west-edge input, the control of the whole block and the
+path from the lanes' results to the host. Its units are specified in
+`Top-level control`_ and `Top-level data path`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - reset pipeline
+     - synchronizes both resets and brings the core reset to the top and every
+       lane in the same cycle
+   * - register port
+     - ``reg_clk`` domain, holds the register file with a copy of every lane
+       register, so reads never reach a lane
+   * - crossing and replay
+     - hands writes and counter reads between the domains through a
+       request/acknowledge crossing, and sends the whole configuration again
+       after either reset
+   * - configuration bus
+     - sends each lane register write east with a hop count, decremented by every
+       lane station
+   * - stream input
+     - registers the four streams and the dwell control at the west edge, then
+       delays stream k by 3 - k cycles (the deskew) before lane 0
+   * - dwell gate and step queue
+     - keeps up to four step numbers, accepts or blocks every start marker ahead
+       of the deskew, and counts dwells, blocked starts and lost step numbers
+   * - dwell sequencer
+     - holds up to eight open dwells, matches the lanes' words to them by dwell
+       number, starts each trace and counts traces, overruns and dropped dwells
+   * - overlap merge
+     - read-modify-write on the 256x48 SRAM, one result every two cycles, with a
+       written flag an entry in flip-flops and a bypass for back-to-back results
+       on one entry
+   * - trace transfer
+     - copies a finished trace into the result buffer word by word as room
+       appears, sending zero readings for every point whose written flag is clear
+   * - result buffer
+     - 256 x 64 FIFO in the two 256x32 two-port SRAMs, drained over ``res_*``
+
+.. include:: spec/top_control.rst
+
+.. include:: spec/top_data.rst
+
+Feedthroughs and the shift rule
+-------------------------------
+
+Every lane is the same macro, and no top-level wire crosses a lane (see
+`Floorplan`_), so a bus reaches lane k by passing through the stations of lanes 0
+to k - 1. At each lane
+stream slot 0 is consumed, and slots 1 to 3 leave at the east edge as slots 0 to
+2. The lane that a stream reaches is therefore fixed by its slot at lane 0.
+Results run the other way. A lane's own words leave its west edge in slot 0, and
+the words arriving in east slots 0 to 2 leave in west slots 1 to 3, so the top
+sees lane j's words in slot j. The configuration bus runs east, and a lane takes
+the write whose hop count has reached 0.
+
+East slot s lies at the same height as west slot s, and the one-slot shift is
+made inside the station. Every hop between lanes is then a straight wire across
+a channel: 93 stream, 198 result and 41 configuration wires for each hop. Unused
+inputs (lane 3's east slots and slot 3 of ``smp_in`` in lanes 1 to 3) are tied
+off in the top, and unused outputs stay open.
+
+Each result hop is a link whose receiver holds a three-word FIFO. The credit loop
+(data register, FIFO, registered acknowledge) takes three cycles, so three
+entries keep one word a cycle on every hop.
+
+Sample path
+~~~~~~~~~~~
+
+Every lane must see a sample, and its marker, in the same cycle, so that dwell
+boundaries and dwell numbers agree in all lanes. The path from the input port to
+each lane's first window register is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - top input register at the west edge
+     - 1
+   * - deskew, stream k
+     - 3 - k
+   * - stations in lanes 0 to k - 1
+     - k
+   * - first window register in lane k
+     - 1
+   * - total, every lane
+     - 5
+
+The limit is 5 cycles, and stream 3 needs exactly five registers with no deskew
+at all, so the bound has no spare cycle and cannot be pipelined further. Each of
+the five steps is a single-cycle register-to-register path. The longest are the
+hop from one lane's station to the next, about one lane pitch (898 um), and the
+path from the input register of stream 3 to lane 0's station, about 620 um.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is the synthesized standard-cell area plus the SRAM area over the
+whole core, channels and corridor included. The block holds 3.04 mm2 (see
+`Levels and sizes`_), so at the starting utilization of 52% the core is
+3.04 / 0.52 = 5.85 mm2. A 3:1 rectangle of that area is 4,188 x 1,396 um,
+rounded to 4,190 x 1,396 um. These are estimates until the first synthesis
+measures the areas, and the outline is fixed at RTL freeze from the measured
+figures.
+
+The south corridor is 30 um high (eight rows of 3.78 um) and runs the full width.
+It holds the clock trunk, the reset stations and the ``scan_en`` and
+``test_mode`` buffers. Above it the top column is 620 um wide at the west edge,
+and the four lanes follow with 20 um plain channels between them (40 um at most).
+Channels hold no cells. A lane is then (4,190 - 620 - 3 x 20) / 4 = 877.5 um wide
+and 1,396 - 30 = 1,366 um high, about 877 x 1,366 um, and holds its 0.636 mm2 at
+53%. The top column holds 0.497 mm2 in 0.847 mm2 (59%).
+
+On the placement grid (0.48 um sites, 3.78 um rows) the lane is 1,828 sites by
+361 rows (877.44 x 1,364.58 um), the top column 1,292 sites (620.16 um), each
+channel 42 sites (20.16 um) and the corridor 8 rows (30.24 um). The core is then
+4,190.40 x 1,394.82 um. The die adds about 20 um on each side for the supply
+ring, 4,230.72 x 1,440.18 um in all.
+
+::
+
+   north  res_*, reg_* (x < 620)
+   +----------+-----------+--+-----------+--+-----------+--+-----------+
+   | top      | lane 0    |  | lane 1    |  | lane 2    |  | lane 3    |
+   | column   | 877 x     |ch|           |ch|           |ch|           |
+   | 620 um   | 1,366 um  |  |           |  |           |  |           |
+   +----------+-----------+--+-----------+--+-----------+--+-----------+
+   | south corridor, 30 um: clock trunk, reset stations, scan buffers   |
+   +--------------------------------------------------------------------+
+   clk and rst_n at the south-west corner, scan ports on the south edge
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, from the core's south-west corner
+     - x (um)
+     - y (um)
+   * - south corridor
+     - 0 to 4,190.40
+     - 0 to 30.24
+   * - top column
+     - 0 to 620.16
+     - 30.24 to 1,394.82
+   * - ``u_lane0``
+     - 620.16 to 1,497.60
+     - 30.24 to 1,394.82
+   * - ``u_lane1``
+     - 1,517.76 to 2,395.20
+     - 30.24 to 1,394.82
+   * - ``u_lane2``
+     - 2,415.36 to 3,292.80
+     - 30.24 to 1,394.82
+   * - ``u_lane3``
+     - 3,312.96 to 4,190.40
+     - 30.24 to 1,394.82
+
+The top column abuts lane 0, so the hop from the top to lane 0 is routed in the
+top's own area. Lanes touch the corridor. The top cannot route over a lane, which
+blocks Metal1 to Metal5, so every east-west signal except those in the corridor
+passes through the lanes.
+
+Top column
+~~~~~~~~~~
+
+The stream input and deskew sit near the west edge. The merge and the result
+buffer sit near the north edge, with a row of cells between them and the
+``res_*`` pins, and the register port lies beside them below the ``reg_*`` pins.
+The three SRAMs are turned (R90), because a 256x32 two-port SRAM is 703 um wide
+and would not fit the column. Turned, they stand 119, 137 and 137 um wide and up
+to 703 um high, hanging from a row of cells below the north edge. They stand side
+by side from the west, the 256x48 first, each with its pins facing east into a
+60 um pin channel, which takes about 593 um of the column's 620 um. The rest of
+the column's logic lies in the pin channels and in the 640 um below the SRAMs.
+
+SRAM stacks in the lane
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All SRAM signal pins are on Metal2 along one long edge, and an SRAM blocks Metal1
+to Metal4. A 64x64 (784 um) and a 256x32 two-port (703 um) cannot stand side by
+side on an 877 um edge, so each of the lane's north and south edges holds a stack
+of two, every SRAM centred:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y in the lane (um)
+     - Content
+     - Orientation
+   * - 0 to 64.36
+     - RM_IHPSG13_1P_64x64_c2_bm_bist against the south edge
+     - MX, pins north
+   * - 64.36 to 94.50
+     - pin channel with the 64x64's read registers
+     -
+   * - 94.50 to 231.47
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - MX, pins north
+   * - 231.47 to 1,130.22
+     - central band, 899 um high
+     -
+   * - 1,130.22 to 1,267.19
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - R0, pins south
+   * - 1,267.19 to 1,300.22
+     - pin channel with the 64x64's read registers
+     -
+   * - 1,300.22 to 1,364.58
+     - RM_IHPSG13_1P_64x64_c2_bm_bist against the north edge
+     - R0, pins south
+
+The two-port SRAMs leave side gaps of about 87 um, and the 64x64s side gaps of
+about 46 um. A pin channel of about 30 um is eight rows, and the 64 read registers
+(18.24 um each) take about 1,170 um of the 6,270 um of row length that it offers
+along the SRAM. The 64x64's nets leave through the pin channel and the side gaps
+beside the two-port SRAM. Stations and the east-west buses use the central band
+on Metal3 and Metal5.
+
+The lane's south pins (``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+``scan_in``, ``scan_out``) sit in the side gap at the south-west corner, because
+an SRAM covers the middle of the south edge on Metal1 to Metal4. The west edge
+holds 429 signal pins and the east edge 332, on Metal3 in the central band. At
+1.92 um a pin, slot by slot (31 stream, 2 link control and 64 result pins a slot)
+and then the configuration bus, the west pins take 824 um of the 899 um band.
+
+Clocking
+--------
+
+The clock trunk runs from the south-west corner along the corridor on Metal4 and
+Metal5 with a double-width, double-spacing rule, and its buffers are placed in the
+corridor. It taps up to each lane's ``clk`` pin at the lane's south-west corner.
+The top's own registers get a branch balanced to the lanes' mean register
+arrival, and the port budgets count from that mean arrival. The ``reg_clk`` tree
+is local to the top column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget (slow corner)
+     - Value
+   * - port to each lane's ``clk`` pin
+     - 1.4 ns at most, pins within 0.1 ns of each other
+   * - lane pin to its registers and SRAMs
+     - 1.8 ns at most, 0.2 ns skew
+   * - total insertion
+     - 3.2 ns (limit 5.1 ns)
+   * - skew without derates
+     - 0.35 ns
+   * - skew with 5% OCV on the unshared path
+     - 0.64 ns (limit 0.7 ns)
+
+The nominal skew is the 0.1 ns between lane pins, the 0.2 ns inside a lane and
+0.05 ns for the top's branch against the lanes' mean. Only the corridor trunk up
+to the first tap, about 0.3 ns, is shared by all registers, so 2.9 ns of the
+3.2 ns is unshared between two lanes. With 5% early and 5% late derates on it the
+skew becomes 0.35 + 0.1 x 2.9 = 0.64 ns, 0.06 ns inside the limit. Skew is
+reported both with and without derates, and the derated figure is held to the
+limit.
+
+Hold
+~~~~
+
+Stations that hop between lanes see the lane-to-lane clock difference as hold.
+The lane budgets therefore give every lane input a minimum delay from the derated
+difference, and the lane fixes hold at its own inputs. The Lane budgets document
+derives those delays and the repair that they need. Hold buffers must stay under
+10% of cell area, which is 34,200 um2 in a lane (about 2,100 sg13g2_dlygate4sd3_1
+of 16.3 um2) and 23,400 um2 in the top. That is nearly six delay cells for each
+of the 364 lane inputs driven from the neighbouring station, against the one or
+two that the lane budgets expect.
+
+Power plan
+----------
+
+The lane grid uses Metal1 rails and vertical TopMetal1 straps, which are the
+lane's supply pins. The SRAMs' supply pins (``VDD!``, ``VDDARRAY!`` and
+``VSS!``) are vertical Metal4 stripes, and horizontal Metal5 straps across each
+SRAM pick them up and join the TopMetal1 straps. The straps cover both the
+``VDD!`` and the ``VDDARRAY!`` part of each stripe, and both are tied to ``VDD``.
+Metal5 carries no straps in the central band, which keeps it for the east-west
+buses.
+
+The top uses TopMetal1 and TopMetal2 for power only. A ring on both layers runs
+round the core, TopMetal1 straps feed the rails of the top column and the
+corridor, and horizontal TopMetal2 straps run across the whole block and join
+each lane's TopMetal1 pins. The top's SRAMs are turned, so their Metal4 supply
+pins run east-west, and TopMetal1 straps at a finer pitch cross them and drop to
+them.
+
+Static IR drop is limited to 3% per rail. The levels' drops add, so the limit is
+shared out as 2.0% in the lane (24 mV of 1.2 V) and 1.0% in the top (12 mV), each
+counted from that level's supply pins.
+
+.. include:: spec/constraints.rst
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Plan
+     - Checked by
+   * - setup and hold, flat across both levels with extracted parasitics
+     - no violation, setup at slow, hold at slow and fast, 5% OCV
+     -
+     - sign-off and the flat timing script
+   * - setup and hold, each lane against its own budgets
+     - no violation
+     -
+     - sign-off of ``emi_lane``
+   * - sample path, port to each lane's first window register
+     - same for all lanes, at most 5 cycles
+     - 5 cycles
+     - sample arrival simulation
+   * - clock insertion from the corner port
+     - 5.1 ns
+     - 3.2 ns
+     - insertion and skew script
+   * - clock skew across the domain, between lanes included
+     - 0.7 ns
+     - 0.35 ns, 0.64 ns derated
+     - insertion and skew script
+   * - hold buffers
+     - under 10% of cell area
+     -
+     - hold-buffer area script
+   * - static IR drop
+     - 3% per rail
+     - 2.0% lane, 1.0% top
+     - sign-off of each level
+   * - transform interval (``transform_interval_ratio``)
+     - 1.0 x N
+     - 1.0
+     - sustained workload
+   * - merge rate (``merge_cycles_per_result``)
+     - 2 cycles a result at most
+     - 2
+     - sustained workload
+   * - utilization
+     - 52% at the start
+     - 52%
+     - utilization script
+   * - channels between lanes
+     - 40 um
+     - 20 um
+     - floorplan check script
+
+Verification plan
+-----------------
+
+The specification and a bit-accurate reference model come before the RTL. The
+self-checking top-level testbench (``emi_scan_tb``) is written from the
+specification by someone other than the RTL's author and checks every trace word
+and register read against the block model. It is described in the Verification
+document. Its runs are listed below, and the design review table names the run
+that covers each of its cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - back-to-back dwells on all lanes, printing ``FIGURE
+       transform_interval_ratio`` (the longest interval between two transforms of
+       one lane over that lane's N, at one sample a cycle) and ``FIGURE
+       merge_cycles_per_result`` (cycles per merged result while results wait at
+       the merge), and giving the activity for power
+   * - ``detector_bands``
+     - tones at band B and band C/D constants, scaled in time, against the model
+       within the errors of `Error against ideal detectors`_
+   * - ``detector_pulses``
+     - a pulse in one frame of 512 and a burst at the start of a long dwell
+   * - ``overlap_tone``
+     - one tone in the overlap of lanes 0 and 1 at different levels
+   * - ``resolution_change``
+     - N and overlap changed between dwells while a drain is in flight, and N
+       lowered and raised across gaps shorter than N
+   * - ``short_dwells``
+     - dwells shorter than N, back-to-back dwells with partial drains
+   * - ``host_stall``
+     - the host stalling and resuming at overlap 0, and stalling across two
+       dwells
+   * - ``lane_disable``
+     - lanes disabled, points without readings
+   * - ``resets``
+     - each reset alone in mid-traffic with read-back, a register reset during a
+       write, an access in the first cycle after each reset, a dwell start during
+       the replay, a core reset between a step number and its start marker
+
+A separate simulation (``alignment_tb``) checks that samples and markers reach
+the first window register of every lane in the same cycle, 5 cycles after the
+port. Each unit has its own testbench, described in its section. The lane link
+testbench (``lane_link_tb``) chains four result stations and takes a word every
+cycle at the west end. The netlists run the top-level testbench too, once from random register
+states. Flat timing across both levels, clock insertion and skew, hold-buffer
+area, utilization, the bus table, the scan shift through every chain and a short
+four-state simulation in which no control output is unknown after reset are the
+project's own scripts. The sign-off command checks the rest.
