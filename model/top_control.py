@@ -20,7 +20,7 @@ LANE_REGISTERS = 9
 STEP_QUEUE = 4
 
 # reset values of QP_CHARGE to SLOW_SHIFT, as the parameters of top_register_port
-DETECTOR_RESET = (0x007E, 0x0193, 0x0193, 0x0001, 9)
+DETECTOR_RESET = (0x007E, 0x0191, 0x0191, 0x00C9, 9)
 
 # port to first window register of every lane
 SAMPLE_PATH_CYCLES = 5

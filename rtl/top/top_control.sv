@@ -1,10 +1,10 @@
 module top_control #(
-  parameter int          MAX_POINTS         = 256,
-  parameter logic [15:0] QP_CHARGE_RESET    = 16'h007E,
-  parameter logic [15:0] QP_DISCHARGE_RESET = 16'h0193,
-  parameter logic [15:0] QP_METER_RESET     = 16'h0193,
-  parameter logic [15:0] AVERAGE_RESET      = 16'h0001,
-  parameter logic [3:0]  SLOW_SHIFT_RESET   = 4'd9
+  parameter int          MAX_POINTS         = emi_pkg::MAX_POINTS,
+  parameter logic [15:0] QP_CHARGE_RESET    = emi_pkg::QP_CHARGE_RESET,
+  parameter logic [15:0] QP_DISCHARGE_RESET = emi_pkg::QP_DISCHARGE_RESET,
+  parameter logic [15:0] QP_METER_RESET     = emi_pkg::QP_METER_RESET,
+  parameter logic [15:0] AVERAGE_RESET      = emi_pkg::AVERAGE_RESET,
+  parameter logic [3:0]  SLOW_SHIFT_RESET   = emi_pkg::SLOW_SHIFT_RESET
 ) (
   input  logic         clk,
   input  logic         rst_n,
