@@ -182,7 +182,8 @@ dwell. A step given while four wait is lost and counted in ``STEP_LOST``. A
 start marker that reaches the top level while no step number waits, or while
 the configuration is being sent again after a reset, is blocked: the whole
 dwell is taken as outside a dwell on all four streams, no lane counts it, and
-``BLOCKED`` counts it. A start is also blocked while the top level already holds
+``BLOCKED`` counts it. Start markers are also blocked while the register
+domain is in reset. A start is also blocked while the top level already holds
 eight dwells whose traces are not finished. A blocked start removes the step
 number that waits for it, so the later step numbers stay paired with their
 dwells.
@@ -363,24 +364,24 @@ Lane registers
      - [15:0] a2
    * - 4
      - ``QP_CHARGE``
-     - see specification
+     - 0x007E
      - [15:0] charge coefficient per frame, value / 65536
    * - 5
      - ``QP_DISCHARGE``
-     - see specification
-     - [15:0] discharge coefficient per slow update
+     - 0x0191
+     - [15:0] discharge coefficient per slow update, value / 65536
    * - 6
      - ``QP_METER``
-     - see specification
-     - [15:0] meter coefficient per slow update
+     - 0x0191
+     - [15:0] meter coefficient per slow update, value / 65536
    * - 7
      - ``AVERAGE``
-     - see specification
-     - [15:0] average coefficient per frame
+     - 0x00C9
+     - [15:0] average coefficient per frame, value / 2^24
    * - 8
      - ``SLOW_SHIFT``
-     - see specification
-     - [3:0] p: the slow terms update once every 2^p frames
+     - 9
+     - [3:0] p: the slow terms update once every 2^p frames (0 acts as 1)
 
 Links between the top level and the lanes
 -----------------------------------------
@@ -483,7 +484,7 @@ Status word:
    * - 63
      - 1 (status)
    * - 62:61
-     - N code in force at the dwell's end
+     - N code latched at the dwell's start
    * - 60:56
      - dwell number, modulo 32
    * - 55:47
@@ -504,7 +505,9 @@ saturating at 255.
 A lane sends each dwell's readings, frequency-ordered bin f from 0 to N - 1,
 then the dwell's status word. Every dwell closes with exactly one status word
 unless a later dwell closes first, in which case the later status word counts it
-as skipped.
+as skipped. The detector reset values are those of CISPR 25 band B at N = 256
+and one sample a cycle (Annecy-TDS specification, section Detector number
+format).
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~
