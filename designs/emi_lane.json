@@ -68,7 +68,16 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=detector_bands",
+      "+test=detector_pulses",
+      "+test=overlap_tone",
+      "+test=resolution_change",
+      "+test=short_dwells",
+      "+test=host_stall",
+      "+test=lane_disable",
+      "+test=resets",
+      "+test=resets +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

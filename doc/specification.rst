@@ -657,11 +657,11 @@ Targets
    * - transform interval (``transform_interval_ratio``)
      - 1.0 x N
      - 1.0
-     - sustained workload
+     - ``workload`` run
    * - merge rate (``merge_cycles_per_result``)
      - 2 cycles a result at most
      - 2
-     - sustained workload
+     - ``workload`` run
    * - utilization
      - 52% at the start
      - 52%

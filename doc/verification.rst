@@ -1,0 +1,448 @@
+Verification
+============
+
+The top-level testbench (``emi_scan_tb``) drives ``emi_scan`` at its ports only
+and checks everything that the ports show against the block model. It is written
+from the Interface document and the Annecy-TDS specification, not from the RTL.
+Each run is a case: a command file that the testbench plays and an expectation
+file that the model wrote for the same stimulus. A separate simulation
+(``alignment_tb``) probes inside the design to check the sample path.
+
+Testbench
+---------
+
+The testbench instantiates the design once, as ``dut``, with the kit's SRAM
+models and the behavioural clock-gate model. It overrides no parameter, reaches
+inside nothing, uses no DPI and writes no file. It reads three files from
+``tests/cases/``: ``bench_<test>_commands.hex``, ``bench_<test>_expected.hex``
+and ``bench_cosine.hex``. A missing or malformed command file or table ends the
+run with ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Use
+   * - ``+test=NAME``
+     - ``workload``
+     - the case to play
+   * - ``+seed=N``
+     - 1
+     - seeds ``$urandom`` (data on invalid cycles, request spacing, random host
+       stalls) and sets the phase of ``reg_clk``
+   * - ``+period_ns=P``
+     - 7.5
+     - period of ``clk``; ``reg_clk`` is always 50 ns
+   * - ``+verbose``
+     -
+     - prints every command, register access and trace word
+   * - ``+corrupt=trace``, ``+corrupt=read``
+     -
+     - spoils the first plain expected point word, or the first expected read
+       value other than ``ID``, to show that the checks fail
+
+``clk`` and ``reg_clk`` run from time 0 with a phase offset of 1.1 ns plus 2.5 ns
+times (seed modulo 5), so that their edges never coincide at the nominal periods.
+Both resets are low from time 0, and the core reset is released after eight
+cycles, at a quarter period past a falling edge. No output is judged before that
+release. Inputs are driven at the falling edge of their clock and outputs are
+sampled there, so the testbench runs the same on RTL and on a netlist without
+delays.
+
+Commands
+~~~~~~~~
+
+One thread plays the commands, one core cycle at a time. Register requests go to
+a queue that a second thread serves on ``reg_clk``, so streams keep running while
+the host writes. Each command is one 64-bit word (bits 63:56 the code), some
+followed by one argument word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Action
+   * - ``PLAY`` n, markers, density
+     - n valid samples on all four streams, with the first, middle and last
+       marker given; at a density d > 0 each cycle is invalid with probability
+       d/256, and invalid cycles carry random data and markers
+   * - ``IDLE`` n
+     - n cycles without valid samples, random data and markers
+   * - ``TONE``, ``SEED``
+     - set a stream's tone step, level and noise width, or its noise state
+   * - ``STEP`` s, last
+     - ``dwl_valid`` with the step number in the next cycle
+   * - ``WRITE``, ``READ``
+     - queue a register request; a read carries the expected value and a mask.
+       Either may be marked to go out in the first ``reg_clk`` cycle after the
+       next core or register reset ends
+   * - ``WRITE_RESET``
+     - a write with ``reg_rst_n`` pulled low a given time after ``reg_req``
+       rises
+   * - ``SYNC``
+     - idle until every queued request is acknowledged
+   * - ``READY`` mode
+     - ``res_ready`` low, high, or random high with a given probability
+   * - ``CORE_ASSERT``, ``CORE_RELEASE``, ``REG_ASSERT``, ``REG_RELEASE``
+     - drive a reset at a quarter period past the falling edge, while the
+       streams go on
+   * - ``WAIT_TRACES`` n
+     - idle until n traces are complete
+   * - ``FIGURE_INTERVAL``, ``FIGURE_MERGE``
+     - print the two figures of the workload
+
+Streams
+~~~~~~~
+
+Each stream has a tone generator and a noise generator. The tone is
+level x cos256 over a 1024-entry table of round(32767 cos(2 pi i / 1024)), with I
+from the cosine and Q from the sine, and a 32-bit phase that advances by the tone
+step after each valid sample. The noise is a 32-bit xorshift (13, 17, 5) whose
+low and high halves, shifted down to the set width, are added to I and Q. The sum
+is limited to 14 bits. The case generator computes the same samples with the
+same integer arithmetic, so the model and the design see identical data.
+
+Checks
+~~~~~~
+
+Every cycle after the first reset:
+
+* ``res_valid`` is never unknown, and ``res_data`` is not unknown while valid.
+* A word not taken (``res_valid`` high, ``res_ready`` low) stays, with the same
+  data, until it is taken.
+* From a core reset until the first word, ``res_data`` is 0, and during the reset
+  ``res_valid`` is low (after four cycles).
+* Every word taken matches the next expected word.
+
+Every ``reg_clk`` cycle:
+
+* ``reg_ack`` and ``reg_rdata`` are never unknown.
+* ``reg_ack`` is never high in two cycles running, and never without a request.
+* ``reg_rdata`` is 0 whenever ``reg_ack`` is low.
+* No request is acknowledged while ``reg_rst_n`` is low, or while the core is in
+  reset (from the fourth ``reg_clk`` edge after ``rst_n`` falls).
+* The host raises ``reg_req`` zero to two cycles after the last request ended,
+  and keeps it high in the cycle after ``reg_ack``, which the register port must
+  ignore.
+
+Every read is compared with the model's value. Each case ends by reading ``ID``,
+``CONTROL``, all six counters and all 36 lane registers. After the last command
+the testbench waits for every expected trace and request, watches 200 more
+cycles for stray words, and prints ``BENCH PASS`` only if nothing failed. A
+watchdog set by each case ends a run that hangs with ``BENCH FAIL``.
+
+Trace expectations
+~~~~~~~~~~~~~~~~~~
+
+The expectation file lists, for each trace, the header and every point word in
+order. A word is normally compared exactly. Three other kinds exist:
+
+* A point of a lane whose drain is overrun (by a host stall, or by dwells too
+  close for the drain) may be cut: the points of that lane must match
+  exactly up to some point, then at most one point may hold smaller readings
+  (part of its bins), and every later point of the lane must be unwritten with
+  zero readings. A cut needs the lane's overrun flag in the header. Such lanes
+  own their points alone (overlap 0), so no other lane hides a cut.
+* A core reset mark. At a core reset the trace being sent may be cut short, and
+  traces still inside the design are lost, so the testbench skips to the mark.
+* A frame probe of ``workload``: compared exactly, and also recorded for
+  ``transform_interval_ratio`` (see `Figures`_).
+
+Runs
+----
+
+Ten runs make up the testbench: ``+test=NAME`` for each case, and ``resets`` a
+second time with ``+seed=2``, which moves the phase of ``reg_clk``. Cycles are
+core cycles of one run at seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 50 26
+
+   * - Run
+     - Cycles
+     - Stimulus and checks
+     - Covers
+   * - ``workload``
+     - 15,448
+     - All four lanes at one sample a cycle. One dwell at N = 64 in every lane,
+       then three at N = 64, 128, 256 and 256, overlap 4, 1,024 samples each,
+       with gaps of 1,500 cycles that lose nothing and a host that is always
+       ready. Valid samples with marker 0 fill the gaps. The resolution change
+       is written during the first dwell. One dwell carries a different tone in
+       every frame of every lane, the others steady tones in noise. Every trace
+       word, every register and both figures
+     - sustained throughput, ``transform_interval_ratio``,
+       ``merge_cycles_per_result``, activity for power
+   * - ``detector_bands``
+     - 21,361
+     - Lanes 0 and 1 with band B constants and lanes 2 and 3 with band C/D,
+       CISPR times scaled down 2,000 times, at N = 64 and 256. Tone pulses of
+       several rates and a steady tone over 96 frames of 64 samples, twice
+     - R1
+   * - ``detector_pulses``
+     - 77,748
+     - 1,024 frames at N = 64. Lane 0 has one pulse in 2^3 frames with
+       ``SLOW_SHIFT`` = 3 and the fastest average, and its average reads the
+       pulse over 8 (1,456 against 11,776 / 8 = 1,472 in the model). Lane 1 has a
+       burst in frames 1 to 3 only, so its quasi-peak is the meter's maximum.
+       Lanes 2 and 3 run band B and band C/D. The host takes a word three
+       cycles in four
+     - S1, S3, R1
+   * - ``overlap_tone``
+     - 23,261
+     - N = 64, 64, 128 and 256, overlap 4. One tone on the point shared by
+       lanes 0 and 1, 1 and 2, and 2 and 3, stronger in the lower lane, then in
+       the upper one. Then three dwells of broadband noise over a tone, at
+       three levels, for magnitudes of every size, and one with a window of
+       gain up to 2 on full-scale samples, which saturates the window and the
+       twiddles. The host takes about half the words
+     - R2
+   * - ``resolution_change``
+     - 16,074
+     - N of lane 1 and the overlap written while the drain of a dwell at
+       N = 256 is in flight. Lane 2 lowered from 256 to 64 across a gap of 100
+       cycles, so its last frame is cut and the dwell is marked overrun, then
+       raised again across a gap of 60
+     - R3, R9
+   * - ``short_dwells``
+     - 22,308
+     - Two dwells at N = 256 40 cycles apart, so the first drains only part of
+       its bins and the second starts fresh. A dwell of 200 samples (no frame at
+       N = 256) and one of 40 (no frame anywhere, dropped). Stray markers 2 and
+       3 outside a dwell, a start marker inside a dwell, a dwell ended by a
+       marker 0, and dwells without gaps. A start while a register write is in
+       flight, and one just after a write. N and window written during a dwell
+       that is followed in the next cycle by the dwell that must use them.
+       Dwells of 127, 191 and 126 samples, whose last whole frame completes as
+       the dwell ends. A fifth waiting step number (``STEP_LOST``), then four
+       dwells without frames that use the other four
+     - R6, R7
+   * - ``host_stall``
+     - 16,994
+     - Overlap 0, N = 64, 128, 256 and 64. The host stops before trace 0, so
+       trace 1 (257 words) stays in the copy; dwell 2 drains a few words and is
+       overrun, dwell 3 is skipped behind it and dropped, dwell 4 waits until
+       the host resumes. Host stalls of random length before and after. Step
+       numbers in every header and all counters are checked
+     - R4, R7, S2
+   * - ``lane_disable``
+     - 13,108
+     - Lane 2 disabled at overlap 8, so its own points are unwritten. A dwell
+       with no lane enabled (dropped at once), a dwell where only lane 0 has a
+       frame, one with none, and lane 2 alone at overlap 32 with one sample in
+       three cycles missing. Gaps of invalid cycles. Writes of every bit to
+       read-only, unused and
+       limited registers (``CONTROL`` overlap above 32, N code 3), and reads of
+       unused addresses
+     - S4, R7
+   * - ``resets``, and ``resets`` with ``+seed=2``
+     - 41,048
+     - A core reset in the middle of a dwell while a slow host takes the
+       previous trace. A read raised in the first ``reg_clk`` cycle after the
+       core reset, a step number given during the reset and one in the first
+       ``clk`` cycle after it (neither is taken), a dwell that starts during
+       the replay (blocked), then one with no step number (blocked). Read-back
+       of every register, then a dwell with the replayed settings. A register
+       reset in the middle of a dwell with a read in its first cycle after, and
+       a dwell with the reset values. A core reset of two cycles in the middle
+       of the replay that follows another core reset, then a dwell that needs
+       every replayed setting. Register resets 30, 37, 85 and 140 ns after the
+       request of a write rises, each followed by read-back
+     - R6, R8, S5, S6, resets of each domain alone
+   * - alignment simulation
+     - 4,000
+     - see `Sample path`_
+     - sample path target
+
+R5 and R10 to R14 are layout and timing rows, and R15 is covered by the lane
+testbench (``link_rate``).
+
+Figures
+~~~~~~~
+
+Both figures come from what the ports show.
+
+``transform_interval_ratio``. In the second dwell of ``workload`` frame j of
+lane k holds a single tone at its own point of the trace, and the peak detector
+keeps the maximum over the dwell's frames. A frame that was not transformed
+leaves its point at the level of the other frames' leakage, far below half of the
+model's peak. The testbench marks each of these points, and for every lane takes
+the longest run of consecutive frames whose tone is missing. At one sample a cycle
+the interval between two transforms is then (run + 1) x N, so the ratio is
+run + 1, and 1.000 when every frame is present. The run checks 32 frames (16 at
+N = 64, 8 at 128, and 4 in each lane at 256).
+
+``merge_cycles_per_result``. The first two dwells of ``workload`` have the same
+length and overlap, and lane 0 is at N = 64 in both, so their first readings
+reach the merge at the same time after the dwell's last sample. The first has
+R = 256 readings (four lanes at 64), the second R = 704 (64, 128, 256 and 256).
+For each, the latency from the cycle of the dwell's last sample to the cycle in
+which the host takes the trace header is measured. The fixed part (front end,
+detectors, drain start, copy and result buffer) is the same in both, so
+(latency_704 - latency_256) / (704 - 256) is the merge's cycles per result. The
+readings wait at the merge throughout, because the lanes deliver them at up to
+one a cycle each. The two dwells end on cycles of equal parity, so the merge's
+even-cycle grant does not add a cycle to one of them. The run measured 636 and
+1,532 cycles, 2.000 cycles a result.
+
+Sample path
+-----------
+
+``tb/alignment_tb.sv`` drives distinct random data on the four streams, six
+dwells of 100 to 500 samples with a quarter of the cycles invalid and gaps of
+valid samples marked 0, each with its step number one cycle or more ahead of its
+start, after the replay that follows reset. In every cycle it compares each lane's
+first window register (``dut.u_laneK.u_front.first_window_sample``) with the
+port values of exactly five cycles earlier: the valid bit always, and all 31
+bits when valid. It passes only if more than 4,000 samples and 24 start and 24
+end markers were compared. With ``+bad`` it expects four cycles and must fail.
+Because it probes inside the design it stands outside sign-off's testbench.
+
+For a netlist, whose hierarchy is flattened, the probes are defines
+(``ALIGN_PROBE0`` to ``ALIGN_PROBE3``) that can be set on the command line to a
+concatenation of the register's flip-flop outputs, in the order {valid,
+dwell[1:0], q[13:0], i[13:0]}.
+
+Block model
+-----------
+
+``model/block.py`` is the block-level model. It keeps the register file and the
+dwell gate of ``model/top_control.py``, runs the token stream of every lane
+through the cycle model of the front end (``model/lane_front.py``) and the
+detector and drain model of the back end (``model/lane_back.py``), and passes
+the lanes' words to the sequencer and merge of ``model/top_data.py``.
+``tests/cases/gen_bench.py`` builds every case, feeding the same stimulus to the
+model, and writes the command and expectation files::
+
+   python3 tests/cases/gen_bench.py            # every case
+   python3 tests/cases/gen_bench.py workload   # one case
+
+The model sees a dwell's samples, in order, as tokens, and counts the cycles
+between dwells exactly where the case plays them. Where the testbench waits for
+traces or for register requests, the model takes 600 idle cycles, more than the
+front end needs to empty. A register write takes effect in the model at the
+``SYNC`` that follows it, and every case places its writes so that this is also
+the design's order (a lane setting waits for the lane's next dwell start, and
+``CONTROL`` is written only while no trace is waiting to start).
+
+The back-end model drains through a link that never stalls, while the design's
+drain waits for the merge, which takes one reading every two cycles. So where the
+model finds a drain overrun, the design's drain has sent at most as many bins,
+and where a case overruns a drain on purpose through the host or a short gap, it
+declares the lane's drain as cut or the dwell as skipped. In both cases the
+testbench checks the lane's points by prefix. Every other drain must be complete,
+and the gaps of the cases are chosen for that: at least 2 x R merge cycles after
+the last frame, less the next dwell's first frame time.
+
+The generator also compares the bit-accurate readings of each tone bin in
+``detector_bands`` with ideal detectors (``lane_back.ideal_readings``) at the
+times that the register values stand for. Over these scaled dwells the peak and
+the average are within 0.8%, and the quasi-peak within 1% at N = 64 and within
+6% at N = 256, where a dwell of 24 frames is short against the slow update. The
+generator fails above 10%.
+
+Running
+-------
+
+``tools/testbench.mk`` builds and runs everything from the project root:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``bench-cases``
+     - regenerate the case files
+   * - ``bench-verilator``
+     - build the testbench in Verilator and run every case, printing each run's
+       time and last line
+   * - ``bench-broken``
+     - run ``overlap_tone`` with ``+corrupt=trace`` (one expected point word
+       changed) and ``+corrupt=read`` (one expected read value changed); both
+       must end in ``BENCH FAIL``
+   * - ``align-verilator``, ``align-sim``
+     - the sample path in Verilator and in the simulator, and its ``+bad`` run
+
+Results
+-------
+
+Every run passes on the RTL in Verilator 5.046, and so does each run at seeds 2
+to 5. The sign-off command's own bench and coverage checks pass with the ten
+runs listed above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wall time in the sign-off bench (s)
+   * - ``workload``
+     - 0.94
+   * - ``detector_bands``
+     - 0.99
+   * - ``detector_pulses``
+     - 3.72
+   * - ``overlap_tone``
+     - 1.22
+   * - ``resolution_change``
+     - 0.61
+   * - ``short_dwells``
+     - 1.25
+   * - ``host_stall``
+     - 0.93
+   * - ``lane_disable``
+     - 0.66
+   * - ``resets``
+     - 1.56
+   * - ``resets``, ``+seed=2``
+     - 2.33
+   * - total
+     - 14.2
+
+The machine was shared with other work, so the times vary by a factor of two or
+so from run to run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - ``transform_interval_ratio``
+     - 1.0
+     - 1.000
+   * - ``merge_cycles_per_result``
+     - 1.0 to 2.0
+     - 2.000
+
+The alignment simulation passes in Verilator and in the simulator, and fails
+with ``+bad`` in both. ``bench-broken`` fails on both corrupted expectations.
+
+Mutants
+~~~~~~~
+
+The sign-off mutant check catches 25 of 30 mutants over all modules, one short of
+the bar of 26, and meets the bar in control logic. The five survivors over all
+modules change no port under any stimulus the testbench can give:
+
+* ``lane_magnitude_root``, stage 3, bit 5 of the first trial difference stuck at
+  0. With the bit forced to 0 in stage 3 of every lane, ``workload``,
+  ``overlap_tone`` (with broadband noise at three levels) and
+  ``detector_bands`` gave the same traces, so the operands of that stage
+  appear never to set it.
+* ``lane_window``, ``product_a0`` loaded on every valid sample instead of at the
+  dwell's first sample. The register after it loads only at the first sample,
+  and the dwell's coefficients cannot change between the two, so the value that
+  reaches the window is the same.
+* ``top_config`` ``overlap`` and ``lane_registers`` ``charge`` without their
+  reset. After a core reset no dwell starts before the replay has written both.
+* ``top_register_crossing_receive``, ``take`` without the acknowledge term. The
+  core then takes the same transfer in several cycles, which writes the same
+  value again and captures a counter a few cycles later.
+
+These are logic that the ports do not reach rather than gaps of the testbench.
+The stimulus changes that raised the count from 24 were lane detector constants
+that differ per lane and use every coefficient bit, dwells whose last whole frame
+completes as the dwell ends, a dwell start just after a register write, and a
+core reset in the middle of the replay after another core reset.

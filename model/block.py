@@ -1,0 +1,267 @@
+import numpy as np
+
+from model import lane_back
+from model import lane_front
+from model import top_control
+from model import top_data
+
+REG = {
+    "ID": 0x0000,
+    "CONTROL": 0x0001,
+    "DWELLS": 0x0002,
+    "TRACES": 0x0003,
+    "OVERRUNS": 0x0004,
+    "DROPPED": 0x0005,
+    "BLOCKED": 0x0006,
+    "STEP_LOST": 0x0007,
+}
+
+# idle tokens that stand for a wait of unknown length: more than a 256-point
+# frame and the front end's latency
+FLUSH_CYCLES = 600
+
+FULL = "full"
+CUT = "cut"
+SKIPPED = "skipped"
+N_CODE = {64: 0, 128: 1, 256: 2}
+
+
+class Trace:
+    def __init__(self, dwell, words, owner, cut):
+        self.dwell = dwell
+        self.words = words
+        self.owner = owner
+        self.cut = cut
+
+
+class Block:
+    def __init__(self, max_points=256):
+        self.max_points = max_points
+        self.max_code = N_CODE[max_points]
+        self.registers = top_control.RegisterFile(max_points)
+        self.gate = top_control.DwellGate()
+        self.pending = []
+        self.fates = {}
+        self.accepted_total = 0
+        self.core_reset()
+
+        # both resets start the run, so the first starts wait for the replay
+        self.in_reset = False
+
+    # register domain
+    def snapshot(self):
+        return {"control": self.registers.control, "lanes": [list(lane) for lane in self.registers.lanes]}
+
+    def reg_reset(self):
+        self.registers.reset()
+        self.pending = []
+        self.set_core(self.snapshot())
+        self.replaying = True
+
+    def set_core(self, config):
+        """Lane settings and CONTROL as the core holds them from this token on."""
+        self.core = config
+        if self.config_changes and self.config_changes[-1][0] == self.token_count:
+            self.config_changes.pop()
+        self.config_changes.append((self.token_count, config["lanes"]))
+
+    def write(self, addr, data):
+        self.pending.append((addr, data))
+
+    def sync(self):
+        """Every queued request has been acknowledged, so the replay and the writes are done."""
+        for addr, data in self.pending:
+            self.registers.write(addr, data)
+        self.pending = []
+        self.set_core(self.snapshot())
+        self.replaying = False
+
+    def read(self, addr):
+        result = self.outcome()
+        counters = self.gate.counters()
+        counters["traces"] = result.count_traces
+        counters["overruns"] = result.count_overruns
+        counters["dropped"] = result.count_dropped
+        return self.registers.read(addr, counters)
+
+    # core domain
+    def core_reset(self):
+        self.gate.reset()
+        self.epoch_dwells = []
+        self.epoch_idents = []
+        self.emitted = 0
+        self.tokens = []
+        self.token_count = 0
+        self.config_changes = []
+        self.in_reset = True
+        self.replaying = True
+        self.set_core(self.snapshot())
+        self.cache = None
+
+    def core_release(self):
+        self.in_reset = False
+
+    def step(self, number, last):
+        if not self.in_reset:
+            self.gate.cycle(False, 0, step_valid=True, step=number, last=last)
+
+    def next_dwell(self):
+        """Identity of the next dwell to be accepted."""
+        return self.accepted_total
+
+    def fate(self, lane, fate, dwell=None):
+        """Declares a drain that the case overruns (CUT) or a dwell that a lane skips.
+
+        How many bins an overrun drain gets out depends on cycle timing outside the
+        model, so a cut lane's points are checked by prefix in the testbench.
+        """
+        if dwell is None:
+            dwell = self.accepted_total
+        self.fates.setdefault(dwell, {})[lane] = fate
+
+    def samples(self, codes, data):
+        """Valid samples with their markers, as they reach the top's input register."""
+        if self.in_reset:
+            return
+        codes = np.array(codes, dtype=np.int64)
+        position = 0
+        count = len(codes)
+        while position < count:
+            code = int(codes[position])
+            if code == 2:
+                end = position
+                while end < count and codes[end] == 2:
+                    end += 1
+                if self.gate.blocking:
+                    codes[position:end] = 0
+                position = end
+                continue
+            force, event = self.gate.cycle(True, code, configured=not self.replaying)
+            if event is not None:
+                self.begin(event)
+            if force:
+                codes[position] = 0
+            position += 1
+        self.tokens.append((np.ones(count, dtype=np.int64), codes, [np.asarray(lane) for lane in data]))
+        self.token_count += count
+
+    def idle(self, cycles):
+        """Cycles without valid samples."""
+        if self.in_reset or cycles <= 0:
+            return
+        zeros = np.zeros(cycles, dtype=np.int64)
+        self.tokens.append((zeros, zeros, [np.zeros(cycles, dtype=complex)] * 4))
+        self.token_count += cycles
+
+    def barrier(self):
+        """A wait of unknown length, long enough to empty every lane's pipeline."""
+        self.idle(FLUSH_CYCLES)
+
+    def begin(self, event):
+        number, step, last = event
+        control = self.core["control"]
+        self.epoch_dwells.append(top_data.Dwell(number, step, last, (control >> 8) & 0x3F, control & 0xF))
+        self.epoch_idents.append(self.accepted_total)
+        self.accepted_total += 1
+
+    # lanes
+    def lane_configuration(self, lane):
+        changes = self.config_changes
+        positions = [position for position, _ in changes]
+
+        def config(cycle):
+            index = np.searchsorted(positions, cycle, side="right") - 1
+            registers = changes[index][1][lane]
+            return registers[0], registers[1], registers[2], registers[3]
+        return config
+
+    def lane_stream(self, lane):
+        valid = np.concatenate([chunk[0] for chunk in self.tokens])
+        marker = np.concatenate([chunk[1] for chunk in self.tokens])
+        data = np.concatenate([chunk[2][lane] for chunk in self.tokens])
+        return list(zip(valid.tolist(), marker.tolist(), np.real(data).astype(int).tolist(),
+                        np.imag(data).astype(int).tolist()))
+
+    def lane_dwells(self, lane):
+        """Words of each dwell that the lane closes, in order: (dwell number, readings, status)."""
+        if not self.tokens:
+            return []
+        stream = self.lane_stream(lane)
+        bins, events = lane_front.lane_front(stream, self.lane_configuration(lane), self.max_points)[:2]
+        return lane_back.dwell_words(bins, events, self.lane_registers(lane), self.max_points)
+
+    def lane_registers(self, lane):
+        changes = self.config_changes
+        positions = [position for position, _ in changes]
+
+        def registers(cycle):
+            return changes[np.searchsorted(positions, cycle, side="right") - 1][1][lane]
+        return registers
+
+    def outcome(self):
+        """Runs the data-path model over the dwells of this core reset that have closed."""
+        key = (self.token_count, len(self.epoch_dwells), repr(self.fates))
+        if self.cache is not None and self.cache[0] == key:
+            return self.cache[1]
+        words = [[] for _ in range(4)]
+        self.cut = {}
+        self.readings = {}
+        for lane in range(4):
+            position = 0
+            for number, readings, status in self.lane_dwells(lane):
+                # the lanes count the same accepted starts, so their dwells line up with the top's
+                while self.epoch_dwells[position].number != number:
+                    position += 1
+                ident = self.epoch_idents[position]
+                fate = self.fates.get(ident, {}).get(lane, FULL)
+                if fate == SKIPPED:
+                    continue
+                self.readings[(position, lane)] = readings
+                if fate == CUT:
+                    if not readings:
+                        raise ValueError(f"lane {lane} has no reading to cut in dwell {ident}")
+                    status |= 1 << 46
+
+                # an overrun drain gets out at most the bins that the model's link takes,
+                # which never stalls, so the design's words are a prefix of these
+                if (status >> 46) & 1 and readings:
+                    self.cut.setdefault(position, set()).add(lane)
+                words[lane] += readings + [status]
+                position += 1
+        dwells = list(self.epoch_dwells)
+        while True:
+            try:
+                result = top_data.run(dwells, words)
+                break
+            except top_data.DwellNotClosed:
+                if not dwells:
+                    raise
+                dwells.pop()
+        self.cache = (key, result)
+        return result
+
+    def take_traces(self):
+        result = self.outcome()
+        traces = []
+        for trace in result.traces[self.emitted:]:
+            dwell = self.epoch_dwells[trace.dwell]
+            cut = {lane for lane in self.cut.get(trace.dwell, set()) if (dwell.lane_enable >> lane) & 1}
+            owners = self.point_owners(trace.dwell, dwell, len(trace.words) - 1)
+            for entry, lanes in enumerate(owners):
+                if lanes & cut and len(lanes) > 1:
+                    raise ValueError("a possibly cut lane shares a point with another lane")
+            owner = [next(iter(lanes)) if len(lanes) == 1 else None for lanes in owners]
+            traces.append(Trace(self.epoch_idents[trace.dwell], trace.words, owner, cut))
+        self.emitted = len(result.traces)
+        return traces
+
+    def point_owners(self, position, dwell, points_total):
+        """Enabled lanes whose readings reach each point of a trace."""
+        owners = [set() for _ in range(points_total)]
+        for lane in range(4):
+            if not (dwell.lane_enable >> lane) & 1:
+                continue
+            for word in self.readings.get((position, lane), []):
+                entry = top_data.point_index(lane, (word >> 48) & 0xFF, (word >> 61) & 3, dwell.overlap)
+                owners[entry].add(lane)
+        return owners
