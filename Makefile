@@ -1,0 +1,225 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+BUILD := build/flow
+LEVELS := emi_lane emi_scan
+
+include flow/platform.mk
+include tools/tools.mk
+# the simulations' own make fragments
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+.DEFAULT_GOAL := all
+
+OPENROAD := openroad
+VIEW_LEFS_emi_scan = $(LANE_VIEWS)/emi_lane.lef
+VIEW_SLOW_LIBS_emi_scan = $(LANE_VIEWS)/emi_lane_slow.lib
+VIEW_FAST_LIBS_emi_scan = $(LANE_VIEWS)/emi_lane_fast.lib
+FLOORPLAN_SETTINGS_emi_lane = flow/platform.mk flow/common.mk flow/emi_lane/config.mk
+FLOORPLAN_SETTINGS_emi_scan = flow/platform.mk flow/common.mk flow/emi_scan/config.mk
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+.PHONY: all synth floorplan place ci check-floorplan check-cases clean-flow FORCE
+all: place
+
+# content stamps
+# a stamp holds the hashes of a stage's inputs and is rewritten only when they change, so that a stage runs
+# again when the content of what it reads changes, not its date
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# the layout flow, run one step at a time
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOLS) \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
+  SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(1).v) $(EXTRA_$(1))
+RESULTS = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+FLOW_FILES = flow/platform.mk flow/common.mk flow/$(1)/config.mk tools/tools.mk
+
+# the design files of each level; a trial can point DESIGN_emi_lane elsewhere
+DESIGN_emi_lane ?= designs/emi_lane.json
+DESIGN_emi_scan ?= designs/emi_scan.json
+
+# the top reads the lane as a macro from the abstract of the placed lane
+LANE_VIEWS = $(call RESULTS,emi_lane)
+LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS)/,emi_lane.lef emi_lane_slow.lib emi_lane_fast.lib emi_lane_typ.lib)
+EXTRA_emi_scan = LANE_LEF=$(abspath $(LANE_VIEWS)/emi_lane.lef) LANE_SLOW_LIB=$(abspath $(LANE_VIEWS)/emi_lane_slow.lib) \
+  LANE_FAST_LIB=$(abspath $(LANE_VIEWS)/emi_lane_fast.lib) LANE_TYP_LIB=$(abspath $(LANE_VIEWS)/emi_lane_typ.lib)
+
+# a stage check in one mode: the flow reads the functional constraints without SIGNOFF_MODE, sign-off
+# with it; the run fails on a fault of the script, an SDC name that matches nothing or an unconstrained
+# endpoint
+SDC_MODES_emi_lane = constraints/emi_lane_func.sdc constraints/emi_lane_shift.sdc
+SDC_MODES_emi_scan = constraints/emi_scan_func.sdc constraints/emi_scan_shift.sdc
+SDC_FOR_flow = func
+SDC_FOR_func = func
+SDC_FOR_shift = shift
+MODE_ENV_flow =
+MODE_ENV_func = SIGNOFF_MODE=func
+MODE_ENV_shift = SIGNOFF_MODE=shift
+UNMATCHED = \[WARNING STA-[0-9]+\].*(not found|does nothing)|unconstrained endpoints
+define check_mode
+	$(MODE_ENV_$(4)) ODB=$(2) SDC=constraints/$(1)_$(SDC_FOR_$(4)).sdc PLATFORM_DIR=$(KIT_PLATFORM) \
+	  STAGE_KIND=$(if $(findstring 3_3_place_gp,$(2)),global,legal) \
+	  SLOW_LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS_$(1)) $(VIEW_SLOW_LIBS_$(1))" \
+	  FAST_LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST_LIBS_$(1)) $(VIEW_FAST_LIBS_$(1))" \
+	  $(PNR) -exit flow/check_stage.tcl > $(3).$(4) 2>&1 || { grep -E "FAULT|CHECK|rror" $(3).$(4); exit 1; }
+	! grep -E "$(UNMATCHED)" $(3).$(4)
+	grep -E "^FIGURE" $(3).$(4) | sed 's/^/$(4) /'
+
+endef
+
+define level_rules
+
+# synthesis
+$(BUILD)/$(1)/synth/files.txt: $(DESIGN_$(1)) FORCE
+	@mkdir -p $$(@D)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $$< > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+
+$(BUILD)/$(1)/stamps/synth: $(BUILD)/$(1)/synth/files.txt $(SDC_FLOW_$(1)) tools/synth.tcl tools/tools.mk \
+    flow/platform.mk FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(sort $$(filter-out FORCE,$$^)) $$$$(cat $(BUILD)/$(1)/synth/files.txt) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth
+	$$(call synth_run,$(1),$(BUILD)/$(1)/synth)
+	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log || true
+
+# layout, one stage at a time; each stage saves its database
+$(BUILD)/$(1)/stamps/orfs_synth: $(BUILD)/$(1)/synth/$(1).v $(SDC_FLOW_$(1)) $$(call FLOW_FILES,$(1)) FORCE
+	$$(stamp)
+
+$(call RESULTS,$(1))/1_synth.odb: $(BUILD)/$(1)/stamps/orfs_synth
+	$$(call ORFS,$(1)) do-yosys do-1_synth
+
+$(BUILD)/$(1)/stamps/floorplan: $(call RESULTS,$(1))/1_synth.odb $$(call FLOW_FILES,$(1)) flow/scan_swap.tcl \
+    flow/$(1)/macros.tcl flow/$(1)/pdn.tcl FORCE
+	$$(stamp)
+
+$(call RESULTS,$(1))/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
+	$$(call ORFS,$(1)) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	  do-2_floorplan do-2_floorplan.sdc
+
+$(BUILD)/$(1)/stamps/global_place: $(call RESULTS,$(1))/2_floorplan.odb $$(call FLOW_FILES,$(1)) flow/scan_stitch.tcl \
+    $$(wildcard flow/$(1)/pins.tcl flow/$(1)/stations.tcl) FORCE
+	$$(stamp)
+
+$(call RESULTS,$(1))/3_3_place_gp.odb: $(BUILD)/$(1)/stamps/global_place
+	$$(call ORFS,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(BUILD)/$(1)/stamps/detail_place: $(call RESULTS,$(1))/3_3_place_gp.odb $$(call FLOW_FILES,$(1)) FORCE
+	$$(stamp)
+
+$(call RESULTS,$(1))/3_place.odb: $(BUILD)/$(1)/stamps/detail_place
+	$$(call ORFS,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# DEF and netlist of a saved stage, for the tools that cannot read the database
+$(call RESULTS,$(1))/%.def: $(call RESULTS,$(1))/%.odb
+	ODB=$$< DEF=$$@ VERILOG=$$(@:.def=.v) $(PNR) -exit flow/write_views.tcl > $$(@:.def=.views.log) 2>&1
+
+# floorplan and scan targets on a placed design and the flow settings
+$(BUILD)/$(1)/check_floorplan_%.log: $(call RESULTS,$(1))/%.def $(BUILD)/$(1)/synth/$(1).v \
+    scripts/check_floorplan.tcl $$(call FLOW_FILES,$(1))
+	LEVEL=$(1) DEF=$$< LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_$(1)) $(VIEW_LEFS_$(1))" \
+	  SETTINGS="$$(FLOORPLAN_SETTINGS_$(1))" SYNTH_AREA=$$$$(awk '$$$$1 == "area" {print $$$$2}' $(BUILD)/$(1)/synth/results.txt) \
+	  LANE_SYNTH_AREA=$$$$(awk '$$$$1 == "area" {print $$$$2}' $(BUILD)/emi_lane/synth/results.txt) \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $$@.new 2>&1 || { grep -E "^(FAIL|CHECK)|rror" $$@.new; exit 1; }
+	mv $$@.new $$@
+	grep -E "^(PASS|FAIL|FIGURE|CHECK)" $$@
+
+# timing, macros and supplies of a saved stage, in each mode of the constraints
+$(BUILD)/$(1)/stage_%.log: $(call RESULTS,$(1))/%.odb flow/check_stage.tcl $(SDC_MODES_$(1))
+	rm -f $$@.*
+	$$(foreach mode,flow func shift,$$(call check_mode,$(1),$$<,$$@,$$(mode)))
+	cat $$@.flow $$@.func $$@.shift > $$@
+
+# equivalence of the globally placed netlist, scan stitched, with the RTL
+$(BUILD)/$(1)/equiv/report.json: $(call RESULTS,$(1))/3_3_place_gp.def $(BUILD)/$(1)/synth/$(1).v scripts/drop_ports.py
+	$$(call equiv_run,$(1),$(call RESULTS,$(1))/3_3_place_gp.v,$(BUILD)/$(1)/equiv)
+
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1) equiv-$(1)
+equiv-$(1): $(BUILD)/$(1)/equiv/report.json
+check-floorplan-$(1): $(BUILD)/$(1)/check_floorplan_3_place.log
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+floorplan-$(1): $(call RESULTS,$(1))/2_floorplan.odb
+global-place-$(1): $(call RESULTS,$(1))/3_3_place_gp.def
+place-$(1): $(call RESULTS,$(1))/3_place.def
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# abstract of the placed lane for the top
+# one corner a session, from a copy of the placed database whose constraints leave out the drivers, which
+# name the slow library and would count the clock port's driver into every arc
+$(BUILD)/emi_lane/stamps/abstract: $(call RESULTS,emi_lane)/3_place.odb FORCE
+	$(stamp)
+
+$(LANE_VIEW_FILES) &: $(BUILD)/emi_lane/stamps/abstract
+	cp $(LANE_VIEWS)/3_place.odb $(LANE_VIEWS)/3_views.odb
+	grep -v set_driving_cell $(LANE_VIEWS)/3_place.sdc > $(LANE_VIEWS)/3_views.sdc
+	$(call ORFS,emi_lane) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=slow
+	$(call ORFS,emi_lane) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=fast
+	$(call ORFS,emi_lane) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=typ
+
+$(BUILD)/emi_scan/stamps/orfs_synth: $(LANE_VIEW_FILES)
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# continuous integration: the lane through global placement with its checks and its proof, the top placed
+# on the lane's abstract, sign-off's early checks on both, and the floorplan and scan targets
+ci: $(BUILD)/emi_lane/stage_3_3_place_gp.log $(BUILD)/emi_lane/equiv/report.json \
+    $(BUILD)/emi_lane/early.done $(BUILD)/emi_scan/early.done \
+    $(BUILD)/emi_lane/check_floorplan_3_3_place_gp.log $(BUILD)/emi_scan/check_floorplan_3_place.log
+
+$(BUILD)/emi_lane/early.done: $(call RESULTS,emi_lane)/3_3_place_gp.def $(SDC_MODES_emi_lane) signoff/emi_lane.toml
+	signoff run signoff/emi_lane.toml --early $< > $(BUILD)/emi_lane/early.log 2>&1 || { tail -20 $(BUILD)/emi_lane/early.log; exit 1; }
+	tail -1 $(BUILD)/emi_lane/early.log
+	touch $@
+
+$(BUILD)/emi_scan/early.done: $(call RESULTS,emi_scan)/3_place.def $(SDC_MODES_emi_scan) signoff/emi_scan.toml $(LANE_VIEW_FILES)
+	signoff run signoff/emi_scan.toml --early $< > $(BUILD)/emi_scan/early.log 2>&1 || { tail -20 $(BUILD)/emi_scan/early.log; exit 1; }
+	tail -1 $(BUILD)/emi_scan/early.log
+	touch $@
+
+# the checks seen to fail on the bad inputs of tests/cases
+CASES := $(BUILD)/cases
+check-cases: $(call RESULTS,emi_scan)/3_place.def $(call RESULTS,emi_lane)/3_3_place_gp.odb $(call RESULTS,emi_lane)/3_place.odb
+	@mkdir -p $(CASES)
+	LEVEL=emi_scan DEF=$(call RESULTS,emi_scan)/3_place.def LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_emi_scan) $(VIEW_LEFS_emi_scan)" \
+	  SETTINGS="$(FLOORPLAN_SETTINGS_emi_scan) tests/cases/check_floorplan/bad_settings.mk" \
+	  SYNTH_AREA=$$(awk '$$1 == "area" {print $$2}' $(BUILD)/emi_scan/synth/results.txt) \
+	  LANE_SYNTH_AREA=$$(awk '$$1 == "area" {print $$2}' $(BUILD)/emi_lane/synth/results.txt) \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(CASES)/floorplan.log 2>&1; test $$? -eq 1
+	grep "FAIL routing layers are Metal2 to TopMetal1" $(CASES)/floorplan.log
+	grep -c "leaves the top column" $(CASES)/floorplan.log
+	ODB=$(call RESULTS,emi_lane)/3_3_place_gp.odb SDC=tests/cases/check_stage/bad_constraints.sdc PLATFORM_DIR=$(KIT_PLATFORM) \
+	  STAGE_KIND=global SLOW_LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS_emi_lane)" \
+	  FAST_LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST_LIBS_emi_lane)" \
+	  $(PNR) -exit flow/check_stage.tcl > $(CASES)/constraints.log 2>&1 || true
+	grep -E "not found|does nothing" $(CASES)/constraints.log
+	grep -E "unconstrained endpoints" $(CASES)/constraints.log
+	ODB=$(call RESULTS,emi_lane)/3_place.odb DAMAGED=$(abspath $(CASES))/damaged.odb $(PNR) -exit tests/cases/check_stage/damage.tcl \
+	  > $(CASES)/damage.log 2>&1
+	ODB=$(CASES)/damaged.odb SDC=constraints/emi_lane_func.sdc PLATFORM_DIR=$(KIT_PLATFORM) STAGE_KIND=legal \
+	  SLOW_LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS_emi_lane)" \
+	  FAST_LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST_LIBS_emi_lane)" \
+	  $(PNR) -exit flow/check_stage.tcl > $(CASES)/damaged.log 2>&1; test $$? -eq 1
+	grep -E "FAULT macro .* overlaps" $(CASES)/damaged.log
+	grep -E "FAULT macro .* off the manufacturing grid" $(CASES)/damaged.log
+	grep -E "FAULT .* supply pins are on no supply net" $(CASES)/damaged.log
+	@echo "check-cases: every check failed on its bad input"
+
+clean-flow:
+	rm -rf $(BUILD)

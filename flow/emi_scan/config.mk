@@ -1,0 +1,27 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = emi_scan
+export SDC_FILE = $(PROJECT_DIR)/$(SDC_FLOW_emi_scan)
+export ADDITIONAL_LEFS = $(MACRO_LEFS_emi_scan) $(LANE_LEF)
+export ADDITIONAL_SLOW_LIBS = $(MACRO_SLOW_LIBS_emi_scan) $(LANE_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(MACRO_FAST_LIBS_emi_scan) $(LANE_FAST_LIB)
+export ADDITIONAL_TYP_LIBS = $(MACRO_TYP_LIBS_emi_scan) $(LANE_TYP_LIB)
+
+# floorplan
+# core: a column of 1141 sites against lane 0, four lanes of 2365 sites with a channel of 42 sites
+# between two lanes, over a corridor of 8 rows, all 454 rows high, from the measured areas
+# (scripts/outline.py); the die adds about 20 um on each side for the supply ring
+export DIE_AREA = 0 0 5189.28 1761.48
+export CORE_AREA = 20.16 22.68 5169.12 1738.80
+export TOP_COLUMN_WIDTH = 547.68
+export MACRO_PLACE_HALO = 2 2
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/emi_scan/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/emi_scan/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/emi_scan/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/emi_scan/stations.tcl
+export PLACE_DENSITY = 0.60
+
+# scan: the lanes hold chains 0 to 15; the top's core flops form chain 16 and the register domain chain 17
+export SCAN_CHAINS = clk 16 1;reg_clk 17 1

@@ -1,0 +1,2 @@
+export MAX_ROUTING_LAYER = TopMetal1
+export TOP_COLUMN_WIDTH = 400.00
