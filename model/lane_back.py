@@ -14,9 +14,10 @@ DITHER_MASK = (1 << 24) - 1
 DITHER_START = 0x800000
 DITHER_STEP = 0x9E3779
 
-PIPELINE_WRITE = 7
+PIPELINE_WRITE = 10
 LINK_CREDITS = 3
 LINK_DEPTH = 3
+OWN_BUFFER = 2
 
 SAMPLE_PERIOD = 7.5e-9
 
@@ -236,6 +237,7 @@ class LaneBack:
         self.read_last = None
         self.read_word = None
         self.credits = LINK_CREDITS
+        self.buffer = []
         self.link_word = None
         self.fifo = []
         self.ack = False
@@ -282,24 +284,30 @@ class LaneBack:
         if end is not None:
             self.first_open = False
 
-        # sender input
+        # sender, fed from the station's buffer of the lane's own words
         in_ready = self.credits != 0 or ack
+        send_word = None
+        word_ready = len(self.buffer) < OWN_BUFFER
+        if self.buffer and in_ready:
+            send_word = self.buffer.pop(0)
+
+        # buffer input
         drain = self.drain
         stop_now = drain is not None and bin is not None and bin.first_frame
         stopping = drain is not None and (drain["stop"] or stop_now)
         word_valid = self.read_word is not None or self.ahead is not None
-        accept = word_valid and in_ready
-        reject = self.read_word is not None and not in_ready
+        accept = word_valid and word_ready
+        reject = self.read_word is not None and not word_ready
         ahead_sent = accept and self.read_word is None
 
-        send_word = None
+        own_word = None
         if accept:
             if self.read_word is not None:
                 frequency, state = self.read_word
-                send_word = reading_word(drain["n_code"], drain["dwell"], frequency, state)
+                own_word = reading_word(drain["n_code"], drain["dwell"], frequency, state)
                 drain["sent"] += 1
             else:
-                send_word = self.ahead.word()
+                own_word = self.ahead.word()
 
         # drain read issue
         issue = None
@@ -360,15 +368,17 @@ class LaneBack:
         # link registers
         self.read_word = next_read_word
         self.read_last = next_read_last
+        if own_word is not None:
+            self.buffer.append(own_word)
         self.link_word = send_word
-        self.credits += (1 if ack else 0) - (1 if accept else 0)
+        self.credits += (1 if ack else 0) - (1 if send_word is not None else 0)
         self.ack = pop
         return popped
 
 
     def idle(self):
         return (not self.writes and self.drain is None and self.ahead is None and self.behind is None
-                and self.read_last is None and self.read_word is None and self.link_word is None
+                and self.read_last is None and self.read_word is None and not self.buffer and self.link_word is None
                 and not self.fifo and not self.ack and self.credits == LINK_CREDITS)
 
 

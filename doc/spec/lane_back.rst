@@ -399,7 +399,7 @@ Pipeline
 ^^^^^^^^
 
 A bin at the detector inputs in cycle t (the front end's output registers) is
-written back at the end of cycle t + 7.
+written back at the end of cycle t + 10.
 
 .. list-table::
    :header-rows: 1
@@ -409,23 +409,43 @@ written back at the end of cycle t + 7.
    * - t
      - SRAM read issued, except in a first frame
    * - t + 1
-     - SRAM read into the read register, peak rounding
+     - SRAM read into the read register, normalizing shift of the peak
    * - t + 2
-     - unpacking, frame flags, differences
+     - unpacking, frame flags, peak rounding, radix-4 digits of v
    * - t + 3
-     - the three products
+     - differences and their radix-4 digits, E > v, v (2^16 - [discharge] d) as
+       two carry-save rows, peak maximum
    * - t + 4
-     - exact sums XV, XM, XA and their normalizing shifts
+     - the three products, each summed with its other terms to two carry-save
+       rows
    * - t + 5
-     - dithered rounding
+     - exact sums XV, XM, XA in parts of 11 bits, each upper part for both
+       carries
    * - t + 6
-     - maxima, write register
+     - carries between the parts, normalizing shifts
    * - t + 7
+     - shifted values, dither of the frame
+   * - t + 8
+     - dithered rounding in two parts, codes and narrowed codes for both carries
+   * - t + 9
+     - codes, maxima, write register
+   * - t + 10
      - SRAM write
+
+No stage carries through more than 12 bits, which keeps every stage within the
+clock at the slow corner. The products take radix-4 digits of the multiplier, and
+a difference is split into an upper part times 2^9 and a lower part of 9 bits
+whose borrow is its sign, so each part gets digits of its own and no carry joins
+them before the product. XV takes v 2^16 - [discharge frame] d v as v (2^16 -
+[discharge frame] d), and the charge product takes a coefficient of 0 unless E >
+v, which gives c max(E - v, 0). The codes are those of the formulas above, bit
+for bit.
 
 The same bin of the next frame comes at least N >= 64 cycles later, so a read
 never meets a write of the same address. The detectors count as busy while any
-bin is in cycles t + 1 to t + 7.
+bin is in cycles t + 1 to t + 10. The dither for the next frame is added up in
+two parts over two cycles, which the 64 cycles between the last bins of two
+frames allow.
 
 Drain and status words
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -446,11 +466,13 @@ The drain reads in a cycle in which all of the following hold:
 * the first bin of a new dwell's first frame has not reached the detectors since
   the drain started.
 
-The drain does not wait for a credit of the lane's own sender (``link_sender``,
-west slot 0) before it reads. When the sender refuses a reading word, that word
-and the read behind it are dropped and the drain reads again from that bin, so a
-stalled link costs cycles but no reading. No buffer is needed for the two words
-in flight.
+The drain's words enter a buffer of two words in the result station, which
+feeds the lane's own sender (``link_sender``, west slot 0). The drain does not
+wait for room in it before it reads. When the buffer, full at the start of the
+cycle, refuses a reading word, that word and the read behind it are dropped and
+the drain reads again from that bin, so a stalled link costs cycles but no
+reading. The buffer is full only while the link is stalled, and its two words
+keep one word a cycle when the link runs.
 
 Overrun
 ^^^^^^^
@@ -468,16 +490,17 @@ Shortest gap between dwells
 The time from the last bin of one dwell to the first bin of the next at the
 detectors equals the time from the last sample of the dwell's last whole frame
 to the next dwell's first sample, because both frames pass the same front-end
-latency. The drain reads its first bin 8 cycles after the last bin (the detector
-pipeline), provided that the dwell-end event has arrived by then, and one bin a
-cycle after that while the link takes one word a cycle. No bin is lost when
+latency. The drain reads its first bin 11 cycles after the last bin (the
+detector pipeline), provided that the dwell-end event has arrived by then, and
+one bin a cycle after that while the link takes one word a cycle. No bin is lost
+when
 
-   gap >= N + 8 cycles,
+   gap >= N + 11 cycles,
 
-that is 72, 136 and 264 cycles at N = 64, 128 and 256 with one sample a cycle.
+that is 75, 139 and 267 cycles at N = 64, 128 and 256 with one sample a cycle.
 The back-end bench runs each N at this gap with no loss and at one cycle less,
 where the last bin is lost. A status word of an earlier dwell still waiting, or
-a dwell-end event later than 7 cycles after the last bin, adds its delay to the
+a dwell-end event later than 10 cycles after the last bin, adds its delay to the
 gap.
 
 Status words
@@ -512,14 +535,17 @@ the start marker of slot 0 for the detector constants. Slot 0 itself goes to the
 front end's first window register unregistered.
 
 The result station has a ``link_receiver`` on each east slot and a
-``link_sender`` on each west slot. West slot 0 carries the drain's words, and the
-receiver of east slot s feeds the sender of west slot s + 1. The receiver gives
-up a word in the cycle in which the sender takes it, which is any cycle in which
-the sender holds a credit or an acknowledge returns. East slot s and west slot s lie at the same height, and the one-slot shift
-is made inside the station. The lane-level link bench chains four stations,
-loads every slot and takes a word every cycle at the west end. It measures
-1.000 word a cycle on each of the four slots, and 0.500 when the west end takes a
-word every other cycle.
+``link_sender`` on each west slot. West slot 0 carries the drain's words through
+the station's buffer of two words, and the receiver of east slot s feeds the
+sender of west slot s + 1. The receiver gives up a word in the cycle in which the
+sender takes it, which is any cycle in which the sender holds a credit or an
+acknowledge returns. The buffer's ready comes from its own registers, so an
+acknowledge on ``res_out_ack`` reaches only the senders, the receivers and the
+buffer in its cycle. East slot s and west slot s lie at the same height, and the
+one-slot shift is made inside the station. The lane-level link bench chains four
+stations, loads every slot and takes a word every cycle at the west end. It
+measures 1.000 word a cycle on each of the four slots, and 0.500 when the west
+end takes a word every other cycle.
 
 The configuration station registers ``cfg_in_*``. A write with hop count 0 goes
 to the lane registers from that register, and any other write leaves on

@@ -398,7 +398,10 @@ decision, which is the cycle after the sample was at the port. ``configured``
 comes from `Configuration replay`_.
 
 ``DWELLS``, ``BLOCKED`` and ``STEP_LOST`` are 32-bit counters in the core
-domain. They wrap and return to 0 at a core reset.
+domain. They wrap and return to 0 at a core reset. Each counts an event one
+cycle late, in two halves of 16 bits. The upper half steps in the cycle in which
+the lower one wraps, on a flag registered the cycle before, so the count is whole
+in every cycle. The dwell number of the accept event has a register of its own.
 
 Signals to the data path
 ~~~~~~~~~~~~~~~~~~~~~~~~

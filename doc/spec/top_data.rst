@@ -11,8 +11,10 @@ word into the result buffer, which the host drains over the result link
 ``clk`` and reset by the synchronized core reset.
 
 The data path is ``top_data_path``. It contains the four receivers
-(``link_receiver``), ``top_sequencer``, ``top_merge`` and
-``top_result_buffer``.
+(``link_receiver``), each followed by a register that holds the word at its
+head, ``top_sequencer``, ``top_merge`` and ``top_result_buffer``. A receiver
+hands its next word to the head register in the cycle in which the register is
+empty or gives up its word.
 
 .. list-table:: Connections of the data path inside ``emi_scan``
    :header-rows: 1
@@ -72,10 +74,13 @@ high while eight dwells are open, or seven with an accept arriving, and the
 control unit then blocks start markers. The oldest open dwell is the head
 dwell, and the trace being built is always the head dwell's.
 
-The word at the head of each receiver is compared with the head dwell by its
-dwell number. The offset is (word dwell - head dwell) modulo 32. An offset of 0
-is the head dwell, 1 to 15 a later dwell and 16 to 31 an earlier one. The lane
-enable mask is the one latched for the trace.
+The word at the head of each receiver, which is the word in its head register,
+is compared with the head dwell by its dwell number. The offset is (word dwell -
+head dwell) modulo 32. An offset of 0 is the head dwell, 1 to 15 a later dwell
+and 16 to 31 an earlier one. The lane enable mask is the one latched for the
+trace. The comparison is made a cycle ahead, against the head dwell of the next
+cycle, for both the word that stays in the head register and the word that the
+receiver would hand over, so that a pop only chooses between registers.
 
 .. list-table:: Handling of the word at the head of a receiver
    :header-rows: 1
@@ -180,7 +185,7 @@ point.
 The arbiter grants one reading in every even cycle, so reads fall on odd cycles
 and writes on even ones. It serves the lanes whose receiver holds a reading of
 the head dwell in round-robin order, starting after the lane served last. A
-granted word is taken from its receiver in the same cycle.
+granted word is taken from its head register in the same cycle.
 
 .. list-table:: Merge pipeline, in cycles from the grant
    :header-rows: 1
@@ -188,9 +193,9 @@ granted word is taken from its receiver in the same cycle.
    * - Cycle
      - Action
    * - 0
-     - grant, entry address computed, reading registered
+     - grant, lane base, word offset and reading registered
    * - 1
-     - SRAM read of the entry
+     - entry address added up, SRAM read of the entry
    * - 2
      - SRAM output valid, written flag read
    * - 3
@@ -265,9 +270,12 @@ Counters
    * - ``count_dropped``
      - every dwell dropped without a trace
 
-All three are 32 bits wide, wrap, and return to 0 at a core reset.
-``count_overruns`` is increased one cycle after the status word is taken, and
-by up to four at once.
+All three are 32 bits wide, wrap, and return to 0 at a core reset. Each is kept
+in two halves of 16 bits, so that no carry runs through 32 bits in one cycle.
+``count_traces`` and ``count_dropped`` include an event from the second cycle
+after it. ``count_overruns`` includes a status word from the third cycle after it
+is taken, by up to four at once, as its lower half is shown a cycle late beside
+the upper half that takes its carry.
 
 Lost readings and dropped traces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -45,6 +45,8 @@ module lane_drain (
   logic       drain_stop;
   logic [8:0] drain_issue;
   logic [8:0] drain_sent;
+  logic       drain_sent_all;
+  logic       drain_sent_one_short;
   logic [8:0] drain_points;
 
   assign drain_points = 9'd64 << drain_n_code;
@@ -75,6 +77,7 @@ module lane_drain (
   logic ahead_sent;
   logic ahead_free;
   logic issue;
+  logic sent_one;
   logic [8:0] sent_next;
   logic complete;
   logic idle_next;
@@ -108,8 +111,10 @@ module lane_drain (
   assign drain_read = issue;
   assign drain_address = drain_issue[7:0] ^ drain_points[8:1];
 
-  assign sent_next = drain_sent + {8'd0, accept && read_word_valid};
-  assign complete = sent_next == drain_points;
+  // the count of words sent is compared a cycle ahead, so that the close does not wait for its adder
+  assign sent_one = accept && read_word_valid;
+  assign sent_next = drain_sent + {8'd0, sent_one};
+  assign complete = drain_sent_all || (drain_sent_one_short && sent_one);
   assign idle_next = reject || (!read_last_valid && !issue);
   assign closing = drain_active && (complete || (stopping && idle_next));
   assign end_plain = dwell_end_valid && (dwell_end_frames == 16'd0);
@@ -141,17 +146,23 @@ module lane_drain (
       drain_stop <= 1'b0;
       drain_issue <= 9'd0;
       drain_sent <= 9'd0;
+      drain_sent_all <= 1'b0;
+      drain_sent_one_short <= 1'b0;
     end else if (end_drain) begin
       drain_active <= 1'b1;
       drain_stop <= 1'b0;
       drain_issue <= 9'd0;
       drain_sent <= 9'd0;
+      drain_sent_all <= 1'b0;
+      drain_sent_one_short <= 1'b0;
     end else if (closing) begin
       drain_active <= 1'b0;
       drain_stop <= 1'b0;
     end else if (drain_active) begin
       drain_stop <= stopping;
       drain_sent <= sent_next;
+      drain_sent_all <= complete;
+      drain_sent_one_short <= sent_next == drain_points - 9'd1;
       if (reject) begin
         drain_issue <= drain_sent;
       end else if (issue) begin

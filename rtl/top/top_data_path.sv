@@ -23,10 +23,19 @@ module top_data_path (
   output logic [31:0]  count_dropped
 );
 
-  // lane result receivers
+  // lane result receivers, each followed by a register for the word at its head, so that the
+  // sequencer and the merge read their word from a flip-flop and not through the receiver's
+  // entry select, and their pops reach only that register and the receiver's pointers
   logic [3:0]   word_valid;
   logic [255:0] word_data;
   logic [3:0]   word_pop;
+  logic [3:0]   receiver_valid;
+  logic [255:0] receiver_data;
+  logic [3:0]   receiver_take;
+  logic [3:0]   word_head;
+  logic [3:0]   word_later;
+  logic [3:0]   word_earlier;
+  logic [4:0]   next_trace_dwell;
 
   for (genvar k = 0; k < 4; k++) begin : g_receiver
     link_receiver #(.WIDTH(64)) u_receiver (
@@ -35,15 +44,58 @@ module top_data_path (
       .in_valid  (lane_valid[k]),
       .in_data   (lane_data[64*k +: 64]),
       .in_ack    (lane_ack[k]),
-      .out_valid (word_valid[k]),
-      .out_data  (word_data[64*k +: 64]),
-      .out_ready (word_pop[k])
+      .out_valid (receiver_valid[k]),
+      .out_data  (receiver_data[64*k +: 64]),
+      .out_ready (receiver_take[k])
     );
+
+    assign receiver_take[k] = receiver_valid[k] && (!word_valid[k] || word_pop[k]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_valid[k] <= 1'b0;
+      end else begin
+        word_valid[k] <= receiver_take[k] || (word_valid[k] && !word_pop[k]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (receiver_take[k]) begin
+        word_data[64*k +: 64] <= receiver_data[64*k +: 64];
+      end
+    end
+
+    // the head word's place against the head dwell of the next cycle, found for both words that
+    // can be at the head then, so that the pop only chooses between registers. the offset
+    // (word dwell - head dwell) modulo 32 is 0 for the head dwell, 1 to 15 for a later dwell and
+    // 16 to 31 for an earlier one
+    logic [4:0] offset_taken;
+    logic [4:0] offset_held;
+    logic [2:0] place_taken;
+    logic [2:0] place_held;
+    logic       taken;
+
+    assign offset_taken = receiver_data[64*k + 56 +: 5] - next_trace_dwell;
+    assign offset_held = word_data[64*k + 56 +: 5] - next_trace_dwell;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        taken <= 1'b0;
+      end else begin
+        taken <= receiver_take[k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      place_taken <= {offset_taken[4], (offset_taken != 5'd0) && !offset_taken[4], offset_taken == 5'd0};
+      place_held <= {offset_held[4], (offset_held != 5'd0) && !offset_held[4], offset_held == 5'd0};
+    end
+
+    assign {word_earlier[k], word_later[k], word_head[k]} = taken ? place_taken : place_held;
   end
 
   // word fields
   logic [3:0]   word_status;
-  logic [19:0]  word_dwell;
   logic [3:0]   word_overrun;
   logic [7:0]   result_code;
   logic [31:0]  result_bin;
@@ -52,7 +104,6 @@ module top_data_path (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       word_status[k] = word_data[64*k + 63];
-      word_dwell[5*k +: 5] = word_data[64*k + 56 +: 5];
       word_overrun[k] = word_data[64*k + 46];
       result_code[2*k +: 2] = word_data[64*k + 61 +: 2];
       result_bin[8*k +: 8] = word_data[64*k + 48 +: 8];
@@ -83,7 +134,10 @@ module top_data_path (
     .lane_enable         (lane_enable),
     .word_valid          (word_valid),
     .word_status         (word_status),
-    .word_dwell          (word_dwell),
+    .word_head           (word_head),
+    .word_later          (word_later),
+    .word_earlier        (word_earlier),
+    .next_trace_dwell    (next_trace_dwell),
     .word_overrun        (word_overrun),
     .word_pop            (word_pop),
     .trace_start         (trace_start),

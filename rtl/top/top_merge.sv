@@ -53,9 +53,8 @@ module top_merge (
   assign lane_base[2] = lane2_base;
   assign lane_base[3] = lane3_base;
 
-  // entry of each waiting result
+  // entry offset of each waiting result within its lane's points
   logic [7:0] lane_offset [4];
-  logic [7:0] lane_address [4];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -66,26 +65,28 @@ module top_merge (
       end else begin
         lane_offset[k] = result_bin[8*k +: 8];
       end
-      lane_address[k] = lane_base[k] + lane_offset[k];
     end
   end
 
-  // round-robin pick on even cycles, so reads fall on odd cycles and writes on even ones
+  // round-robin pick on even cycles, so reads fall on odd cycles and writes on even ones. the mask
+  // marks the lanes after the one served last: the lowest of those that request wins, else the
+  // lowest of all
   logic       even_cycle;
-  logic [1:0] priority_lane;
+  logic [3:0] after_last;
   logic [3:0] request;
+  logic [3:0] request_after;
   logic [1:0] grant_lane;
   logic       grant_any;
 
   assign request = result_waiting & {4{even_cycle}};
+  assign request_after = request & after_last;
+  assign grant_any = request != 4'd0;
 
   always_comb begin
-    grant_lane = priority_lane;
-    grant_any = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      if (!grant_any && request[2'(priority_lane + 2'(i))]) begin
-        grant_lane = 2'(priority_lane + 2'(i));
-        grant_any = 1'b1;
+    grant_lane = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if ((request_after != 4'd0) ? request_after[i] : request[i]) begin
+        grant_lane = 2'(i);
       end
     end
   end
@@ -98,17 +99,19 @@ module top_merge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       even_cycle <= 1'b1;
-      priority_lane <= 2'd0;
+      after_last <= 4'hF;
     end else begin
       even_cycle <= !even_cycle;
       if (grant_any) begin
-        priority_lane <= grant_lane + 2'd1;
+        after_last <= 4'hE << grant_lane;
       end
     end
   end
 
   // read-modify-write pipeline
   logic        pick_valid;
+  logic [7:0]  pick_base;
+  logic [7:0]  pick_offset;
   logic [7:0]  pick_address;
   logic [47:0] pick_readings;
   logic        read_valid;
@@ -161,7 +164,8 @@ module top_merge (
 
   always_ff @(posedge clk) begin
     if (grant_any) begin
-      pick_address <= lane_address[grant_lane];
+      pick_base <= lane_base[grant_lane];
+      pick_offset <= lane_offset[grant_lane];
       pick_readings <= result_readings[48*grant_lane +: 48];
     end
     if (pick_valid) begin
@@ -178,10 +182,28 @@ module top_merge (
     end
   end
 
+  // the entry is added up after the pick, away from the receiver heads and the round robin
+  assign pick_address = pick_base + pick_offset;
+
   assign merge_busy = pick_valid || read_valid || compare_valid || held_write;
 
-  // the previous result is written one cycle after this one reads its entry
-  assign bypass = held_valid && (held_address == compare_address);
+  // the previous result is written one cycle after this one reads its entry. the match is found a
+  // cycle ahead from the next held and compared entries, so the compare starts from a register
+  logic [7:0] held_address_next;
+  logic [7:0] compare_address_next;
+  logic       held_valid_next;
+
+  assign held_address_next = compare_valid ? compare_address : held_address;
+  assign compare_address_next = read_valid ? read_address : compare_address;
+  assign held_valid_next = !trace_start && (compare_valid || held_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bypass <= 1'b0;
+    end else begin
+      bypass <= held_valid_next && (held_address_next == compare_address_next);
+    end
+  end
   assign previous = bypass ? held_readings : sram_data;
   assign previous_written = bypass || flag_data;
 

@@ -16,6 +16,8 @@ module top_result_buffer (
   logic [8:0]  reserve_pointer;
   logic [8:0]  write_pointer;
   logic [8:0]  read_pointer;
+  logic [8:0]  read_base;
+  logic        read_taken;
   logic        readable;
   logic        read;
   logic        output_held;
@@ -26,6 +28,10 @@ module top_result_buffer (
                         && (reserve_pointer[8] != read_pointer[8]));
   assign readable = write_pointer != read_pointer;
 
+  // res_ready arrives late, so a read is only registered, and the read pointer adds it in the
+  // next cycle rather than carrying it through its own bits
+  assign read_pointer = read_base + {8'd0, read_taken};
+
   // the memory output holds a word until the next read, so it serves as the stage before res_data
   assign move = output_held && (!res_valid || res_ready);
   assign read = readable && (!output_held || move);
@@ -34,7 +40,8 @@ module top_result_buffer (
     if (!rst_n) begin
       reserve_pointer <= 9'd0;
       write_pointer <= 9'd0;
-      read_pointer <= 9'd0;
+      read_base <= 9'd0;
+      read_taken <= 1'b0;
       output_held <= 1'b0;
       res_valid <= 1'b0;
       res_data <= 64'd0;
@@ -45,9 +52,8 @@ module top_result_buffer (
       if (write_valid) begin
         write_pointer <= write_pointer + 9'd1;
       end
-      if (read) begin
-        read_pointer <= read_pointer + 9'd1;
-      end
+      read_base <= read_pointer;
+      read_taken <= read;
       output_held <= read || (output_held && !move);
       if (!res_valid || res_ready) begin
         res_valid <= output_held;

@@ -11,7 +11,10 @@ module top_sequencer (
 
   input  logic [3:0]  word_valid,
   input  logic [3:0]  word_status,
-  input  logic [19:0] word_dwell,
+  input  logic [3:0]  word_head,
+  input  logic [3:0]  word_later,
+  input  logic [3:0]  word_earlier,
+  output logic [4:0]  next_trace_dwell,
   input  logic [3:0]  word_overrun,
   output logic [3:0]  word_pop,
 
@@ -59,10 +62,6 @@ module top_sequencer (
   logic [3:0]  status_taken;
   logic [3:0]  status_overrun;
 
-  logic [4:0]  dwell_offset [4];
-  logic [3:0]  word_head;
-  logic [3:0]  word_later;
-  logic [3:0]  word_earlier;
   logic [3:0]  discard;
   logic [3:0]  status_take;
   logic [3:0]  head_status_popped;
@@ -118,14 +117,8 @@ module top_sequencer (
   assign merging = state == MERGE;
   assign active = (state == MERGE) || (state == COPY);
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      dwell_offset[k] = word_dwell[5*k +: 5] - trace_dwell;
-      word_head[k] = dwell_offset[k] == 5'd0;
-      word_later[k] = (dwell_offset[k] != 5'd0) && !dwell_offset[k][4];
-      word_earlier[k] = dwell_offset[k][4];
-    end
-  end
+  // the data path places each head word against the head dwell of the next cycle
+  assign next_trace_dwell = trace_start ? entry_number[read_index] : trace_dwell;
 
   assign discard = word_valid & ({4{state == IDLE && open_empty}}
                                  | ({4{active}} & (word_earlier | (word_head & ~header_mask))));
@@ -199,28 +192,66 @@ module top_sequencer (
   // a lane that closed the dwell without its own status word lost its readings
   assign header_overrun = header_mask & (~status_taken | status_overrun);
 
-  // counters, overruns a cycle late to keep the receiver heads off the adder
+  // counters of traces and dropped dwells, a cycle late and in two halves whose upper one steps
+  // when the lower one is full
+  logic [1:0]       counted;
+  logic [1:0][15:0] counter_low;
+  logic [1:0][15:0] counter_high;
+  logic [1:0]       counter_low_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counted <= 2'd0;
+      counter_low <= '0;
+      counter_high <= '0;
+      counter_low_full <= 2'd0;
+    end else begin
+      counted <= {drop, copy_done};
+      for (int k = 0; k < 2; k++) begin
+        if (counted[k]) begin
+          counter_low[k] <= counter_low[k] + 16'd1;
+        end
+        if (counted[k] && counter_low_full[k]) begin
+          counter_high[k] <= counter_high[k] + 16'd1;
+        end
+        counter_low_full[k] <= counted[k] ? (counter_low[k] == 16'hFFFE) : (counter_low[k] == 16'hFFFF);
+      end
+    end
+  end
+
+  assign count_traces = {counter_high[0], counter_low[0]};
+  assign count_dropped = {counter_high[1], counter_low[1]};
+
+  // overruns, up to four at once: the lower half keeps its carry for the upper half, and is shown a
+  // cycle late beside it, so the count read is always that of the cycle before
+  logic [15:0] overruns_low;
+  logic [15:0] overruns_low_shown;
+  logic        overruns_carry;
+  logic [15:0] overruns_high;
+  logic [16:0] overruns_sum;
+
   assign overrun_popped = (discard | status_take) & word_status & word_overrun;
+  assign overruns_sum = {1'b0, overruns_low} + {14'd0, overrun_increment};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun_increment <= 3'd0;
-      count_traces <= 32'd0;
-      count_overruns <= 32'd0;
-      count_dropped <= 32'd0;
+      overruns_low <= 16'd0;
+      overruns_low_shown <= 16'd0;
+      overruns_carry <= 1'b0;
+      overruns_high <= 16'd0;
     end else begin
       overrun_increment <= 3'(overrun_popped[0]) + 3'(overrun_popped[1])
                          + 3'(overrun_popped[2]) + 3'(overrun_popped[3]);
-      if (copy_done) begin
-        count_traces <= count_traces + 32'd1;
-      end
-      if (overrun_increment != 3'd0) begin
-        count_overruns <= count_overruns + 32'(overrun_increment);
-      end
-      if (drop) begin
-        count_dropped <= count_dropped + 32'd1;
+      overruns_low <= overruns_sum[15:0];
+      overruns_carry <= overruns_sum[16];
+      overruns_low_shown <= overruns_low;
+      if (overruns_carry) begin
+        overruns_high <= overruns_high + 16'd1;
       end
     end
   end
+
+  assign count_overruns = {overruns_high, overruns_low_shown};
 
 endmodule

@@ -76,31 +76,55 @@ module top_step_queue (
     end
   end
 
+  // dwell numbers as the lanes count them, modulo 32
+  logic [4:0] dwell_number;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_number <= 5'd0;
+    end else if (start_accept) begin
+      dwell_number <= dwell_number + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start_accept) begin
-      dwell_accept_number <= count_dwells[4:0];
+      dwell_accept_number <= dwell_number;
       dwell_accept_step <= entry[read_pointer][15:0];
       dwell_accept_last <= entry[read_pointer][16];
     end
   end
 
-  // counters
+  // counters of accepted starts, blocked starts and lost steps. they count each event a cycle
+  // late, and in two halves whose upper one steps when the lower one is full, so that no
+  // carry runs through 32 bits in one cycle
+  logic [2:0]       counted;
+  logic [2:0][15:0] counter_low;
+  logic [2:0][15:0] counter_high;
+  logic [2:0]       counter_low_full;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_dwells <= 32'd0;
-      count_blocked <= 32'd0;
-      count_step_lost <= 32'd0;
+      counted <= 3'd0;
+      counter_low <= '0;
+      counter_high <= '0;
+      counter_low_full <= 3'd0;
     end else begin
-      if (start_accept) begin
-        count_dwells <= count_dwells + 32'd1;
-      end
-      if (blocked) begin
-        count_blocked <= count_blocked + 32'd1;
-      end
-      if (lost) begin
-        count_step_lost <= count_step_lost + 32'd1;
+      counted <= {lost, blocked, start_accept};
+      for (int k = 0; k < 3; k++) begin
+        if (counted[k]) begin
+          counter_low[k] <= counter_low[k] + 16'd1;
+        end
+        if (counted[k] && counter_low_full[k]) begin
+          counter_high[k] <= counter_high[k] + 16'd1;
+        end
+        counter_low_full[k] <= counted[k] ? (counter_low[k] == 16'hFFFE) : (counter_low[k] == 16'hFFFF);
       end
     end
   end
+
+  assign count_dwells = {counter_high[0], counter_low[0]};
+  assign count_blocked = {counter_high[1], counter_low[1]};
+  assign count_step_lost = {counter_high[2], counter_low[2]};
 
 endmodule

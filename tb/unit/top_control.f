@@ -1,3 +1,4 @@
+rtl/common/emi_pkg.sv
 rtl/common/reset_sync.sv
 rtl/common/sync_2ff.sv
 rtl/top/top_reset.sv

@@ -3,7 +3,7 @@ module top_control_tb;
   timeprecision 1ps;
 
   localparam logic [15:0] LANE_RESET [9] = '{16'd2, 16'h6B85, 16'h8000, 16'h147B, 16'h007E,
-                                             16'h0193, 16'h0193, 16'h0001, 16'd9};
+                                             16'h0191, 16'h0191, 16'h00C9, 16'd9};
   localparam logic [15:0] CONTROL_RESET = 16'h000F;
   localparam logic [31:0] ID_VALUE = 32'h454D5301;
   localparam longint HOST_TIMEOUT = 4000;
@@ -555,6 +555,9 @@ module top_control_tb;
   logic [31:0] reference_dwells;
   logic [31:0] reference_blocked;
   logic [31:0] reference_step_lost;
+  logic [31:0] counted_dwells;
+  logic [31:0] counted_blocked;
+  logic [31:0] counted_step_lost;
   logic [30:0] expected_sample [64][4];
   bit          expected_accept [64];
   logic [21:0] expected_event [64];
@@ -574,6 +577,9 @@ module top_control_tb;
     reference_dwells = 32'd0;
     reference_blocked = 32'd0;
     reference_step_lost = 32'd0;
+    counted_dwells = 32'd0;
+    counted_blocked = 32'd0;
+    counted_step_lost = 32'd0;
   endtask
 
   initial begin
@@ -592,6 +598,10 @@ module top_control_tb;
     logic [16:0] head;
     logic [5:0]  slot;
     slot = 6'(cycle);
+    // the counters count each event a cycle after it
+    counted_dwells = reference_dwells;
+    counted_blocked = reference_blocked;
+    counted_step_lost = reference_step_lost;
     if (!seen_core_alive) begin
       reference_reset();
     end else begin
@@ -696,11 +706,11 @@ module top_control_tb;
                          expected_event[accept_slot]));
         end
       end
-      if ((u_dut.count_dwells !== reference_dwells) || (u_dut.count_blocked !== reference_blocked)
-          || (u_dut.count_step_lost !== reference_step_lost)) begin
+      if ((u_dut.count_dwells !== counted_dwells) || (u_dut.count_blocked !== counted_blocked)
+          || (u_dut.count_step_lost !== counted_step_lost)) begin
         fail($sformatf("counters %0d %0d %0d, expected %0d %0d %0d", u_dut.count_dwells,
-                       u_dut.count_blocked, u_dut.count_step_lost, reference_dwells,
-                       reference_blocked, reference_step_lost));
+                       u_dut.count_blocked, u_dut.count_step_lost, counted_dwells,
+                       counted_blocked, counted_step_lost));
       end
     end
     // the core blocks starts once it has seen the register domain in reset

@@ -215,7 +215,8 @@ def case_drain():
     for n_code in (0, 1, 2):
         points = 64 << n_code
         # the shortest gap that loses nothing, then one cycle less
-        for gap in (points + 8, points + 7):
+        shortest = points + lane_back.PIPELINE_WRITE + 1
+        for gap in (shortest, shortest - 1):
             case.start(fast)
             case.dwell(n_code, 3, key=0xD000 + number)
             case.end(number, n_code, 3, wait=gap - 1)
