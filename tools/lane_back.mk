@@ -26,6 +26,7 @@ LINK_RTL := \
   rtl/lane/lane_result_station.sv
 
 LANE_RTL := \
+  rtl/common/emi_pkg.sv \
   $(BACK_RTL) \
   rtl/common/sram_sp64x64.sv \
   rtl/lane/lane_cosine.sv \
@@ -59,11 +60,12 @@ $(BACK_BUILD)/lint.vlt: tools/lane_back.mk
 	printf '%s\n' '`verilator_config' 'lint_off -file "*/sg13g2_sram/verilog/*"' \
 	  'lint_off -file "*/lane_fft*"' 'lint_off -file "*/lane_window.sv"' 'lint_off -file "*/lane_magnitude*"' \
 	  'lint_off -file "*/lane_frame*"' 'lint_off -file "*/lane_twiddle.sv"' 'lint_off -file "*/lane_cosine.sv"' \
-	  'lint_off -rule UNUSEDSIGNAL -file "*/lane_detector.sv" -match "*_sum*"' \
+	  'lint_off -rule UNUSEDPARAM -file "*/emi_pkg.sv"' \
+	  'lint_off -rule UNUSEDSIGNAL -file "*/lane_detector.sv" -match "*_exact*"' \
 	  'lint_off -rule UNUSEDSIGNAL -file "*/lane_detector.sv" -match "*_shifted*"' \
 	  'lint_off -rule UNUSEDSIGNAL -file "*/lane_detector.sv" -match "*_round*"' \
+	  'lint_off -rule UNUSEDSIGNAL -file "*/lane_detector.sv" -match "*_narrow*"' \
 	  'lint_off -rule UNUSEDSIGNAL -file "*/lane_detector.sv" -match "*kept*"' \
-	  'lint_off -rule UNUSEDSIGNAL -file "*/lane_detector.sv" -match "*rounded*"' \
 	  'lint_off -rule UNUSEDSIGNAL -file "*/lane_drain.sv" -match "*read_data*"' \
 	  'lint_off -rule UNUSEDSIGNAL -file "*/lane_registers.sv" -match "*write_data*"' \
 	  'lint_off -rule UNUSEDSIGNAL -file "*/lane_stream_station.sv" -match "*smp_in*"' \
