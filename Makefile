@@ -223,3 +223,12 @@ check-cases: $(call RESULTS,emi_scan)/3_place.def $(call RESULTS,emi_lane)/3_3_p
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# landing checks: sign-off's source checks on both levels, the alignment simulation, then the flow
+SIGNOFF_SOURCE := build/signoff-source
+.PHONY: test signoff-source
+test: signoff-source align-verilator ci
+
+signoff-source:
+	signoff run signoff/emi_scan.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_SOURCE)/emi_scan -j 8
+	signoff run signoff/emi_lane.toml --only lock,design,bench --out $(SIGNOFF_SOURCE)/emi_lane -j 8

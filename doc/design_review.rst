@@ -7,11 +7,15 @@ failing case, its severity, the fix now in the Annecy-TDS specification or the
 reason for none, and the run or script that covers it. Testbench runs are those
 listed in the specification, section Verification plan, and unit testbench
 cases are those of the unit's own section. Rows S1 to S6 come from a
-second review of the plan. A row is marked covered only when its run has passed.
+second review of the plan, and row R16 from the first synthesis, which measured
+the design against the plan's sizes. A row is marked covered only where its run
+was done in full and passed, and the status names that run. Run names such as
+synth-1 and ci-1 are those of the project's run table. Parts that need routing,
+a clock tree or sign-off stay planned.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 30 14 5
+   :widths: 5 34 7 28 14 12
 
    * - ID
      - Failing case
@@ -31,7 +35,7 @@ second review of the plan. A row is marked covered only when its run has passed.
      - ``lane_back_tb`` cases ``band_b`` and ``band_cd`` against the model,
        ``detector_bands``, and the model's error table in the specification
        (Lane back end, Error against ideal detectors)
-     - planned
+     - covered (``detector_bands``, ``lane_back_tb``)
    * - R2
      - At N = 64 and overlap 4, entries 60 to 63 receive lane 0 bins 60 to 63,
        which are negative frequencies, and lane 1 bins 0 to 3. The two are 61 to
@@ -40,7 +44,7 @@ second review of the plan. A row is marked covered only when its run has passed.
      - The drain reads bins in frequency order (b XOR N/2), and the merge
        indexes by that order.
      - ``overlap_tone``
-     - planned
+     - covered (``overlap_tone``)
    * - R3
      - The host writes N = 64 for lane 1 during a dwell at 256. The drain of
        that dwell runs after the write, so the merge maps 256 bins with N = 64
@@ -49,7 +53,7 @@ second review of the plan. A row is marked covered only when its run has passed.
      - Each result word carries its N code and dwell number, and the overlap is
        latched for each trace.
      - ``resolution_change``, and ``top_data_tb`` case ``control_change``
-     - planned
+     - covered (``resolution_change``, ``top_data_tb``)
    * - R4
      - At overlap 0 a trace is 256 points and a header, 257 words. Waiting for
        room for a whole trace in the 256-word buffer never ends, and the lanes
@@ -57,7 +61,7 @@ second review of the plan. A row is marked covered only when its run has passed.
      - high
      - The trace is copied into the buffer word by word as room appears.
      - ``host_stall``, and ``top_data_tb`` case ``overlap0_stall``
-     - planned
+     - covered (``host_stall``, ``top_data_tb``)
    * - R5
      - Lane 0's east slot 0 carries stream 1 at the height of its west slot 1,
        but lane 1 takes it at the height of west slot 0. 93 stream and 198
@@ -65,9 +69,10 @@ second review of the plan. A row is marked covered only when its run has passed.
      - medium
      - East slot s lies at the height of west slot s, and the one-slot shift is
        made inside the station.
-     - bus table script on the routed database, showing each hop straight and
+     - floorplan check (east pins at the height of their west pins), and the
+       bus table script on the routed database, showing each hop straight and
        on one layer
-     - planned
+     - pin heights covered (ci-1), routed hops planned
    * - R6
      - Back-to-back dwells at N = 256 leave the drain no SRAM cycles, so the
        first frame of dwell d + 1 reads the state of dwell d and reports the
@@ -81,7 +86,8 @@ second review of the plan. A row is marked covered only when its run has passed.
      - ``short_dwells``, ``resets``, ``lane_back_tb`` cases ``drain`` and
        ``reset``, ``top_data_tb`` case ``bypass``, and netlist runs from random
        register states
-     - planned
+     - covered on RTL (``short_dwells``, ``resets``, ``lane_back_tb``,
+       ``top_data_tb``), netlist runs planned
    * - R7
      - A dwell with no whole frame, or one whose drain was fully overrun, yields
        no result word. The sequencer waits, and the next dwell's words close it
@@ -93,7 +99,7 @@ second review of the plan. A row is marked covered only when its run has passed.
        numbers to its queue of step numbers and counts dropped traces.
      - ``short_dwells`` and ``host_stall``, checking step numbers and counters,
        and ``top_data_tb`` case ``dropped``
-     - planned
+     - covered (``short_dwells``, ``host_stall``, ``top_data_tb``)
    * - R8
      - A core reset alone returns lane 2 to its default N while the register
        copy still reads 64, and a register reset alone does the opposite. A
@@ -105,7 +111,7 @@ second review of the plan. A row is marked covered only when its run has passed.
        request is acknowledged.
      - ``resets``, and ``top_control_tb`` (each reset alone, and 32 register
        resets 8 to 15 ns after the request)
-     - planned
+     - covered (``resets``, ``top_control_tb``)
    * - R9
      - A lane at N = 256 switched to 64 across a gap of 191 cycles or less sends
        the old dwell's last frame and the new dwell's first frame into stage 3 in
@@ -114,7 +120,7 @@ second review of the plan. A row is marked covered only when its run has passed.
      - A dwell start that changes N flushes the bypassed stages and marks the
        previous dwell as overrun.
      - ``resolution_change``
-     - planned
+     - covered (``resolution_change``)
    * - R10
      - Top registers clocked at the lanes' mean arrival (about 4.5 ns) leave
        ``res_data`` 2.1 ns short of the 7.5 - 4.0 ns budget when measured from
@@ -134,9 +140,9 @@ second review of the plan. A row is marked covered only when its run has passed.
      - Each lane edge holds a 64x64 against the edge, a 30 um pin channel with
        its read registers, then the two-port facing the central band. The outer
        SRAM's nets leave through the side gaps.
-     - lane placement and global route with no overflow at the stacks, and the
-       layout picture
-     - planned
+     - floorplan check (SRAM places, orientations and pin channels), the lane's
+       global route with no overflow at the stacks, and the layout picture
+     - stacks covered at placement (ci-1), global route planned
    * - R12
      - An SRAM against the lane's south edge covers its middle on Metal1 to
        Metal4, so ``clk`` and the test pins placed there have no route north.
@@ -144,7 +150,7 @@ second review of the plan. A row is marked covered only when its run has passed.
      - The lane's south pins sit in the side gap at its south-west corner,
        where the corridor taps meet them.
      - floorplan check script (pin sides) and the clock tree run
-     - planned
+     - pin sides covered (ci-1), clock tree planned
    * - R13
      - With 4.9 ns of insertion, 4.1 ns of it unshared between lanes, 5% early
        and late derates add about 0.41 ns to the 0.45 ns nominal skew, giving
@@ -161,11 +167,11 @@ second review of the plan. A row is marked covered only when its run has passed.
        49.4%, not 52%.
      - medium
      - Utilization is taken over the whole core, channels and corridor
-       included, giving about 4,190 x 1,396 um with a narrower top column whose
-       SRAMs are turned.
-     - utilization script at the first floorplan, and the outline fixed at RTL
+       included, with a narrower top column whose SRAMs are turned. The outline
+       itself was later derived again from measured areas (R16).
+     - floorplan check (utilization) at placement, and the outline fixed at RTL
        freeze
-     - planned
+     - utilization covered (ci-1), freeze planned
    * - R15
      - With a data register, a two-entry FIFO and a registered acknowledge, the
        credit loop is three to four cycles, so a link carries at most two words
@@ -174,7 +180,22 @@ second review of the plan. A row is marked covered only when its run has passed.
      - The receiver FIFO holds three words.
      - ``lane_link_tb``, four stations chained with a word taken every cycle at
        the west end, measuring one word a cycle on every slot
-     - planned
+     - covered (``lane_link_tb``)
+   * - R16
+     - The plan's 19,000 cells a lane was 2.3 times too low. The first synthesis
+       gave 43,375 cells (687,532 um2 of cells, 0.981 mm2 with the SRAMs), and
+       the top's own logic 0.484 mm2 with its SRAMs. The outline at 4,190 x
+       1,396 um would have run at about 75% (4 x 0.981 + 0.484 = 4.41 mm2 in
+       5.85 mm2), not 52%.
+     - high
+     - The outline is derived again from the measured areas at 52% and 3:1:
+       core 5,148.96 x 1,716.12 um, lanes 1,135.20 x 1,685.88 um, top column
+       547.68 um. It is fixed at RTL freeze from the areas measured then.
+       ``MAX_POINTS`` stays at 256, since 128 saves only 2% of the lane's
+       cells.
+     - synth-1 (measured sizes), ci-1 (placement at 55.7% in the lane and
+       53.7% in the top), and the floorplan check
+     - covered (synth-1, ci-1)
    * - S1
      - At N = 256 (1.92 us frame) with a 160 ms constant and p = 9, the average
        takes only one frame in 512. A pulse in one frame of 512 reads A or 0
@@ -183,7 +204,7 @@ second review of the plan. A row is marked covered only when its run has passed.
      - The average updates in every frame with dithered rounding. Only
        discharge and meter update once every 2^p frames.
      - ``detector_pulses``, and the pulse row of the model's error table
-     - planned
+     - covered (``detector_pulses``)
    * - S2
      - After a host stall a lane skips dwell 3. The word that closes dwell 3 is
        queued behind the held results of dwell 4, which wait for the trace of
@@ -192,7 +213,7 @@ second review of the plan. A row is marked covered only when its run has passed.
      - Any word with a later dwell number closes every earlier dwell of its
        lane as soon as it reaches the top, even while it is held.
      - ``host_stall``, and ``top_data_tb`` case ``skipped_dwell``
-     - planned
+     - covered (``host_stall``, ``top_data_tb``)
    * - S3
      - The quasi-peak reading is the meter's final value, not its maximum over
        the dwell. A burst in the first 100 ms of a 1 s dwell reads about 30 dB
@@ -201,7 +222,7 @@ second review of the plan. A row is marked covered only when its run has passed.
      - The 64 bits a bin hold the dwell's maxima of meter and average, and the
        drain sends those.
      - ``detector_pulses``, and the burst row of the model's error table
-     - planned
+     - covered (``detector_pulses``)
    * - S4
      - Points that no reading reached carry readings from an earlier trace. With
        lane 2 disabled at overlap 0, points 128 to 191 repeat the last trace in
@@ -210,7 +231,7 @@ second review of the plan. A row is marked covered only when its run has passed.
      - Every point whose written flag is clear is sent with zero readings, and
        the flag is bit 62 of the point word.
      - ``lane_disable``, and ``top_data_tb`` case ``unwritten_points``
-     - planned
+     - covered (``lane_disable``, ``top_data_tb``)
    * - S5
      - A dwell that starts during the configuration replay after a reset runs
        with some lane registers replayed and the rest still at their reset
@@ -219,7 +240,7 @@ second review of the plan. A row is marked covered only when its run has passed.
      - New dwells are blocked ahead of the deskew until the replay's last write
        has reached its lane.
      - ``resets``, and ``top_control_tb`` (dwell start during the replay)
-     - planned
+     - covered (``resets``, ``top_control_tb``)
    * - S6
      - A core reset between a step number and its start marker empties the step
        queue. The start marker then takes the next step number given, and every
@@ -228,4 +249,4 @@ second review of the plan. A row is marked covered only when its run has passed.
      - Each step number precedes its start marker, and a start marker is
        blocked until a step number waits.
      - ``resets``, and ``top_control_tb`` (step number before a core reset)
-     - planned
+     - covered (``resets``, ``top_control_tb``)

@@ -1,14 +1,19 @@
 Integration notes
 =================
 
-``emi_scan`` is a hard block of about 4,231 x 1,440 um that fills the strip
-between the channelizer and the acquisition memory controller. The channelizer
-abuts its west edge and feeds it four decimated subband streams and the dwell
-control. The merged traces leave through a 64-bit valid/ready link on the north
-edge, toward the host interface across the die, and the host configures the block
-through a register port beside it. The east edge carries no signal pins. The
-chip has one instance of the block. The outline is an estimate until the first
-synthesis and is fixed at RTL freeze.
+``emi_scan`` is a hard block that fills the strip between the channelizer and
+the acquisition memory controller. Its die is 5,189.28 x 1,761.48 um, a core of
+5,148.96 x 1,716.12 um inside a supply ring (20.16 um wide on the west and east
+sides, 22.68 um on the south and north sides). The channelizer abuts its west
+edge and feeds it four decimated subband streams and the dwell control. The
+merged traces leave through a 64-bit valid/ready link on the north edge, toward
+the host interface across the die, and the host configures the block through a
+register port beside it. The east edge carries no signal pins. The chip has one
+instance of the block.
+
+The outline was derived from the areas measured by synthesis, at 52%
+utilization and 3:1. It is fixed at RTL freeze from the areas measured then, so
+the figures here can still change by a few percent until that point.
 
 The ports, registers and word formats are given in the Interface document. The
 block's function and floorplan are given in the Annecy-TDS specification.
@@ -16,57 +21,65 @@ block's function and floorplan are given in the Annecy-TDS specification.
 Ports by edge
 -------------
 
+Positions are pin centres from the die's south-west corner. West pins are on
+Metal3, north and south pins on Metal2.
+
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
      - Pins
+     - Position (um)
      - Clock
-     - Budget
-   * - south-west corner
+     - Budget, max (min)
+   * - west, beside the corridor
      - ``clk``, ``rst_n``
      - 2
+     - y = 32.16 and 40.80
      -
      - ``rst_n`` asynchronous
    * - west
      - ``smpK_i[13:0]``, ``smpK_q[13:0]``, ``smpK_valid``, ``smpK_dwell[1:0]``
-       for K = 0 to 3
-     - 124
+       for K = 0 to 3, then ``dwl_valid``, ``dwl_last``, ``dwl_step[15:0]``
+     - 124 + 18
+     - y = 90.24 to 496.32, 2.88 apart
      - ``clk``
-     - input 3.3 ns
-   * - west
-     - ``dwl_valid``, ``dwl_step[15:0]``, ``dwl_last``
-     - 18
-     - ``clk``
-     - input 3.3 ns
-   * - north, x < 620 um
-     - ``res_valid``, ``res_data[63:0]`` out, ``res_ready`` in
+     - input 3.3 ns (-0.2 ns)
+   * - north
+     - ``res_valid``, ``res_ready``, ``res_data[63:0]``
      - 66
+     - x = 30.24 to 248.64, 3.36 apart
      - ``clk``
-     - input and output 4.0 ns
-   * - north, x < 620 um
-     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[15:0]``,
-       ``reg_wdata[31:0]`` in, ``reg_ack``, ``reg_rdata[31:0]`` out
+     - input and output 4.0 ns (0.0 ns)
+   * - north
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_ack``,
+       ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
      - 85
+     - x = 252.00 to 534.24, 3.36 apart
      - ``reg_clk``
-     - input and output 22 ns
+     - input and output 22 ns (0.0 ns)
    * - south, below the top column
-     - ``scan_en``, ``test_mode``, ``scan_in[17:16]``, ``scan_out[17:16]``
+     - ``scan_en``, ``test_mode``, ``scan_in[16]``, ``scan_out[16]``,
+       ``scan_in[17]``, ``scan_out[17]``
      - 6
+     - x = 100.32 to 114.72, 2.88 apart
      - ``clk``, ``reg_clk`` for chain 17
      - by mode, see the specification
    * - south, below lane k
      - ``scan_in[4k + 3:4k]``, ``scan_out[4k + 3:4k]``
      - 8 a lane
+     - below the lane's own scan pins
      - ``clk``
      - by mode, see the specification
 
-Every input budget is the delay that the driving block takes after the clock
-edge, and every output budget is the time that the receiving block needs before
-the next edge. The minimum delays, and the drivers and loads assumed at each
-port, are given in the Annecy-TDS specification, section Port budgets, drivers
-and loads.
+All north pins lie above the top column, which spans x = 20.16 to 567.84 um of
+the die. Every input budget is the delay that the driving block takes after the
+clock edge, and every output budget is the time that the receiving block needs
+before the next edge. Not every minimum delay is 0 ns: the west inputs have
+-0.2 ns. The minimum delays, and the drivers and loads assumed at each port, are
+derived in the Annecy-TDS specification, section Port budgets, drivers and
+loads.
 
 The budgets count from the mean arrival of the clock at the block's registers,
 not from the clock port, because that is the time at which the block's port
@@ -133,10 +146,10 @@ again, and each lane takes it at its next dwell start.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop, and every clock gate has a test enable.
-There are 18 chains. Chains 4k to 4k + 3 lie in lane k, chain 16 holds the top's
-core registers and chain 17 the register domain. The chain lengths are given
-here after scan insertion.
+Every flip-flop is a scan flip-flop, and the test enable of every clock gate is
+``scan_en``. There are 18 chains, stitched by the flow after the first global
+placement. Chains 4k to 4k + 3 lie in lane k, chain 16 holds the top's core
+registers and chain 17 the register domain.
 
 .. list-table::
    :header-rows: 1
@@ -159,15 +172,47 @@ register is controlled by scan. ``scan_in`` and ``scan_out`` are timed against
 the shift clock of their chain's domain, with the budgets given in the
 specification together with the other ports.
 
+The chain lengths below are those of the placement of run ci-1. They follow the
+RTL and will move until it is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops a chain
+   * - 4k, 4k + 2 (each lane k)
+     - ``clk``
+     - 1,920
+   * - 4k + 1, 4k + 3 (each lane k)
+     - ``clk``
+     - 1,921
+   * - 16
+     - ``clk``
+     - 2,469
+   * - 17
+     - ``reg_clk``
+     - 593
+
+The longest chain, 16, needs 2,469 shift cycles, about 99 us at 25 MHz.
+
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its supply pins are the
-ring and straps of the top level on TopMetal1 and TopMetal2, and the chip's grid
-connects to them. The SRAMs' array supply is tied to ``VDD`` inside the block. The static IR
-drop limit of 3% per rail counts from these pins, so the chip's own drop up to
-them is outside it. Signals use Metal1 to Metal5, and TopMetal1 and TopMetal2
-carry power only.
+top level's ring and straps on TopMetal1 and TopMetal2. The ring is 5 um wide on
+each layer with 2 um spacing, 4.5 um outside the core, and the TopMetal2 straps
+are 5 um wide and run east-west across the whole block at a pitch of 37.8 um.
+The chip's grid connects to them. The SRAMs' array supply is tied to ``VDD``
+inside the block. The static IR drop limit of 3% per rail counts from these
+pins, so the chip's own drop up to them is outside it. Signals use Metal1 to
+Metal5, and TopMetal1 and TopMetal2 carry power only.
+
+Clock gating is not complete. Some registers have no gate and keep a
+multiplexer on their enable, most of them the link receivers' FIFO entries in
+the top, whose enables arrive too late for a gate. They are clocked in every
+cycle and add to the block's clock power. The figures are given in the
+Annecy-TDS specification, section Clock gating.
 
 Hand-off views
 --------------

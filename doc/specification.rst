@@ -73,28 +73,77 @@ without gaps.
 Levels and sizes
 ~~~~~~~~~~~~~~~~
 
-The cell counts are estimates until the first synthesis measures them. The
-sizing parameter is ``MAX_POINTS``, the largest transform length. 256 is planned
-and 128 is accepted. It is set after the first synthesis to come nearest the
-lane estimate, and per-lane throughput does not depend on it. At 128 the first
-FFT stage and its 64x64 SRAM are left out, and the figures below, which are for
-256, drop by one SRAM a lane.
+The sizes below are measured by synthesis at the slow corner with the functional
+constraints, the lane as a black box in the top. The plan estimated 19,000 cells
+a lane and 13,000 for the top's own logic. The lane came out 2.3 times larger
+(43,375 cells in run synth-1), and grew to 46,950 as its RTL was completed and
+its enables were turned into clock gates (run synth-3). The lane is bound by its
+flip-flops, which take about half of its cell area before scan flip-flops
+replace them: the FFT's flip-flop delay lines alone hold 2,016 bits, the
+detector pipeline 1,025 and the result stations 865. The top's own logic came
+out at about 10,600 cells, below its estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cells (estimate)
+     - Run
+     - Cells
+     - Registers
+     - Cell area (um2)
      - SRAMs
-   * - ``emi_lane``
+   * - ``emi_lane``, plan
+     -
      - 19,000
-     - 2 x RM_IHPSG13_1P_64x64_c2_bm_bist, 2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-   * - ``emi_scan``, own logic
+     -
+     -
+     - 4
+   * - ``emi_lane``
+     - synth-1
+     - 43,375
+     - 6,662
+     - 687,532
+     - 4
+   * - ``emi_lane``, ``MAX_POINTS`` = 128
+     - synth-2
+     - 42,453
+     - 6,511
+     - 672,807
+     - 3
+   * - ``emi_lane``, completed, with clock gates
+     - synth-3
+     - 46,950
+     - 7,682
+     - 770,351
+     - 4
+   * - ``emi_scan`` own logic, plan
+     -
      - 13,000
-     - 1 x RM_IHPSG13_1P_256x48_c2_bm_bist, 2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-   * - whole block
-     - 89,000
-     - 19
+     -
+     -
+     - 3
+   * - ``emi_scan`` own logic
+     - synth-1
+     - 10,583
+     - 3,020
+     - 220,697
+     - 3
+   * - ``emi_scan`` own logic, with clock gates
+     - synth-3
+     - 10,634
+     - 3,062
+     - 222,745
+     - 3
+
+The whole block holds 4 x 46,950 + 10,634 = 198,434 cells and 19 SRAMs after
+synthesis, against the 89,000 cells of the plan.
+
+The sizing parameter is ``MAX_POINTS``, the largest transform length, 256 or
+128. At 128 the first FFT stage and its 64x64 SRAM are left out, and per-lane
+throughput does not change. At 128 the lane had 42,453 cells, only 2% fewer
+than at 256, and 2% less cell area (run synth-2), because the flip-flops that
+remain are the same. That is too little to be worth the halved resolution, so
+``MAX_POINTS`` stays at 256.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +166,7 @@ FFT stage and its 64x64 SRAM are left out, and the figures below, which are for
      - 0.0708
      - overlap merge, one 48-bit entry a point
 
-With about 18 um2 a cell, the areas are:
+With the cell areas of run synth-3, the levels hold:
 
 .. list-table::
    :header-rows: 1
@@ -127,19 +176,19 @@ With about 18 um2 a cell, the areas are:
      - SRAMs (mm2)
      - Total (mm2)
    * - ``emi_lane``
-     - 0.342
+     - 0.770
      - 2 x 0.0505 + 2 x 0.0963 = 0.294
-     - 0.636
+     - 1.064
    * - ``emi_scan``, own logic
-     - 0.234
+     - 0.223
      - 0.0708 + 2 x 0.0963 = 0.263
-     - 0.497
+     - 0.486
    * - whole block
-     - 4 x 0.342 + 0.234 = 1.602
+     - 4 x 0.770 + 0.223 = 3.304
      - 4 x 0.294 + 0.263 = 1.437
-     - 3.04
+     - 4.741
 
-The outline derived from these figures is given in `Floorplan`_.
+The outline derived from the measured areas is given in `Floorplan`_.
 
 Clocks, resets and modes
 ------------------------
@@ -167,9 +216,8 @@ fast_1p32V_m55C library stands in at the fast corner.
 
 In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and
 each clock port carries a 25 MHz shift clock. Every flip-flop is a scan
-flip-flop, and every register with an enable sits behind a clock gate with a test
-enable (sg13g2_slgcp_1, through the ``clock_gate`` wrapper). The 18 scan chains
-are listed with the scan ports in the integration notes.
+flip-flop. The 18 scan chains are listed with the scan ports in the integration
+notes.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each is
 synchronized once in the top level by a two-stage synchronizer (``reset_sync``).
@@ -181,6 +229,38 @@ port accepts a transfer while the logic behind it is in reset. After either rese
 ends, the whole configuration is sent again to the lanes and the merge before the
 first request is acknowledged. The reset pipeline, what each reset does alone and
 the replay are specified in `Top-level control`_.
+
+Clock gating
+~~~~~~~~~~~~
+
+Synthesis turns register enables into clock gates (sg13g2_slgcp_1, the cell of
+the ``clock_gate`` wrapper). The test enable of every gate is ``scan_en``,
+connected by the flow after the floorplan. Every gate is then open while the
+tester shifts and follows its own enable in capture (see `Port budgets, drivers
+and loads`_). Run synth-3 gated the enables as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gates
+     - Enable bits gated
+     - Enable bits without a gate
+   * - ``emi_lane``
+     - 961
+     - 7,403 of 7,469
+     - 66 in sets too small for a gate
+   * - ``emi_scan``, own logic
+     - 180
+     - 1,309 of 2,228
+     - 827 whose enables arrive too late for a gate, 92 in sets too small
+
+The registers without a gate keep a multiplexer on their input and are clocked
+in every cycle. This is a known deviation from the requirement of clock gating
+throughout. Most of it is in the top: 784 of the 827 late bits are the FIFO
+entries of the four link receivers, whose write enables are decoded from lane
+0's result outputs and arrive too late in the cycle to meet a gate's enable
+setup.
 
 Streams, dwells and traces
 --------------------------
@@ -410,8 +490,9 @@ each lane's first window register is:
 The limit is 5 cycles, and stream 3 needs exactly five registers with no deskew
 at all, so the bound has no spare cycle and cannot be pipelined further. Each of
 the five steps is a single-cycle register-to-register path. The longest are the
-hop from one lane's station to the next, about one lane pitch (898 um), and the
-path from the input register of stream 3 to lane 0's station, about 620 um.
+hop from one lane's station to the next, about one lane pitch (1,155 um), and
+the path from the input register of stream 3 across the top column (548 um) to
+lane 0's station.
 
 Floorplan
 ---------
@@ -420,89 +501,133 @@ Outline
 ~~~~~~~
 
 Utilization is the synthesized standard-cell area plus the SRAM area over the
-whole core, channels and corridor included. The block holds 3.04 mm2 (see
-`Levels and sizes`_), so at the starting utilization of 52% the core is
-3.04 / 0.52 = 5.85 mm2. A 3:1 rectangle of that area is 4,188 x 1,396 um,
-rounded to 4,190 x 1,396 um. These are estimates until the first synthesis
-measures the areas, and the outline is fixed at RTL freeze from the measured
-figures.
+whole core, channels and corridor included. The outline is derived from measured
+areas by ``scripts/outline.py`` at 52% and 3:1, on the placement grid of 0.48 um
+sites and 3.78 um rows. The south corridor is 8 rows (30.24 um) and runs the full
+width, and the three channels between lanes are 42 sites (20.16 um) each. The
+lanes and the top column share the rest at one utilization.
 
-The south corridor is 30 um high (eight rows of 3.78 um) and runs the full width.
-It holds the clock trunk, the reset stations and the ``scan_en`` and
-``test_mode`` buffers. Above it the top column is 620 um wide at the west edge,
-and the four lanes follow with 20 um plain channels between them (40 um at most).
-Channels hold no cells. A lane is then (4,190 - 620 - 3 x 20) / 4 = 877.5 um wide
-and 1,396 - 30 = 1,366 um high, about 877 x 1,366 um, and holds its 0.636 mm2 at
-53%. The top column holds 0.497 mm2 in 0.847 mm2 (59%).
-
-On the placement grid (0.48 um sites, 3.78 um rows) the lane is 1,828 sites by
-361 rows (877.44 x 1,364.58 um), the top column 1,292 sites (620.16 um), each
-channel 42 sites (20.16 um) and the corridor 8 rows (30.24 um). The core is then
-4,190.40 x 1,394.82 um. The die adds about 20 um on each side for the supply
-ring, 4,230.72 x 1,440.18 um in all.
-
-::
-
-   north  res_*, reg_* (x < 620)
-   +----------+-----------+--+-----------+--+-----------+--+-----------+
-   | top      | lane 0    |  | lane 1    |  | lane 2    |  | lane 3    |
-   | column   | 877 x     |ch|           |ch|           |ch|           |
-   | 620 um   | 1,366 um  |  |           |  |           |  |           |
-   +----------+-----------+--+-----------+--+-----------+--+-----------+
-   | south corridor, 30 um: clock trunk, reset stations, scan buffers   |
-   +--------------------------------------------------------------------+
-   clk and rst_n at the south-west corner, scan ports on the south edge
+The outline in the flow was derived from interim syntheses made while the RTL
+was being completed, 1.0247 mm2 a lane (45,106 cells) and 0.4946 mm2 for the
+top, cells and SRAMs together:
 
 .. list-table::
    :header-rows: 1
 
-   * - Region, from the core's south-west corner
+   * - Step
+     - Arithmetic
+     - Result
+   * - content
+     - 4 x 1.0247 + 0.4946
+     - 4.594 mm2
+   * - core area at 52%
+     - 4.594 / 0.52
+     - 8.834 mm2
+   * - core height at 3:1
+     - sqrt(8.834 / 3) = 1,716.0 um, 454.0 rows
+     - 454 rows, 1,716.12 um
+   * - lane height, above the corridor
+     - 454 - 8 = 446 rows
+     - 1,685.88 um
+   * - width for the lanes and the column
+     - 3 x 1,716.12 - 3 x 20.16
+     - 5,087.88 um
+   * - their utilization
+     - 4.594 / (1.68588 x 5.08788)
+     - 53.55%
+   * - lane width
+     - 1.0247 / (0.5355 x 1.68588) = 1,135.0 um
+     - 2,365 sites, 1,135.20 um
+   * - top column width
+     - 0.4946 / (0.5355 x 1.68588) = 547.8 um
+     - 1,141 sites, 547.68 um
+   * - core width
+     - 1,141 + 4 x 2,365 + 3 x 42 = 10,727 sites
+     - 5,148.96 um
+   * - check
+     - 4.594 / (5.14896 x 1.71612), 5,148.96 / 1,716.12
+     - 52.0%, 3.00
+
+The core is therefore 5,148.96 x 1,716.12 um and each lane 1,135.20 x
+1,685.88 um. The netlists of run synth-3 were placed on this outline in run
+ci-1 at 55.7% in the lane and 53.7% over the top's core, because the lane had
+grown by 4% to 1.064 mm2 (see `Levels and sizes`_). The outline is fixed at RTL
+freeze: the script is run once more on the areas measured then, and the result
+is fixed in the flow settings of both levels.
+
+The lane's die is its outline, 1,135.20 x 1,685.88 um. Its rows stop two sites
+short of the west and east edges (a core of 1,133.28 x 1,685.88 um), so that the
+Metal1 rails end inside the die and the supply pins stay on TopMetal1. The
+top's core is the outline derived above. Its supply ring lies outside the core,
+in a margin of 20.16 um on the west and east sides and 22.68 um on the south and
+north sides. The top's die is 5,189.28 x 1,761.48 um. Coordinates below are
+from the core's south-west corner.
+
+::
+
+   north  res_*, reg_*, above the top column
+   +---------+-------------+--+-------------+--+-------------+--+-------------+
+   | top     | lane 0      |  | lane 1      |  | lane 2      |  | lane 3      |
+   | column  | 1,135.20 x  |ch|             |ch|             |ch|             |
+   | 547.68  | 1,685.88 um |  |             |  |             |  |             |
+   +---------+-------------+--+-------------+--+-------------+--+-------------+
+   | south corridor, 30.24 um: clock trunk, reset stations, scan buffers      |
+   +--------------------------------------------------------------------------+
+   clk and rst_n on the west edge at the corridor, scan ports on the south edge
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
      - x (um)
      - y (um)
    * - south corridor
-     - 0 to 4,190.40
+     - 0 to 5,148.96
      - 0 to 30.24
    * - top column
-     - 0 to 620.16
-     - 30.24 to 1,394.82
+     - 0 to 547.68
+     - 30.24 to 1,716.12
    * - ``u_lane0``
-     - 620.16 to 1,497.60
-     - 30.24 to 1,394.82
+     - 547.68 to 1,682.88
+     - 30.24 to 1,716.12
    * - ``u_lane1``
-     - 1,517.76 to 2,395.20
-     - 30.24 to 1,394.82
+     - 1,703.04 to 2,838.24
+     - 30.24 to 1,716.12
    * - ``u_lane2``
-     - 2,415.36 to 3,292.80
-     - 30.24 to 1,394.82
+     - 2,858.40 to 3,993.60
+     - 30.24 to 1,716.12
    * - ``u_lane3``
-     - 3,312.96 to 4,190.40
-     - 30.24 to 1,394.82
+     - 4,013.76 to 5,148.96
+     - 30.24 to 1,716.12
 
-The top column abuts lane 0, so the hop from the top to lane 0 is routed in the
-top's own area. Lanes touch the corridor. The top cannot route over a lane, which
-blocks Metal1 to Metal5, so every east-west signal except those in the corridor
-passes through the lanes.
+The top column abuts lane 0 without a channel, so the hop from the top to lane 0
+is routed in the top's own area. Lanes 1 to 3 each follow a plain channel of
+20.16 um (40 um at most), which holds no cells. Lanes touch the corridor. The
+top cannot route over a lane, which blocks Metal1 to Metal5, so every east-west
+signal except those in the corridor passes through the lanes.
 
 Top column
 ~~~~~~~~~~
 
 The stream input and deskew sit near the west edge. The merge and the result
-buffer sit near the north edge, with a row of cells between them and the
-``res_*`` pins, and the register port lies beside them below the ``reg_*`` pins.
-The three SRAMs are turned (R90), because a 256x32 two-port SRAM is 703 um wide
-and would not fit the column. Turned, they stand 119, 137 and 137 um wide and up
-to 703 um high, hanging from a row of cells below the north edge. They stand side
-by side from the west, the 256x48 first, each with its pins facing east into a
-60 um pin channel, which takes about 593 um of the column's 620 um. The rest of
-the column's logic lies in the pin channels and in the 640 um below the SRAMs.
+buffer sit near the north edge, and the register port lies beside them below the
+``reg_*`` pins. The three SRAMs are turned (R90), because a 256x32 two-port SRAM
+is 703 um wide and would not fit the column. Turned, they stand 118.78, 136.97
+and 136.97 um wide, the 256x48 first from the west, each with its pins facing
+east into a 40 um pin channel. With their pin channels they take x = 9.60 to
+521.61 um of the column. They hang 23 to 27 um below the north edge of the core,
+which leaves rows of cells between them and the ``res_*`` pins: the 256x48
+(596.48 um high) spans y = 1,096.20 to 1,692.68 um, and the two 256x32 (702.83 um
+high) y = 986.58 to 1,689.41 um. The rest of the column's logic lies in the pin
+channels and in the 956 um of the column below the SRAMs.
 
 SRAM stacks in the lane
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 All SRAM signal pins are on Metal2 along one long edge, and an SRAM blocks Metal1
 to Metal4. A 64x64 (784 um) and a 256x32 two-port (703 um) cannot stand side by
-side on an 877 um edge, so each of the lane's north and south edges holds a stack
-of two, every SRAM centred:
+side on one lane edge, so each of the lane's north and south edges holds a stack
+of two, every SRAM centred on the site grid:
 
 .. list-table::
    :header-rows: 1
@@ -511,40 +636,52 @@ of two, every SRAM centred:
      - Content
      - Orientation
    * - 0 to 64.36
-     - RM_IHPSG13_1P_64x64_c2_bm_bist against the south edge
+     - RM_IHPSG13_1P_64x64_c2_bm_bist against the south edge, x = 175.20
      - MX, pins north
    * - 64.36 to 94.50
-     - pin channel with the 64x64's read registers
+     - pin channel with the 64x64's read registers, 30.14 um
      -
    * - 94.50 to 231.47
-     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - RM_IHPSG13_2P_256x32_c2_bm_bist, x = 216.00
      - MX, pins north
-   * - 231.47 to 1,130.22
-     - central band, 899 um high
+   * - 231.47 to 1,451.52
+     - central band, 1,220.05 um high
      -
-   * - 1,130.22 to 1,267.19
-     - RM_IHPSG13_2P_256x32_c2_bm_bist
+   * - 1,451.52 to 1,588.49
+     - RM_IHPSG13_2P_256x32_c2_bm_bist, x = 216.00
      - R0, pins south
-   * - 1,267.19 to 1,300.22
-     - pin channel with the 64x64's read registers
+   * - 1,588.49 to 1,621.52
+     - pin channel with the 64x64's read registers, 33.03 um
      -
-   * - 1,300.22 to 1,364.58
-     - RM_IHPSG13_1P_64x64_c2_bm_bist against the north edge
+   * - 1,621.52 to 1,685.88
+     - RM_IHPSG13_1P_64x64_c2_bm_bist against the north edge, x = 175.20
      - R0, pins south
 
-The two-port SRAMs leave side gaps of about 87 um, and the 64x64s side gaps of
-about 46 um. A pin channel of about 30 um is eight rows, and the 64 read registers
-(18.24 um each) take about 1,170 um of the 6,270 um of row length that it offers
-along the SRAM. The 64x64's nets leave through the pin channel and the side gaps
-beside the two-port SRAM. Stations and the east-west buses use the central band
-on Metal3 and Metal5.
+The two-port SRAMs leave side gaps of about 216 um, and the 64x64s side gaps of
+about 175 um. The two-port SRAMs start on a row boundary, which makes the pin
+channels 30.14 and 33.03 um. Inside the SRAMs' 2 um keep-outs the smaller
+channel holds six rows, and the 64 read registers (16.8 um each as scan
+flip-flops) take about 1,075 um of the 4,700 um of row length along the 64x64.
+The 64x64's nets leave through the pin channel and the side gaps beside the
+two-port SRAM. Stations and the east-west buses use the central band on Metal3
+and Metal5.
+
+Lane pins
+~~~~~~~~~
+
+The west edge holds 429 signal pins and the east edge 332, on Metal3 in the
+central band, 1.92 um apart, which is four tracks of the flow's 0.48 um Metal3
+grid. They are placed slot by slot (31 stream, 2 link control and 64 result pins
+a slot, 97 in all), then the 41 pins of the configuration bus. The west pins
+span 428 x 1.92 = 821.76 um, centred on the lane's height, from y = 432.00 to
+1,253.76 um. Each east pin stands at the height of the west pin of the same slot
+and bit, so every hop is a straight wire across the channel (see `Feedthroughs
+and the shift rule`_).
 
 The lane's south pins (``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
-``scan_in``, ``scan_out``) sit in the side gap at the south-west corner, because
-an SRAM covers the middle of the south edge on Metal1 to Metal4. The west edge
-holds 429 signal pins and the east edge 332, on Metal3 in the central band. At
-1.92 um a pin, slot by slot (31 stream, 2 link control and 64 result pins a slot)
-and then the configuration bus, the west pins take 824 um of the 899 um band.
+``scan_in``, ``scan_out``) are on Metal2, 2.88 um apart, from x = 8.16 to 39.84
+um in the side gap at the south-west corner, because an SRAM covers the middle
+of the south edge on Metal1 to Metal4.
 
 Clocking
 --------
@@ -586,29 +723,48 @@ Hold
 Stations that hop between lanes see the lane-to-lane clock difference as hold.
 The lane budgets therefore give every lane input a minimum delay from the derated
 difference, and the lane fixes hold at its own inputs. The Lane budgets document
-derives those delays and the repair that they need. Hold buffers must stay under
-10% of cell area, which is 34,200 um2 in a lane (about 2,100 sg13g2_dlygate4sd3_1
-of 16.3 um2) and 23,400 um2 in the top. That is nearly six delay cells for each
-of the 364 lane inputs driven from the neighbouring station, against the one or
-two that the lane budgets expect.
+derives those delays and the repair that they need.
+
+Hold buffers must stay under 10% of cell area. At the placement of run ci-1 the
+lane holds 923,931 um2 of cells, scan flip-flops included, so its allowance is
+about 92,400 um2 (about 5,650 sg13g2_dlygate4sd3_1 of 16.33 um2). The top holds
+289,752 um2, an allowance of about 29,000 um2. The lane's allowance is about 15
+delay cells for each of the 364 lane inputs driven from the neighbouring
+station, against the one or two that the lane budgets expect. The hold-buffer
+script measures the share again on the routed design.
 
 Power plan
 ----------
 
-The lane grid uses Metal1 rails and vertical TopMetal1 straps, which are the
-lane's supply pins. The SRAMs' supply pins (``VDD!``, ``VDDARRAY!`` and
-``VSS!``) are vertical Metal4 stripes, and horizontal Metal5 straps across each
-SRAM pick them up and join the TopMetal1 straps. The straps cover both the
-``VDD!`` and the ``VDDARRAY!`` part of each stripe, and both are tied to ``VDD``.
-Metal5 carries no straps in the central band, which keeps it for the east-west
-buses.
+The lane's grid is built from Metal1 rails on every row and TopMetal1 straps,
+3.28 um wide and north-south, at a pitch of 75.6 um for each net. The TopMetal1
+straps are the lane's supply pins, and via stacks join them to the rails at
+every crossing. The SRAMs' supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``)
+are north-south Metal4 stripes. Over each SRAM and its 2 um halo, Metal5 straps
+2.2 um wide every 12.6 um cross those stripes, joined to them below and to the
+TopMetal1 straps above. The straps cover both the ``VDD!`` and the
+``VDDARRAY!`` part of each stripe, and both are tied to ``VDD``.
 
-The top uses TopMetal1 and TopMetal2 for power only. A ring on both layers runs
-round the core, TopMetal1 straps feed the rails of the top column and the
-corridor, and horizontal TopMetal2 straps run across the whole block and join
-each lane's TopMetal1 pins. The top's SRAMs are turned, so their Metal4 supply
-pins run east-west, and TopMetal1 straps at a finer pitch cross them and drop to
-them.
+Metal5 runs east-west in this kit, as Metal1 does. Outside the SRAMs a Metal5
+strap would only repeat the rails and take tracks from the east-west buses.
+Metal5 straps are therefore drawn only over the SRAM stacks, and the central
+band keeps all of its Metal5 for the buses and stations.
+
+The top uses TopMetal1 and TopMetal2 for power only. A ring on both layers, 5 um
+wide with 2 um spacing, lies 4.5 um outside the core, in the margin between the
+core and the die. TopMetal1 straps, 3.28 um wide at a pitch of 75.6 um, feed the
+Metal1 rails of the top column and the corridor, and TopMetal2 straps, 5 um wide
+and east-west at a pitch of 37.8 um, run across the whole block, lanes
+included. Where a TopMetal2 strap crosses a lane's TopMetal1 pin, the two are
+joined.
+
+The top's SRAMs are turned (R90), which makes their Metal4 supply pins run
+east-west. The grid generator draws each layer only in its preferred direction,
+east-west for Metal5, where straps would lie parallel to the turned pins and
+never cross them. The top's SRAMs are instead fed by TopMetal1 straps, 3.28 um
+wide at a pitch of 15.12 um. They cross the pins and reach them through stacked
+vias from TopMetal1 through Metal5 to Metal4, and they are joined to the
+TopMetal2 straps above. Metal5 over the column stays free for signals.
 
 Static IR drop is limited to 3% per rail. The levels' drops add, so the limit is
 shared out as 2.0% in the lane (24 mV of 1.2 V) and 1.0% in the top (12 mV), each
@@ -648,7 +804,7 @@ Targets
      - insertion and skew script
    * - hold buffers
      - under 10% of cell area
-     -
+     - allowance about 92,400 um2 a lane, 29,000 um2 in the top (ci-1)
      - hold-buffer area script
    * - static IR drop
      - 3% per rail
@@ -664,11 +820,11 @@ Targets
      - ``workload`` run
    * - utilization
      - 52% at the start
-     - 52%
-     - utilization script
+     - 52.0% derived, placed 55.7% in the lane and 53.7% in the top (ci-1)
+     - floorplan check script
    * - channels between lanes
      - 40 um
-     - 20 um
+     - 20.16 um
      - floorplan check script
 
 Verification plan
