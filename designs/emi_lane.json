@@ -85,7 +85,8 @@
   "model": "model/block.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

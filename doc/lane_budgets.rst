@@ -121,7 +121,7 @@ placed).
 
 The top drives lane 0 from registers up to 0.64 ns away in clock arrival, so its
 outputs into lane 0 must hold for 0.05 + 0.64 - 0.32 = 0.37 ns after the top's
-mean arrival. Its paths cross the 620 um column, and the top's timing checks them
+mean arrival. Its paths cross the 548 um column, and the top's timing checks them
 against the lane's abstract.
 
 Reset

@@ -1,7 +1,7 @@
 run,date,level,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,cells,note
 synth-1,2026-12-20,emi_lane,46c8468,synthesis,0.16,0.00,,,,687532,43375,"first synthesis of the complete lane RTL (working tree), MAX_POINTS 256; slack is the synthesis estimate; estimate was 19,000 cells"
 synth-1,2026-12-20,emi_scan,46c8468,synthesis,0.02,0.00,,,,220697,10583,"first synthesis of the top, lane as a black box; estimate was 13,000 cells"
-synth-2,2026-12-20,emi_lane,46c8468,synthesis,0.09,0.00,,,,622318,42453,"MAX_POINTS 128: 2% fewer cells and 7% less area, so 256 stays"
+synth-2,2026-12-20,emi_lane,46c8468,synthesis,0.09,0.00,,,,672807,42453,"MAX_POINTS 128: 2% fewer cells and 2% less cell area (three SRAMs, not four), so 256 stays"
 place-lane-1,2026-12-20,emi_lane,d1a17ea,detailed placement,0.409,0.00,-0.715,,,,,"first placement on the outline from measured areas (1108.80 x 1651.86 um); hold before the clock tree"
 place-top-1,2026-12-20,emi_scan,d1a17ea,detailed placement,-3.908,-3532.93,-0.651,,,,,"flow view: test_mode timed on clk into the register domain's clear pins"
 place-top-2,2026-12-20,emi_scan,d1a17ea,detailed placement,-1.365,-3.52,-0.622,,,,,"flow view: scan_en at u_lane3; sign-off view -0.016 at u_lane3/rst_n"

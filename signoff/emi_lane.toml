@@ -20,6 +20,22 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the top's merge memory, for the top-level testbench that tests the lane where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# the merge memory of the top, which the top's testbench around the lane needs
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[decks]
+extra_rules = false
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is in the lane's fixed port list for the top's resets; the lane has no reset or clock bypass that reads it"
+
 # lane budgets, from the lane budgets document
 [[timing.port]]
 name = ["smp_in*", "res_out_ack*", "res_in_valid*", "res_in_data*", "cfg_in_*"]
