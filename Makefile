@@ -227,7 +227,11 @@ clean-flow:
 # landing checks: sign-off's source checks on both levels, the alignment simulation, then the flow
 SIGNOFF_SOURCE := build/signoff-source
 .PHONY: test signoff-source
-test: signoff-source align-verilator ci
+# the flow runs beside the simulations in a make of its own, since the layout flow's steps must run in order
+test:
+	$(MAKE) --no-print-directory ci & flow=$$!; \
+	$(MAKE) --no-print-directory signoff-source align-verilator; status=$$?; \
+	wait $$flow && exit $$status
 
 signoff-source:
 	signoff run signoff/emi_scan.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_SOURCE)/emi_scan -j 8
