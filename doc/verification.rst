@@ -138,12 +138,14 @@ Trace expectations
 The expectation file lists, for each trace, the header and every point word in
 order. A word is normally compared exactly. Three other kinds exist:
 
-* A point of a lane whose drain is overrun (by a host stall, or by dwells too
-  close for the drain) may be cut: the points of that lane must match
+* A point of a lane whose drain is overrun by dwells too close for the drain,
+  while the top takes words, may be cut: the points of that lane must match
   exactly up to some point, then at most one point may hold smaller readings
   (part of its bins), and every later point of the lane must be unwritten with
   zero readings. A cut needs the lane's overrun flag in the header. Such lanes
-  own their points alone (overlap 0), so no other lane hides a cut.
+  own their points alone (overlap 0), so no other lane hides a cut. A drain
+  overrun while the top holds every word is predicted exactly (see
+  `Block model`_) and compared word for word.
 * A core reset mark. At a core reset the trace being sent may be cut short, and
   traces still inside the design are lost, so the testbench skips to the mark.
 * A frame probe of ``workload``: compared exactly, and also recorded for
@@ -191,13 +193,18 @@ core cycles of one run at seed 1.
        cycles in four
      - S1, S3, R1
    * - ``overlap_tone``
-     - 23,261
+     - 26,781
      - N = 64, 64, 128 and 256, overlap 4. One tone on the point shared by
        lanes 0 and 1, 1 and 2, and 2 and 3, stronger in the lower lane, then in
        the upper one. Then three dwells of broadband noise over a tone, at
        three levels, for magnitudes of every size, and one with a window of
        gain up to 2 on full-scale samples, which saturates the window and the
-       twiddles. The host takes about half the words
+       twiddles. Last, a dwell at N = 64 in every lane with a plain window
+       (a0 = 0xFFFF, a1 = a2 = 0) and one clipped tone a frame, 20 frames, each
+       on its own bin, starting at 45 degrees. The levels (7,000 to 16,000) give
+       magnitudes up to 44,796, where both parts of a bin are large, and in 16
+       frames of every lane the fifth digit of the square root leaves a
+       remainder of 32 or more. The host takes about half the words
      - R2
    * - ``resolution_change``
      - 16,074
@@ -220,19 +227,26 @@ core cycles of one run at seed 1.
        dwells without frames that use the other four
      - R6, R7
    * - ``host_stall``
-     - 16,994
+     - 25,974
      - Overlap 0, N = 64, 128, 256 and 64. The host stops before trace 0, so
-       trace 1 (257 words) stays in the copy; dwell 2 drains a few words and is
-       overrun, dwell 3 is skipped behind it and dropped, dwell 4 waits until
-       the host resumes. Host stalls of random length before and after. Step
-       numbers in every header and all counters are checked
+       trace 1 (257 words) stays in the copy and the top holds every later
+       word. Dwell 2 fills the links (6, 9, 12 and 15 readings in lanes 0 to 3)
+       and is overrun, dwell 3 replaces its status words and is dropped, dwell 4
+       waits until the host resumes. Host stalls of random length. Then the
+       host stops again behind two traces. While the top holds, dwell 8 fills
+       the links, and dwells 9 to 11 (30, 100 and 40 samples) end without a
+       frame, except dwell 10 in lanes 0 and 3. Their status words wait
+       behind the stalled drain and replace each other, and dwell 12 overruns
+       dwell 8. Every word of the overrun traces,
+       step numbers in every header and all counters are checked
      - R4, R7, S2
    * - ``lane_disable``
-     - 13,108
+     - 15,874
      - Lane 2 disabled at overlap 8, so its own points are unwritten. A dwell
        with no lane enabled (dropped at once), a dwell where only lane 0 has a
-       frame, one with none, and lane 2 alone at overlap 32 with one sample in
-       three cycles missing. Gaps of invalid cycles. Writes of every bit to
+       frame, one with none, lane 2 alone at overlap 32 with one sample in
+       three cycles missing, and all four lanes with one cycle in four
+       invalid inside the dwell. Gaps of invalid cycles. Writes of every bit to
        read-only, unused and
        limited registers (``CONTROL`` overlap above 32, N code 3), and reads of
        unused addresses
@@ -327,14 +341,29 @@ front end needs to empty. A register write takes effect in the model at the
 the design's order (a lane setting waits for the lane's next dwell start, and
 ``CONTROL`` is written only while no trace is waiting to start).
 
-The back-end model drains through a link that never stalls, while the design's
-drain waits for the merge, which takes one reading every two cycles. So where the
-model finds a drain overrun, the design's drain has sent at most as many bins,
-and where a case overruns a drain on purpose through the host or a short gap, it
-declares the lane's drain as cut or the dwell as skipped. In both cases the
-testbench checks the lane's points by prefix. Every other drain must be complete,
-and the gaps of the cases are chosen for that: at least 2 x R merge cycles after
-the last frame, less the next dwell's first frame time.
+The model runs each lane's back end itself (``Block.run_lane``), with the
+back-end model's detectors, drain, status words, station buffer and west
+receiver. Outside a hold its receiver takes a word in every cycle, while the
+design's drain waits for the merge, which takes one reading every two cycles. So
+where the model finds a drain overrun there, the design's drain has sent at most
+as many bins, and where a case overruns a drain on purpose through a short gap,
+it declares the lane's drain as cut. The testbench checks such a lane's points
+by prefix. Every other drain must be complete, and the gaps of the cases are
+chosen for that: at least 2 x R merge cycles after the last frame, less the next
+dwell's first frame time.
+
+A hold (``Block.hold`` to ``Block.release``) stands for a time in which the top
+takes no word of any lane, because the sequencer waits to start a trace behind
+a full result buffer and copy, and in which every lane's path to the top starts
+empty. The path of lane k then holds exactly 3k + 6 words: two in its own station
+buffer, three in the receiver at the end of each of the k + 1 links, and one in
+the top's head word register. The model's receiver takes the 3k + 1 words beyond
+its own buffer and receiver in a hold and then none, so the order of every lane's
+words, the bins that each overrun drain gets out and the status words that
+replace each other while they wait are exact. Traces of dwells accepted during a
+hold are compared word for word. With lane 0 given one word fewer, ``host_stall``
+fails at point 5 of traces 2 and 7. In lanes 1 and 2 one reading fewer can leave
+the trace unchanged, because the point keeps the largest of its 2 or 4 bins.
 
 The generator also compares the bit-accurate readings of each tone bin in
 ``detector_bands`` with ideal detectors (``lane_back.ideal_readings``) at the
@@ -369,8 +398,9 @@ Results
 -------
 
 Every run passes on the RTL in Verilator 5.046, and so does each run at seeds 2
-to 5. The sign-off command's own bench and coverage checks pass with the ten
-runs listed above.
+to 5. The sign-off command's bench and coverage checks pass with the ten runs
+listed above, and the runs reach 99.1% of the RTL's lines and 97.6% of its
+branches.
 
 .. list-table::
    :header-rows: 1
@@ -378,27 +408,27 @@ runs listed above.
    * - Run
      - Wall time in the sign-off bench (s)
    * - ``workload``
-     - 0.94
+     - 0.77
    * - ``detector_bands``
-     - 0.99
+     - 1.11
    * - ``detector_pulses``
-     - 3.72
+     - 3.64
    * - ``overlap_tone``
-     - 1.22
+     - 1.48
    * - ``resolution_change``
      - 0.61
    * - ``short_dwells``
-     - 1.25
+     - 1.30
    * - ``host_stall``
-     - 0.93
+     - 1.30
    * - ``lane_disable``
-     - 0.66
+     - 0.50
    * - ``resets``
-     - 1.56
+     - 2.04
    * - ``resets``, ``+seed=2``
-     - 2.33
+     - 1.94
    * - total
-     - 14.2
+     - 14.7
 
 The machine was shared with other work, so the times vary by a factor of two or
 so from run to run.
@@ -422,27 +452,58 @@ with ``+bad`` in both. ``bench-broken`` fails on both corrupted expectations.
 Mutants
 ~~~~~~~
 
-The sign-off mutant check catches 25 of 30 mutants over all modules, one short of
-the bar of 26, and meets the bar in control logic. The five survivors over all
-modules change no port under any stimulus the testbench can give:
+The sign-off mutant check (``--only design,bench,mutants``) catches 27 of 30
+mutants over all modules (bar 26) and 19 of 20 in control logic (bar 14), where
+two more were proved equivalent. Without the dwell of large magnitudes in
+``overlap_tone`` it caught 26 of 30.
 
-* ``lane_magnitude_root``, stage 3, bit 5 of the first trial difference stuck at
-  0. With the bit forced to 0 in stage 3 of every lane, ``workload``,
-  ``overlap_tone`` (with broadband noise at three levels) and
-  ``detector_bands`` gave the same traces, so the operands of that stage
-  appear never to set it.
-* ``lane_window``, ``product_a0`` loaded on every valid sample instead of at the
-  dwell's first sample. The register after it loads only at the first sample,
-  and the dwell's coefficients cannot change between the two, so the value that
-  reaches the window is the same.
-* ``top_config`` ``overlap`` and ``lane_registers`` ``charge`` without their
-  reset. After a core reset no dwell starts before the replay has written both.
-* ``top_register_crossing_receive``, ``take`` without the acknowledge term. The
-  core then takes the same transfer in several cycles, which writes the same
-  value again and captures a counter a few cycles later.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
 
-These are logic that the ports do not reach rather than gaps of the testbench.
-The stimulus changes that raised the count from 24 were lane detector constants
-that differ per lane and use every coefficient bit, dwells whose last whole frame
-completes as the dwell ends, a dwell start just after a register write, and a
-core reset in the middle of the replay after another core reset.
+   * - Mutant
+     - Change
+     - Result
+   * - 5
+     - ``lane_magnitude_root``, stage 3 of lane 0, bit 5 of the first trial
+       difference stuck at 0
+     - caught by ``overlap_tone``. The bit is set only when the square root's
+       fifth digit is 1 and leaves a remainder of 32 or more, which needs a
+       magnitude of at least 36,700 (both parts of the bin large). The dwell
+       of clipped tones at 45 degrees gives such magnitudes in 16 frames of
+       every lane. With the mutant the peak reading of trace 8, point 8 falls
+       from 0x9000 to 0x8800
+   * - 15
+     - ``lane_window``, ``product_a0`` of lane 1 loaded in every cycle instead
+       of at a valid first sample
+     - survives, equivalent. Its only reader, ``weight_a0``, loads it in the
+       cycle after a valid first sample, and in that cycle both forms hold
+       the ``dwell_a0`` of that sample, whatever the cycles between samples
+       carry
+   * - 16
+     - ``top_config``, ``overlap`` of the core domain without reset
+     - survives, no port reaches it. The value is used only when a trace
+       starts. A trace needs an accepted dwell, the gate accepts none until the
+       core is configured, and every replay writes ``CONTROL`` first. Host
+       reads of ``CONTROL`` come from the register domain's copy
+   * - 22
+     - ``lane_registers``, ``charge`` of lane 3 without reset
+     - survives, no port reaches it. The value is used only at the lane's dwell
+       start, which follows an accepted start marker and so a whole replay, and
+       the lane registers are never read back through the register port
+   * - 104
+     - ``lane_drain``, ``behind_skipped`` of lane 2 counts the waiting status
+       word as skipped when it moves ahead in the cycle in which a later dwell
+       ends without a frame
+     - survives, no port of ``emi_scan`` reaches it. Only the dwells-skipped
+       field (bits 45:38) of a status word changes, and the top uses only the
+       status bit, the dwell number and the overrun flag of a status word
+       (Annecy-TDS specification, section Dwell sequencer). The order of the
+       words and the dwell that each status word closes do not change
+
+``host_stall`` runs lane 2 (N = 256) through three dwells without a frame
+that end while its drain is held, so that their status words wait in
+``behind`` and replace each other, and then move ahead over the drain's own.
+Its traces, ``OVERRUNS`` and ``DROPPED`` match the model, but the field that
+mutant 104 changes leaves the lane only inside the link. The lane's back-end
+testbench compares whole status words at the lane's ports.

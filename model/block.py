@@ -20,9 +20,13 @@ REG = {
 # frame and the front end's latency
 FLUSH_CYCLES = 600
 
+# words that the path from lane k to the top holds while the top takes none, beyond the
+# back-end model's own buffer and west receiver: a receiver of three entries for each
+# station passed (k of them) and the top's head word register
+HELD_BEYOND_MODEL = (1, 4, 7, 10)
+
 FULL = "full"
 CUT = "cut"
-SKIPPED = "skipped"
 N_CODE = {64: 0, 128: 1, 256: 2}
 
 
@@ -97,6 +101,8 @@ class Block:
         self.replaying = True
         self.set_core(self.snapshot())
         self.cache = None
+        self.holds = []
+        self.held_dwells = set()
 
     def core_release(self):
         self.in_reset = False
@@ -110,10 +116,10 @@ class Block:
         return self.accepted_total
 
     def fate(self, lane, fate, dwell=None):
-        """Declares a drain that the case overruns (CUT) or a dwell that a lane skips.
+        """Declares a drain that the case overruns (CUT) while the top takes words.
 
-        How many bins an overrun drain gets out depends on cycle timing outside the
-        model, so a cut lane's points are checked by prefix in the testbench.
+        How many bins such a drain gets out depends on the merge's timing, which is
+        outside the model, so a cut lane's points are checked by prefix in the testbench.
         """
         if dwell is None:
             dwell = self.accepted_total
@@ -162,7 +168,22 @@ class Block:
         control = self.core["control"]
         self.epoch_dwells.append(top_data.Dwell(number, step, last, (control >> 8) & 0x3F, control & 0xF))
         self.epoch_idents.append(self.accepted_total)
+        if self.holds and self.holds[-1][1] is None:
+            self.held_dwells.add(self.accepted_total)
         self.accepted_total += 1
+
+    def hold(self):
+        """From here the top takes no word of any lane, and every lane's path to it is empty.
+
+        This is the case while the sequencer waits to start a trace behind a full result
+        buffer and copy. Drains of dwells that start inside the hold are exact, overrun or not.
+        """
+        assert not self.in_reset and not (self.holds and self.holds[-1][1] is None)
+        self.holds.append([self.token_count, None])
+
+    def release(self):
+        """The top takes words again, at a rate that does not matter to the dwells held."""
+        self.holds[-1][1] = self.token_count
 
     # lanes
     def lane_configuration(self, lane):
@@ -188,7 +209,72 @@ class Block:
             return []
         stream = self.lane_stream(lane)
         bins, events = lane_front.lane_front(stream, self.lane_configuration(lane), self.max_points)[:2]
-        return lane_back.dwell_words(bins, events, self.lane_registers(lane), self.max_points)
+        schedule, end_cycle = self.lane_schedule(bins, events, lane)
+        # a hold can keep a lane busy after its last bin and event
+        cycles = max(end_cycle, self.token_count) + FLUSH_CYCLES
+        return group_words(self.run_lane(schedule, cycles, HELD_BEYOND_MODEL[lane]))
+
+    def lane_schedule(self, bins, events, lane):
+        """Bins and dwell-end events by cycle, with each dwell's start and constants, as the back end takes them.
+
+        The dwell start is placed N - 1 + front-end latency cycles before the first bin of the
+        dwell's first frame, which holds when the dwell's samples come one a cycle.
+        """
+        registers = self.lane_registers(lane)
+        schedule = {}
+        first_open = False
+        end_cycle = 0
+        merged = sorted(list(bins) + list(events), key=lambda item: (item.cycle, isinstance(item, lane_front.Event)))
+        for item in merged:
+            entry = schedule.setdefault(item.cycle, {})
+            if isinstance(item, lane_front.Event):
+                entry["end"] = lane_back.DwellEnd(item.number, item.n_code, bool(item.flushed), item.frames)
+                first_open = False
+            else:
+                last = bool(item.last)
+                entry["bin"] = lane_back.Bin(item.index, item.magnitude, bool(item.first), last)
+                if item.first and not first_open:
+                    start = item.cycle - (lane_back.points(item.n_code) - 1 + lane_back.FRONT_LATENCY[self.max_points])
+                    values = registers(start)
+                    constants = lane_back.Constants(values[4] & 0xFFFF, values[5] & 0xFFFF, values[6] & 0xFFFF,
+                                                    values[7] & 0xFFFF, values[8] & 0xF)
+                    schedule.setdefault(start, {}).update(dwell_start=True, cfg=constants)
+                first_open = bool(item.first) and not last
+            end_cycle = max(end_cycle, item.cycle)
+        return schedule, end_cycle
+
+    def run_lane(self, schedule, cycles, held_beyond):
+        """The back-end model's words, with a west receiver that takes a word in every cycle outside a hold.
+
+        Inside a hold it takes only as many words as the stations and the top hold beyond the model.
+        """
+        lane = lane_back.LaneBack()
+        words = []
+        pending = sorted(schedule)
+        position = 0
+        cycle = 0
+        passed = 0
+        while cycle < cycles:
+            while position < len(pending) and pending[position] < cycle:
+                position += 1
+            if lane.idle() and cycle not in schedule:
+                if position == len(pending):
+                    break
+                cycle = pending[position]
+                continue
+            ready = True
+            if any(start <= cycle and (end is None or cycle < end) for start, end in self.holds):
+                ready = passed < held_beyond
+                passed += ready and bool(lane.fifo)
+            else:
+                passed = 0
+            item = schedule.get(cycle, {})
+            word = lane.step(cycle, item.get("bin"), item.get("end"), item.get("dwell_start", False),
+                             item.get("cfg"), ready)
+            if word is not None:
+                words.append(word)
+            cycle += 1
+        return words
 
     def lane_registers(self, lane):
         changes = self.config_changes
@@ -200,7 +286,7 @@ class Block:
 
     def outcome(self):
         """Runs the data-path model over the dwells of this core reset that have closed."""
-        key = (self.token_count, len(self.epoch_dwells), repr(self.fates))
+        key = (self.token_count, len(self.epoch_dwells), repr(self.fates), repr(self.holds))
         if self.cache is not None and self.cache[0] == key:
             return self.cache[1]
         words = [[] for _ in range(4)]
@@ -214,19 +300,19 @@ class Block:
                     position += 1
                 ident = self.epoch_idents[position]
                 fate = self.fates.get(ident, {}).get(lane, FULL)
-                if fate == SKIPPED:
-                    continue
                 self.readings[(position, lane)] = readings
                 if fate == CUT:
-                    if not readings:
-                        raise ValueError(f"lane {lane} has no reading to cut in dwell {ident}")
+                    if not readings or status is None:
+                        raise ValueError(f"lane {lane} has no reading or status to cut in dwell {ident}")
                     status |= 1 << 46
 
-                # an overrun drain gets out at most the bins that the model's link takes,
-                # which never stalls, so the design's words are a prefix of these
-                if (status >> 46) & 1 and readings:
+                # outside a hold, an overrun drain gets out at most the bins that the model's
+                # link takes, which never stalls, so the design's words are a prefix of these
+                if status is not None and (status >> 46) & 1 and readings and ident not in self.held_dwells:
                     self.cut.setdefault(position, set()).add(lane)
-                words[lane] += readings + [status]
+
+                # a dwell whose status word a later one replaced has none
+                words[lane] += readings + ([status] if status is not None else [])
                 position += 1
         dwells = list(self.epoch_dwells)
         while True:
@@ -265,3 +351,17 @@ class Block:
                 entry = top_data.point_index(lane, (word >> 48) & 0xFF, (word >> 61) & 3, dwell.overlap)
                 owners[entry].add(lane)
         return owners
+
+
+def group_words(words):
+    """(dwell number, reading words, status word or None) of each dwell that the lane sends, in order."""
+    groups = []
+    for word in words:
+        number = (word >> 56) & 31
+        if not groups or groups[-1][0] != number or groups[-1][2] is not None:
+            groups.append([number, [], None])
+        if word >> 63:
+            groups[-1][2] = word
+        else:
+            groups[-1][1].append(word)
+    return [tuple(group) for group in groups]
