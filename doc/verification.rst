@@ -69,6 +69,9 @@ followed by one argument word.
        d/256, and invalid cycles carry random data and markers
    * - ``IDLE`` n
      - n cycles without valid samples, random data and markers
+   * - ``STRAY`` n, marker
+     - n cycles without valid samples, random data and the given marker on all
+       four streams
    * - ``TONE``, ``SEED``
      - set a stream's tone step, level and noise width, or its noise state
    * - ``STEP`` s, last
@@ -193,7 +196,7 @@ core cycles of one run at seed 1.
        cycles in four
      - S1, S3, R1
    * - ``overlap_tone``
-     - 26,781
+     - 32,981
      - N = 64, 64, 128 and 256, overlap 4. One tone on the point shared by
        lanes 0 and 1, 1 and 2, and 2 and 3, stronger in the lower lane, then in
        the upper one. Then three dwells of broadband noise over a tone, at
@@ -204,17 +207,33 @@ core cycles of one run at seed 1.
        on its own bin, starting at 45 degrees. The levels (7,000 to 16,000) give
        magnitudes up to 44,796, where both parts of a bin are large, and in 16
        frames of every lane the fifth digit of the square root leaves a
-       remainder of 32 or more. The host takes about half the words
+       remainder of 32 or more. Then 40 frames at N = 64 with the plain window
+       and one steady tone a lane at 45 degrees, levels 9,600 to 10,800, whose
+       magnitudes of 36,700 to 38,400 keep the stored quasi-peak charge value
+       between 32,768 and 40,959 in 33 to 37 updates of each lane. The host
+       takes about half the words
      - R2
    * - ``resolution_change``
-     - 16,074
+     - 31,394
      - N of lane 1 and the overlap written while the drain of a dwell at
        N = 256 is in flight. Lane 2 lowered from 256 to 64 across a gap of 100
        cycles, so its last frame is cut and the dwell is marked overrun, then
-       raised again across a gap of 60
+       raised again across a gap of 60. Last, a dwell at N = 64 that stops
+       after 8 samples while N = 256 and new detector times are written and
+       acknowledged, then sees start markers 1 and end markers 3 on cycles
+       without valid, and goes on. The next dwell starts in the cycle after it
+       ends and pauses after its first 100 samples. The first dwell must keep
+       the settings latched at its start, also for its last frame, whose bins
+       reach the detectors after the second dwell's start, and the second must
+       use the new ones. Then a dwell at N = 256 that ends with a whole frame,
+       five dwells of 2 samples at N = 128 that start 136 to 144 cycles after
+       its last sample, and a dwell at N = 64 that starts 193 cycles after it
+       and so cuts nothing. That dwell's first frame is whole while dwell ends
+       of the earlier dwells still wait, so it is dropped and the dwell is
+       marked overrun. Each N is written inside the dwell before
      - R3, R9
    * - ``short_dwells``
-     - 22,308
+     - 30,741
      - Two dwells at N = 256 40 cycles apart, so the first drains only part of
        its bins and the second starts fresh. A dwell of 200 samples (no frame at
        N = 256) and one of 40 (no frame anywhere, dropped). Stray markers 2 and
@@ -224,7 +243,12 @@ core cycles of one run at seed 1.
        that is followed in the next cycle by the dwell that must use them.
        Dwells of 127, 191 and 126 samples, whose last whole frame completes as
        the dwell ends. A fifth waiting step number (``STEP_LOST``), then four
-       dwells without frames that use the other four
+       dwells without frames that use the other four. Last, at N = 256, 128,
+       64 and 256, a dwell whose last frame ends with it, followed within 30
+       cycles by five dwells of 2 samples, and later one followed by six
+       dwells of 1 to 3 samples and at once by a dwell with frames. The dwell
+       ends of each run wait behind the last frame's bins and join one entry
+       of the front end's queue (11 merges in each lane)
      - R6, R7
    * - ``host_stall``
      - 25,974
@@ -334,7 +358,10 @@ model, and writes the command and expectation files::
    python3 tests/cases/gen_bench.py workload   # one case
 
 The model sees a dwell's samples, in order, as tokens, and counts the cycles
-between dwells exactly where the case plays them. Where the testbench waits for
+between dwells exactly where the case plays them. A lane's detector settings for
+a dwell are those of the last start marker before the dwell's first frame, so a
+dwell that waits inside its first frame for a register request keeps the
+settings of its start. Where the testbench waits for
 traces or for register requests, the model takes 600 idle cycles, more than the
 front end needs to empty. A register write takes effect in the model at the
 ``SYNC`` that follows it, and every case places its writes so that this is also
@@ -372,6 +399,16 @@ the average are within 0.8%, and the quasi-peak within 1% at N = 64 and within
 6% at N = 256, where a dwell of 24 frames is short against the slow update. The
 generator fails above 10%.
 
+Three more assertions keep the lane corners that the mutant check found
+untested from drifting away when a case changes. In ``short_dwells`` the model's
+front end of every lane must merge exactly 11 dwell ends into waiting queue
+entries, in ``resolution_change`` it must drop exactly one whole frame in every
+lane, and in ``overlap_tone`` every lane must store a charge value of 32,768 to
+40,959 in at least 20 updates. Each assertion was seen to fail: with the gaps
+of the queue runs 100 times as long, with the last dwell of
+``resolution_change`` started 64 cycles later, and with the tone levels of
+``overlap_tone`` halved.
+
 Running
 -------
 
@@ -399,8 +436,8 @@ Results
 
 Every run passes on the RTL in Verilator 5.046, and so does each run at seeds 2
 to 5. The sign-off command's bench and coverage checks pass with the ten runs
-listed above, and the runs reach 99.1% of the RTL's lines and 97.6% of its
-branches.
+listed above, and the runs reach 99.3% of the RTL's lines (1,625 of 1,637) and
+97.8% of its branches (746 of 763).
 
 .. list-table::
    :header-rows: 1
@@ -408,27 +445,27 @@ branches.
    * - Run
      - Wall time in the sign-off bench (s)
    * - ``workload``
-     - 0.77
+     - 1.01
    * - ``detector_bands``
-     - 1.11
+     - 1.05
    * - ``detector_pulses``
-     - 3.64
+     - 3.62
    * - ``overlap_tone``
-     - 1.48
+     - 1.83
    * - ``resolution_change``
-     - 0.61
+     - 1.56
    * - ``short_dwells``
-     - 1.30
+     - 1.81
    * - ``host_stall``
-     - 1.30
+     - 1.45
    * - ``lane_disable``
-     - 0.50
+     - 0.69
    * - ``resets``
-     - 2.04
+     - 1.67
    * - ``resets``, ``+seed=2``
-     - 1.94
+     - 1.96
    * - total
-     - 14.7
+     - 16.7
 
 The machine was shared with other work, so the times vary by a factor of two or
 so from run to run.
@@ -452,10 +489,17 @@ with ``+bad`` in both. ``bench-broken`` fails on both corrupted expectations.
 Mutants
 ~~~~~~~
 
-The sign-off mutant check (``--only design,bench,mutants``) catches 27 of 30
-mutants over all modules (bar 26) and 19 of 20 in control logic (bar 14), where
-two more were proved equivalent. Without the dwell of large magnitudes in
-``overlap_tone`` it caught 26 of 30.
+The sign-off mutant check (``--only design,bench,mutants``) is run twice, once
+with mutants drawn from the whole design (``signoff/emi_scan.toml``) and once
+with mutants drawn from the lane's RTL only (``signoff/emi_lane.toml``), where
+the same ten runs test the lane in place.
+
+Top level
+^^^^^^^^^
+
+The check catches 27 of 30 mutants over all modules (bar 26) and 19 of 20 in
+control logic (bar 14), where two more were proved equivalent. Without the dwell
+of large magnitudes in ``overlap_tone`` it caught 26 of 30.
 
 .. list-table::
    :header-rows: 1
@@ -507,3 +551,93 @@ that end while its drain is held, so that their status words wait in
 Its traces, ``OVERRUNS`` and ``DROPPED`` match the model, but the field that
 mutant 104 changes leaves the lane only inside the link. The lane's back-end
 testbench compares whole status words at the lane's ports.
+
+Lane
+^^^^
+
+The check catches 26 of 30 mutants over all modules (bar 26) and
+19 of 20 in control logic (bar 14), where two of each were proved
+equivalent. Before the last parts of ``overlap_tone``, ``resolution_change``
+and ``short_dwells`` were added it caught 23 and 15. The mutants that those
+parts catch are listed first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Result
+   * - 1
+     - ``lane_frame_output``, the dwell-end queue never merges a dwell into
+       its last entry
+     - caught by ``short_dwells``. Five dwells without a frame end while the
+       event of the dwell before them waits for its last frame's bins, so the
+       queue needs a fifth entry and the mutant overwrites the waiting one
+   * - 15
+     - ``lane_stream_station``, a start marker counts for the detector
+       without its valid bit
+     - caught by ``resolution_change``. The detector settings change inside
+       a dwell's first frame and start markers without valid follow, so the
+       mutant gives the dwell the new settings
+   * - 26
+     - ``lane_detector``, radix-4 digit 7 of the charge value never selects
+       -2
+     - caught by ``overlap_tone``. The digit is -2 only for a stored charge
+       value of 32,768 to 40,959 (bits 15 to 13 at 100). The charge value
+       follows the magnitude from below, so this needs magnitudes above
+       32,768, which only bins with both parts large reach. The tones at 45 degrees give 33 to
+       37 such updates in every lane, and the quasi-peak readings of trace 9
+       change
+   * - 90, 93, 94
+     - ``lane_detector``, the active average constant or every active
+       constant taken from the pending ones at every bin, or the pending
+       constants loaded in every cycle but the start
+     - caught by ``resolution_change``, for the same dwell as mutant 15 and
+       for the last frame of that dwell, whose bins reach the detectors after
+       the next dwell's start
+   * - 111
+     - ``lane_frame_output``, ``open_flushed`` stuck at 0
+     - caught by ``resolution_change``. The register holds the flag only for
+       a frame dropped behind waiting dwell ends (Annecy-TDS specification,
+       section Changes of N), whose dwell ends later. With the mutant the
+       dwell loses its overrun flag, and ``OVERRUNS`` reads 7 instead of 11
+   * - 6
+     - ``lane_fft_stage``, ``pending`` of stage 6 stuck at 1
+     - survives, no port reaches it. The mutant marks a first sum at every
+       phase equal to the delay, where the output counter of an aligned stage
+       is 0 anyway, and the extra frame starts it passes on fall where the
+       periods of stages 7 and 8 (4 tokens) restart. Only the tokens before the
+       first frame after a reset differ, and they belong to no frame
+   * - 13
+     - ``lane_magnitude``, ``sum_valid`` without reset
+     - survives, no port reaches it. The lane has no clock gate, and its
+       reset, released through a synchronizer, lasts at least two clock edges,
+       at which the reset ``square_valid`` loads 0 into ``sum_valid``
+   * - 21
+     - ``lane_frame_output``, given as bit 2 of the merged entry count stuck
+       at 0
+     - survives, equivalent. The cell changed is the sign bit of a signed
+       3-bit index check against -4 that synthesis adds for
+       ``entry_count[tail]``, and that check holds for every value of the
+       two index bits with either sign bit. The count itself is not changed.
+       ``short_dwells`` merges six dwells into one entry
+   * - 29
+     - ``lane_detector``, bit 0 of the dither step's low half stuck at 1
+     - survives. From the third frame of a dwell the dither grows by about
+       one unit of 2^-24 a frame against the design's, so a rounding changes
+       with a probability of about k x 2^-24 in frame k for each bin. Over the
+       1,024 frames of ``detector_pulses`` that is about two changed roundings
+       a lane, and the model shows none that reaches a reading. A dwell long
+       enough to show it would take longer than every run together
+   * - 101
+     - ``lane_drain``, the status word register ahead never counts as free
+       when empty
+     - survives, and no port of ``emi_scan`` is known to reach it. Where the
+       register is empty the mutant counts the status word's earlier dwells
+       as skipped, which changes only the dwells-skipped field that the top
+       does not use (see mutant 104 of the top level). A waiting word moves
+       ahead in the same cycles in every case traced by hand, because a
+       closing drain always fills the register and a word behind moves when
+       the one ahead is sent, where both forms count it as free. This was not
+       proved

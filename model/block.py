@@ -1,3 +1,5 @@
+import bisect
+
 import numpy as np
 
 from model import lane_back
@@ -209,16 +211,23 @@ class Block:
             return []
         stream = self.lane_stream(lane)
         bins, events = lane_front.lane_front(stream, self.lane_configuration(lane), self.max_points)[:2]
-        schedule, end_cycle = self.lane_schedule(bins, events, lane)
+        starts = [cycle for cycle, (valid, marker, _, _) in enumerate(stream) if valid and marker == 1]
+        schedule, end_cycle = self.lane_schedule(bins, events, lane, starts)
         # a hold can keep a lane busy after its last bin and event
         cycles = max(end_cycle, self.token_count) + FLUSH_CYCLES
         return group_words(self.run_lane(schedule, cycles, HELD_BEYOND_MODEL[lane]))
 
-    def lane_schedule(self, bins, events, lane):
+    def lane_front_stats(self, lane):
+        """Frame and dwell-end counts of the lane's front end since the last core reset."""
+        return lane_front.lane_front(self.lane_stream(lane), self.lane_configuration(lane), self.max_points)[2]
+
+    def lane_schedule(self, bins, events, lane, starts):
         """Bins and dwell-end events by cycle, with each dwell's start and constants, as the back end takes them.
 
-        The dwell start is placed N - 1 + front-end latency cycles before the first bin of the
-        dwell's first frame, which holds when the dwell's samples come one a cycle.
+        The first bin of a dwell's first frame comes N - 1 + front-end latency cycles after the
+        start marker when the dwell's samples come one a cycle, and later when they pause. The
+        dwell start is the last start marker at or before that cycle, and its constants are the
+        registers there.
         """
         registers = self.lane_registers(lane)
         schedule = {}
@@ -234,7 +243,9 @@ class Block:
                 last = bool(item.last)
                 entry["bin"] = lane_back.Bin(item.index, item.magnitude, bool(item.first), last)
                 if item.first and not first_open:
-                    start = item.cycle - (lane_back.points(item.n_code) - 1 + lane_back.FRONT_LATENCY[self.max_points])
+                    latest = item.cycle - (lane_back.points(item.n_code) - 1 + lane_back.FRONT_LATENCY[self.max_points])
+                    position = bisect.bisect_right(starts, latest) - 1
+                    start = starts[position] if position >= 0 else latest
                     values = registers(start)
                     constants = lane_back.Constants(values[4] & 0xFFFF, values[5] & 0xFFFF, values[6] & 0xFFFF,
                                                     values[7] & 0xFFFF, values[8] & 0xF)

@@ -22,6 +22,7 @@ module emi_scan_tb;
   localparam logic [7:0] OP_WRITE_RESET = 8'h11;
   localparam logic [7:0] OP_FIGURE_INTERVAL = 8'h12;
   localparam logic [7:0] OP_FIGURE_MERGE = 8'h13;
+  localparam logic [7:0] OP_STRAY = 8'h14;
 
   // expectation kinds
   localparam logic [7:0] EXP_END = 8'h00;
@@ -232,7 +233,7 @@ module emi_scan_tb;
   endtask
 
   // drive one core cycle, called at the falling edge
-  task automatic drive_cycle(input bit valid, input logic [1:0] marker);
+  task automatic drive_cycle(input bit valid, input logic [1:0] marker, input bit stray = 0);
     for (int k = 0; k < 4; k++) begin
       if (valid) begin
         next_sample(k, smp_i[k], smp_q[k]);
@@ -243,7 +244,7 @@ module emi_scan_tb;
         smp_i[k] = 14'($urandom);
         smp_q[k] = 14'($urandom);
         smp_valid[k] = 1'b0;
-        smp_dwell[k] = 2'($urandom);
+        smp_dwell[k] = stray ? marker : 2'($urandom);
       end
     end
     if (step_pending) begin
@@ -771,6 +772,12 @@ module emi_scan_tb;
         OP_IDLE: begin
           repeat (word[31:0]) begin
             drive_cycle(0, 2'd0);
+            @(negedge clk);
+          end
+        end
+        OP_STRAY: begin
+          repeat (word[31:0]) begin
+            drive_cycle(0, word[33:32], 1);
             @(negedge clk);
           end
         end

@@ -35,6 +35,7 @@ OP_WAIT_TRACES = 0x10
 OP_WRITE_RESET = 0x11
 OP_FIGURE_INTERVAL = 0x12
 OP_FIGURE_MERGE = 0x13
+OP_STRAY = 0x14
 
 EXP_END = 0x00
 EXP_WORD = 0x01
@@ -166,6 +167,11 @@ class Case:
         self.release_model(held)
         if count > held:
             self.model.samples(codes[held:], [lane[held:] for lane in data])
+
+    def stray(self, marker, cycles):
+        """Cycles without valid that carry a marker on every stream, which the design must ignore."""
+        self.emit(OP_STRAY, (marker << 32) | cycles)
+        self.feed_idle(cycles)
 
     def dwell(self, length, density=0):
         self.play(length, DWELL, density)
@@ -784,6 +790,7 @@ def case_overlap_tone():
         check_wide_roots(case, lane, samples[lane])
     gap(case, 40)
     case.wait_traces()
+    large_charge(case, 0x5C0)
     case.read_all()
     case.finish()
     return case
@@ -891,6 +898,8 @@ def case_resolution_change():
     case.dwell(512)
     gap(case, 40)
     case.wait_traces()
+    settings_latched_at_start(case, 0x610)
+    frame_dropped(case, 0x620)
     case.read_all()
     case.finish()
     return case
@@ -997,6 +1006,7 @@ def case_short_dwells():
         fill(case, 10)
     fill(case, 200)
     case.wait_traces()
+    event_queue_runs(case, 0x720)
     case.read_all()
     case.finish()
     return case
@@ -1157,6 +1167,166 @@ def case_detector_pulses():
     case.read_all()
     case.finish()
     return case
+
+
+def merged_dwell_ends(case):
+    return [case.model.lane_front_stats(lane)["merged"] for lane in range(4)]
+
+
+def event_queue_runs(case, number):
+    """Runs of dwells without a frame that end while the event of the dwell before them waits."""
+    points = [256, 128, 64, 256]
+    configure(case, points=points, overlap=0, registers=fast_detectors(points))
+    case.sync()
+    steady_tones(case, points, [30, 70, 40, 200], [5000, 4000, 3000, 6000], noise=5)
+    before = merged_dwell_ends(case)
+
+    # the last frame of each lane ends with the dwell, and five dwells without a
+    # frame end while its bins are sent: their events join the waiting one
+    gap(case, 20, step=number)
+    case.dwell(768)
+    for index in range(5):
+        gap(case, 4, step=number + 1 + index)
+        case.dwell(2)
+    gap(case, 40, step=number + 6)
+    case.dwell(512)
+    gap(case, 40)
+    case.wait_traces()
+
+    # six dwells of one to three samples, and a dwell with frames straight after them
+    gap(case, 20, step=number + 7)
+    case.dwell(1024)
+    for index in range(6):
+        gap(case, 3, step=number + 8 + index)
+        case.dwell(1 + index % 3)
+    gap(case, 3, step=number + 14)
+    case.dwell(768)
+    gap(case, 40)
+    case.wait_traces()
+    for lane, (first, last) in enumerate(zip(before, merged_dwell_ends(case))):
+        print(f"  {case.name} lane {lane}: {last - first} dwell ends merged")
+        assert last - first == 11
+
+
+# charge, discharge, meter and average times in frames that a dwell started under
+# the first settings must not use
+LATE = ((3, 12, 6, 40), (4, 15, 7, 50), (5, 18, 8, 60), (6, 21, 9, 70))
+
+
+def settings_latched_at_start(case, number):
+    """New settings written inside a dwell's first frame, and start markers without valid."""
+    points = [64] * 4
+    configure(case, points=points, overlap=0, registers=fast_detectors(points))
+    case.sync()
+    steady_tones(case, points, [30, 20, 40, 50], [5000, 4000, 3000, 6000], noise=5)
+
+    # the settings are acknowledged before the first frame is whole, and the dwell
+    # keeps those of its start. The next dwell starts as it ends, so its start comes
+    # before the last frame of the first reaches the detectors. It pauses after the
+    # frame has left, so that the first dwell's drain is not overrun
+    wide = [256] * 4
+    late = {}
+    for lane, n in enumerate(wide):
+        late.update(detector_registers(lane, n, LATE[lane]))
+    gap(case, 20, step=number)
+    case.play(8, HEAD)
+    configure(case, points=wide, registers=late)
+    case.sync()
+    case.stray(1, 4)
+    case.stray(3, 2)
+    case.stray(1, 2)
+    case.play(1024 - 8 - 64, BODY)
+    case.step(number + 1)
+    case.play(64, TAIL)
+    steady_tones(case, wide, [120, 80, 160, 200], [5000, 4000, 3000, 6000], noise=5)
+    case.play(100, HEAD)
+    case.idle(800)
+    case.play(924, TAIL)
+    gap(case, 40)
+    case.wait_traces()
+
+
+def frame_dropped(case, number, spacing=136, dwells=5, late=193):
+    """A whole frame that ends while dwell ends of earlier dwells still wait is dropped.
+
+    Dwell A at N = 256 ends with a whole frame. Dwells B at 128 without a frame start
+    spacing cycles after its last sample, while its bins leave, and dwell F at 64
+    starts late cycles after it, which cuts nothing. F's first frame is whole before
+    the events of A and the B dwells have left. F then pauses for the 1,024 readings
+    of A to pass the merge at one every two cycles.
+    """
+    before = [case.model.lane_front_stats(lane)["dropped"] for lane in range(4)]
+    configure(case, points=[256] * 4, overlap=0, registers=fast_detectors([256] * 4))
+    case.sync()
+    steady_tones(case, [256] * 4, [30, 70, 100, 200], [5000, 4000, 3000, 6000], noise=5)
+
+    # N = 128 written inside the first frame of A, and N = 64 inside the last B
+    gap(case, 20, step=number)
+    case.play(8, HEAD)
+    configure(case, points=[128] * 4)
+    case.sync()
+    case.play(512 - 8, TAIL)
+    fill(case, spacing - 2)
+    case.step(number + 1)
+    fill(case, 1)
+    for index in range(dwells):
+        case.play(1, (1, 1, 1))
+        case.step(number + 2 + index)
+        case.play(1, BODY)
+    configure(case, points=[64] * 4)
+    case.sync()
+    case.play(late - spacing - 2 * dwells, BODY)
+    case.play(100, HEAD)
+    case.idle(2400)
+    case.play(156, TAIL)
+    gap(case, 40)
+    case.wait_traces()
+    for lane in range(4):
+        dropped = case.model.lane_front_stats(lane)["dropped"] - before[lane]
+        print(f"  {case.name} lane {lane}: {dropped} frame dropped behind waiting dwell ends")
+        assert dropped == 1
+
+
+def charge_digit_updates(case, lane, samples, points):
+    """Updates of a bin whose stored charge value has bits 15 to 13 at 100."""
+    registers = case.model.registers.lanes[lane]
+    frames = len(samples) // points
+    magnitudes = lane_front.transform_frames(samples[: frames * points], registers, points)
+    constants = lane_back.Constants(*registers[4:9])
+    count = 0
+    for b in range(points):
+        state = lane_back.FRESH
+        for frame in range(frames):
+            v = lane_back.linear(state[1], lane_back.SHORT_MANTISSA) & lane_back.CHARGE_MASK
+            count += frame > 0 and (v >> 13) == 4
+            state = lane_back.update(state, int(magnitudes[frame, b]), frame, lane_back.frame_dither(frame),
+                                     constants)
+    return count
+
+
+def large_charge(case, number):
+    """Tones whose stored charge value v sets radix-4 digit 7 of v (2^16 - d) to -2.
+
+    At 45 degrees on a plain window of gain 2 their magnitudes are 36,700 to 38,400,
+    and the charge value has bits 15 to 13 at 100.
+    """
+    points = [64] * 4
+    registers = fast_detectors(points)
+    for lane in range(4):
+        registers.update({(lane, 1): 0xFFFF, (lane, 2): 0x0000, (lane, 3): 0x0000})
+    configure(case, points=points, registers=registers)
+    case.sync()
+    gap(case, 20, step=number)
+    set_phase(case, 128)
+    for lane, level in enumerate((10400, 10400, 9600, 10800)):
+        tone_bin(case, lane, 64, 8 + 12 * lane, level)
+    samples = recorded_dwell(case, lambda: case.dwell(64 * 40))
+    for lane in range(4):
+        count = charge_digit_updates(case, lane, samples[lane], 64)
+        print(f"  {case.name} lane {lane}: {count} updates with a charge value of 32,768 to 40,959")
+        assert count >= 20
+    gap(case, 40)
+    case.wait_traces()
 
 
 CASE_BUILDERS = {
