@@ -24,7 +24,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan place ci check-floorplan check-cases clean-flow FORCE
+.PHONY: all synth floorplan place final ci check-floorplan check-cases clean-flow FORCE
 all: place
 
 # content stamps
@@ -42,16 +42,18 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOLS) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(1).v) $(EXTRA_$(1))
 RESULTS = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 FLOW_FILES = flow/platform.mk flow/common.mk flow/$(1)/config.mk tools/tools.mk
+BACK_FILES = $(FLOW_FILES) flow/back.mk flow/post_cts.tcl $(PNR_HOOKS) $(wildcard flow/$(1)/back.mk flow/$(1)/clock_*.tcl flow/$(1)/antenna_*.tcl)
 
 # the design files of each level; a trial can point DESIGN_emi_lane elsewhere
 DESIGN_emi_lane ?= designs/emi_lane.json
 DESIGN_emi_scan ?= designs/emi_scan.json
 
-# the top reads the lane as a macro from the abstract of the placed lane
+# the top reads the lane as a macro from the views of the finished lane
 LANE_VIEWS = $(call RESULTS,emi_lane)
 LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS)/,emi_lane.lef emi_lane_slow.lib emi_lane_fast.lib emi_lane_typ.lib)
 EXTRA_emi_scan = LANE_LEF=$(abspath $(LANE_VIEWS)/emi_lane.lef) LANE_SLOW_LIB=$(abspath $(LANE_VIEWS)/emi_lane_slow.lib) \
-  LANE_FAST_LIB=$(abspath $(LANE_VIEWS)/emi_lane_fast.lib) LANE_TYP_LIB=$(abspath $(LANE_VIEWS)/emi_lane_typ.lib)
+  LANE_FAST_LIB=$(abspath $(LANE_VIEWS)/emi_lane_fast.lib) LANE_TYP_LIB=$(abspath $(LANE_VIEWS)/emi_lane_typ.lib) \
+  LANE_GDS=$(abspath $(LANE_VIEWS)/6_final.gds) LANE_INSERTION=$$(awk -f scripts/lane_insertion.awk $(LANE_VIEWS)/emi_lane_slow.lib)
 
 # a stage check in one mode: the flow reads the functional constraints without SIGNOFF_MODE, sign-off
 # with it; the run fails on a fault of the script, an SDC name that matches nothing or an unconstrained
@@ -65,9 +67,11 @@ MODE_ENV_flow =
 MODE_ENV_func = SIGNOFF_MODE=func
 MODE_ENV_shift = SIGNOFF_MODE=shift
 UNMATCHED = \[WARNING STA-[0-9]+\].*(not found|does nothing)|unconstrained endpoints
+stage_kind = $(strip $(if $(filter 3_3_place_gp.odb,$(1)),global,$(if $(filter 3_%,$(1)),legal, \
+  $(if $(filter 4_%,$(1)),clock,$(if $(filter 5_1_grt.odb,$(1)),global_route,routed)))))
 define check_mode
 	$(MODE_ENV_$(4)) ODB=$(2) SDC=constraints/$(1)_$(SDC_FOR_$(4)).sdc PLATFORM_DIR=$(KIT_PLATFORM) \
-	  STAGE_KIND=$(if $(findstring 3_3_place_gp,$(2)),global,legal) \
+	  STAGE_KIND=$(call stage_kind,$(notdir $(2))) \
 	  SLOW_LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS_$(1)) $(VIEW_SLOW_LIBS_$(1))" \
 	  FAST_LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST_LIBS_$(1)) $(VIEW_FAST_LIBS_$(1))" \
 	  $(PNR) -exit flow/check_stage.tcl > $(3).$(4) 2>&1 || { grep -E "FAULT|CHECK|rror" $(3).$(4); exit 1; }
@@ -122,6 +126,37 @@ $(BUILD)/$(1)/stamps/detail_place: $(call RESULTS,$(1))/3_3_place_gp.odb $$(call
 $(call RESULTS,$(1))/3_place.odb: $(BUILD)/$(1)/stamps/detail_place
 	$$(call ORFS,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# clock tree, with timing repaired behind it against the constraints read again
+$(BUILD)/$(1)/stamps/cts: $(call RESULTS,$(1))/3_place.odb $$(call BACK_FILES,$(1)) $(SDC_FLOW_$(1)) FORCE
+	$$(stamp)
+
+$(call RESULTS,$(1))/4_cts.odb: $(BUILD)/$(1)/stamps/cts
+	$$(call ORFS,$(1)) do-4_1_cts do-4_cts
+
+# global route with repair and antenna repair
+$(BUILD)/$(1)/stamps/global_route: $(call RESULTS,$(1))/4_cts.odb $$(call BACK_FILES,$(1)) FORCE
+	$$(stamp)
+
+$(call RESULTS,$(1))/5_1_grt.odb: $(BUILD)/$(1)/stamps/global_route
+	$$(call ORFS,$(1)) do-5_1_grt
+
+# detailed route and fill cells
+$(BUILD)/$(1)/stamps/detail_route: $(call RESULTS,$(1))/5_1_grt.odb $$(call BACK_FILES,$(1)) FORCE
+	$$(stamp)
+
+$(call RESULTS,$(1))/5_route.odb: $(BUILD)/$(1)/stamps/detail_route
+	$$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist and parasitics, then the GDS with the macros' layouts
+$(BUILD)/$(1)/stamps/final: $(call RESULTS,$(1))/5_route.odb $$(call BACK_FILES,$(1)) FORCE
+	$$(stamp)
+
+$(call RESULTS,$(1))/6_final.odb $(call RESULTS,$(1))/6_final.def &: $(BUILD)/$(1)/stamps/final
+	$$(call ORFS,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(call RESULTS,$(1))/6_final.gds: $(call RESULTS,$(1))/6_final.def
+	$$(call ORFS,$(1)) do-gds
+
 # DEF and netlist of a saved stage, for the tools that cannot read the database
 $(call RESULTS,$(1))/%.def: $(call RESULTS,$(1))/%.odb
 	ODB=$$< DEF=$$@ VERILOG=$$(@:.def=.v) $(PNR) -exit flow/write_views.tcl > $$(@:.def=.views.log) 2>&1
@@ -146,7 +181,12 @@ $(BUILD)/$(1)/stage_%.log: $(call RESULTS,$(1))/%.odb flow/check_stage.tcl $(SDC
 $(BUILD)/$(1)/equiv/report.json: $(call RESULTS,$(1))/3_3_place_gp.def $(BUILD)/$(1)/synth/$(1).v scripts/drop_ports.py
 	$$(call equiv_run,$(1),$(call RESULTS,$(1))/3_3_place_gp.v,$(BUILD)/$(1)/equiv)
 
-.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1) equiv-$(1)
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1) equiv-$(1) cts-$(1) \
+  global-route-$(1) route-$(1) final-$(1)
+cts-$(1): $(call RESULTS,$(1))/4_cts.odb
+global-route-$(1): $(call RESULTS,$(1))/5_1_grt.odb
+route-$(1): $(call RESULTS,$(1))/5_route.odb
+final-$(1): $(call RESULTS,$(1))/6_final.gds
 equiv-$(1): $(BUILD)/$(1)/equiv/report.json
 check-floorplan-$(1): $(BUILD)/$(1)/check_floorplan_3_place.log
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
@@ -157,28 +197,50 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# abstract of the placed lane for the top
-# one corner a session, from a copy of the placed database whose constraints leave out the drivers, which
-# name the slow library and would count the clock port's driver into every arc
-$(BUILD)/emi_lane/stamps/abstract: $(call RESULTS,emi_lane)/3_place.odb FORCE
+# views of the finished lane for the top
+# one corner a session, from a copy of the final database whose constraints leave out the drivers, which
+# name the slow library and would count the clock port's driver into every arc. The abstract blocks each
+# layer over the extent of all shapes, and the supply rails and their vias reach 0.3 um past the south
+# edge, so on the signal layers the obstructions past the outline are opened at the pins alone.
+LANE_SIGNAL_LAYERS := Metal2 Metal3 Metal4 Metal5
+$(BUILD)/emi_lane/stamps/abstract: $(call RESULTS,emi_lane)/6_final.odb FORCE
 	$(stamp)
 
-$(LANE_VIEW_FILES) &: $(BUILD)/emi_lane/stamps/abstract
-	cp $(LANE_VIEWS)/3_place.odb $(LANE_VIEWS)/3_views.odb
-	grep -v set_driving_cell $(LANE_VIEWS)/3_place.sdc > $(LANE_VIEWS)/3_views.sdc
-	$(call ORFS,emi_lane) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=slow
-	$(call ORFS,emi_lane) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=fast
-	$(call ORFS,emi_lane) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=typ
+$(LANE_VIEW_FILES) &: $(BUILD)/emi_lane/stamps/abstract scripts/clip_obstructions.py
+	cp $(LANE_VIEWS)/6_final.odb $(LANE_VIEWS)/6_views.odb
+	cp $(LANE_VIEWS)/6_final.spef $(LANE_VIEWS)/6_views.spef
+	grep -v set_driving_cell $(LANE_VIEWS)/6_final.sdc > $(LANE_VIEWS)/6_views.sdc
+	$(call ORFS,emi_lane) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow
+	$(call ORFS,emi_lane) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
+	$(call ORFS,emi_lane) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typ
+	python3 scripts/clip_obstructions.py $(LANE_VIEWS)/emi_lane.lef $(LANE_SIGNAL_LAYERS)
 
 $(BUILD)/emi_scan/stamps/orfs_synth: $(LANE_VIEW_FILES)
+
+# pictures of the finished layouts for the documents
+IMAGE_WIDTH_emi_lane := 400
+IMAGE_WIDTH_emi_scan := 800
+LEVEL_LEFS_emi_lane = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_emi_lane)
+LEVEL_LEFS_emi_scan = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_emi_scan) $(VIEW_LEFS_emi_scan)
+define image_rule
+doc/images/$(1).png: $(call RESULTS,$(1))/6_final.def scripts/layout_image.tcl
+	@mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen LEFS="$$(LEVEL_LEFS_$(1))" DEF=$$< IMAGE=$$@ WIDTH=$(IMAGE_WIDTH_$(1)) \
+	  $(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(BUILD)/$(1)/image.log 2>&1 || { tail $(BUILD)/$(1)/image.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call image_rule,$(level))))
+
+.PHONY: images
+images: doc/images/emi_lane.png doc/images/emi_scan.png
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+final: $(foreach level,$(LEVELS),final-$(level))
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 # continuous integration: the lane through global placement with its checks and its proof, the top placed
-# on the lane's abstract, sign-off's early checks on both, and the floorplan and scan targets
+# on the views of the finished lane, sign-off's early checks on both, and the floorplan and scan targets
 ci: $(BUILD)/emi_lane/stage_3_3_place_gp.log $(BUILD)/emi_lane/equiv/report.json \
     $(BUILD)/emi_lane/early.done $(BUILD)/emi_scan/early.done \
     $(BUILD)/emi_lane/check_floorplan_3_3_place_gp.log $(BUILD)/emi_scan/check_floorplan_3_place.log

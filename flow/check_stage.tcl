@@ -13,9 +13,24 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
+# behind the clock tree the port delays count from the mean clock arrival, and the clocks are propagated
+set stage_kind $::env(STAGE_KIND)
+set ::clock_tree_built [expr {$stage_kind in {clock global_route routed}}]
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage_kind eq "routed"} {
+  set spef [file rootname $::env(ODB)].check.spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+} elseif {$stage_kind eq "global_route"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -77,7 +92,7 @@ if {$open_supplies > 0} {
 }
 # before detailed placement the cells stand off the rows, so only the grid itself is checked, and the
 # placement is not judged
-set legal [expr {$::env(STAGE_KIND) eq "legal"}]
+set legal [expr {$stage_kind ne "global"}]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     set options [expr {$legal ? {-fed_at_ports} : {-fed_at_ports -floorplanning}}]
@@ -97,7 +112,7 @@ set cell_count 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "BLOCK"} {
+  if {[$master getType] ni {BLOCK CORE_SPACER}} {
     incr cell_count
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
@@ -109,6 +124,36 @@ puts "FIGURE setup_worst [format %.3f [sta::worst_slack -max -corner slow]]"
 puts "FIGURE setup_tns [format %.3f [sta::total_negative_slack -max]]"
 puts "FIGURE hold_worst_slow [format %.3f [sta::worst_slack -min -corner slow]]"
 puts "FIGURE hold_worst_fast [format %.3f [sta::worst_slack -min -corner fast]]"
+if {$::clock_tree_built} {
+  # insertion delay from the clock port to registers, memories and hardened blocks, midway between early
+  # and late, and the spread within each group
+  foreach corner {slow fast} {
+    set times {registers {} memories {} blocks {}}
+    foreach pin [concat [all_registers -clock_pins] [get_pins *u_macro/*_CLK]] {
+      with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+      if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        continue
+      }
+      set master [[$block findInst [get_full_name [$pin instance]]] getMaster]
+      set group registers
+      if {[$master getType] eq "BLOCK"} {
+        set group [expr {[string match RM_IHPSG13_* [$master getName]] ? "memories" : "blocks"}]
+      }
+      dict lappend times $group [expr {($early + $late) / 2}]
+    }
+    dict for {group values} $times {
+      if {[llength $values] > 0} {
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts "FIGURE latency_${group}_${corner} [format %.3f $low] to [format %.3f $high], mean [format %.3f $mean],\
+          spread [format %.3f [expr {$high - $low}]]"
+      }
+    }
+  }
+  report_clock_skew
+  report_clock_latency
+}
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -digits 3

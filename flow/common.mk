@@ -32,3 +32,6 @@ export IO_PLACER_V = Metal2
 
 # reports
 export SKIP_REPORT_METRICS = 0
+
+# clock tree, routing and finishing
+include $(FLOW_DIR)/back.mk

@@ -126,7 +126,9 @@ foreach root [dict keys $flops] {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+    # a flop that only holds a constant for another clock's synchronizer stays in its own clock's chain
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"
+        && [clock_root [[[lindex $loads 0] getInst] findITerm CLK]] eq $root} {
       dict set follows [[[lindex $loads 0] getInst] getName] [$inst getName]
     }
   }

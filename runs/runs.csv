@@ -11,3 +11,8 @@ synth-3,2026-12-20,emi_lane,2e6cbb9,synthesis,0.24,0.00,,,,770351,46950,"clock g
 synth-3,2026-12-20,emi_scan,2e6cbb9,synthesis,0.09,0.00,,,,222745,10634,"test_mode given an input delay: 180 gates on 1309 of 2228 enable bits, was 64 on 483"
 ci-1,2026-12-20,emi_lane,2e6cbb9,detailed placement,0.319,0.00,-0.701,,,923931,53068,"CI passed; outline 1135.20 x 1685.88 um, utilization 55.7%; hold before the clock tree"
 ci-1,2026-12-20,emi_scan,2e6cbb9,detailed placement,0.482,0.00,-0.559,,,289752,13661,"CI passed, on the lane's abstract; utilization 53.7% over the whole core"
+route-lane-1,2026-12-20,emi_lane,e1110c6,GDS and sign-off,-0.076,-0.076,-0.078,3 gcell edges over adjusted capacity with free tracks,0 router; DRC not counted,,,"-max_skew 0.08; sign-off FAIL: setup at slow, hold at fast on 29 stream inputs, bench macro list, unread test_mode; run stopped in the extra DRC rules"
+route-lane-2,2026-12-20,emi_lane,0cc44b2,GDS and sign-off,0.421,0.00,0.120,6 gcell edges over adjusted capacity with free tracks,0,978087,57361,"-max_skew 0.05, slew and load margins, repair on extracted routes; insertion 1.464 ns mean, sign-off skew 0.264 ns; sign-off FAIL on mutants (76.7%) and the missing record row only"
+route-top-1,2026-12-20,emi_scan,0cc44b2,GDS and sign-off,0.948,0.00,0.168,581 gcell edges over adjusted capacity with free tracks,0 router; 461 NW.b1,342056,17212,"clock trunk along the corridor; flow's extraction; sign-off ended in DRC: NW.b1 at the turned memories, lane LVS not yet signed, reg_wdata[31:16] unread"
+route-lane-3,2026-12-20,emi_lane,0cc44b2,GDS and sign-off,0.209,0.00,0.130,7 gcell edges over adjusted capacity with free tracks,0,979077,57662,"a diode on each of the 372 input nets at its pin; insertion 1.450 ns mean, sign-off skew 0.184 ns; every check passed, FAIL only on two stale pending rows, since removed; first record row"
+route-top-2,2026-12-20,emi_scan,0cc44b2,GDS and partial sign-off,0.873,0.00,0.167,250 gcell edges over adjusted capacity with free tracks,0 router,342096,17235,"3 um halo at the top's memories, lane obstructions opened at its pins alone; lane pins 1.158 ns mean, top registers 2.394 ns against the lanes' 2.479 ns; flow's extraction; DRC not run"

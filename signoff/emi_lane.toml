@@ -24,10 +24,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# the merge memory of the top, which the top's testbench around the lane needs
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
 [decks]
 extra_rules = false
 

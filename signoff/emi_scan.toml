@@ -10,6 +10,9 @@ synth = "build/flow/emi_scan/synth/emi_scan.v"
 def = "build/flow/emi_scan/orfs/results/ihp-sg13g2/emi_scan/base/6_final.def"
 gds = "build/flow/emi_scan/orfs/results/ihp-sg13g2/emi_scan/base/6_final.gds"
 
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/emi_scan_func.sdc"]
@@ -94,6 +97,11 @@ load_ff = 90
 [[timing.port]]
 name = ["clk", "reg_clk"]
 driver = "sg13g2_buf_8"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register of the interface's register table has a field above bit 15, so writes leave the upper half of the word unread"
 
 [[crossing]]
 scheme = "reset"

@@ -22,3 +22,6 @@ export PLACE_DENSITY = 0.60
 
 # scan: four chains on clk, numbered 0 to 3
 export SCAN_CHAINS = clk 0 4
+
+# clock tree and the rest of the back end
+include $(FLOW_DIR)/emi_lane/back.mk

@@ -25,3 +25,6 @@ export PLACE_DENSITY = 0.60
 
 # scan: the lanes hold chains 0 to 15; the top's core flops form chain 16 and the register domain chain 17
 export SCAN_CHAINS = clk 16 1;reg_clk 17 1
+
+# clock tree and the rest of the back end
+include $(FLOW_DIR)/emi_scan/back.mk

@@ -9,7 +9,7 @@ set site_width 0.48
 set column_width $::env(TOP_COLUMN_WIDTH)
 set channel 20.16
 set corridor [expr {8 * $row_height}]
-set halo 2.0
+set halo 3.0
 
 proc macros_of {master_name} {
   set found {}
@@ -74,7 +74,8 @@ foreach buffer $buffers {
 }
 
 # keep-outs
-# channels hold no cells, and a thin halo keeps cells off the memory edges
+# channels hold no cells, and a halo keeps cells off the memory edges; the turned memories' n-wells lie
+# close to their edges, and 2 um left 1.765 um of p-well to the cells' n-wells against rule NW.b1's 1.8
 foreach box $channels {
   create_blockage -region $box
 }
