@@ -72,4 +72,9 @@ define equiv_run
 endef
 
 # place and route: the flow takes its commands from OPENROAD_EXE
-ORFS_TOOLS = OPENROAD_EXE=$(PNR) YOSYS_EXE=$(YOSYS) NUM_CORES=$(THREADS)
+# laypnr's tree builder trades skew for slack unless -max_skew bounds it; its repairs of the routed clock
+# tree and of timing on extracted routes, and its layer ranges for the clock trunk, are hooks of their own
+PNR_CTS_ARGS := -max_skew 0.05
+PNR_HOOKS := tools/post_route.tcl tools/clock_layers.tcl
+ORFS_TOOLS = OPENROAD_EXE=$(PNR) YOSYS_EXE=$(YOSYS) NUM_CORES=$(THREADS) PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
+  POST_DETAIL_ROUTE_TCL=$(abspath tools/post_route.tcl) CLOCK_LAYERS_TCL=$(abspath tools/clock_layers.tcl)
