@@ -297,4 +297,4 @@ test:
 
 signoff-source:
 	signoff run signoff/emi_scan.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_SOURCE)/emi_scan -j 8
-	signoff run signoff/emi_lane.toml --only lock,design,bench --out $(SIGNOFF_SOURCE)/emi_lane -j 8
+	signoff run signoff/emi_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_SOURCE)/emi_lane -j 8

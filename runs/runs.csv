@@ -16,3 +16,4 @@ route-lane-2,2026-12-20,emi_lane,0cc44b2,GDS and sign-off,0.421,0.00,0.120,6 gce
 route-top-1,2026-12-20,emi_scan,0cc44b2,GDS and sign-off,0.948,0.00,0.168,581 gcell edges over adjusted capacity with free tracks,0 router; 461 NW.b1,342056,17212,"clock trunk along the corridor; flow's extraction; sign-off ended in DRC: NW.b1 at the turned memories, lane LVS not yet signed, reg_wdata[31:16] unread"
 route-lane-3,2026-12-20,emi_lane,0cc44b2,GDS and sign-off,0.209,0.00,0.130,7 gcell edges over adjusted capacity with free tracks,0,979077,57662,"a diode on each of the 372 input nets at its pin; insertion 1.450 ns mean, sign-off skew 0.184 ns; every check passed, FAIL only on two stale pending rows, since removed; first record row"
 route-top-2,2026-12-20,emi_scan,0cc44b2,GDS and partial sign-off,0.873,0.00,0.167,250 gcell edges over adjusted capacity with free tracks,0 router,342096,17235,"3 um halo at the top's memories, lane obstructions opened at its pins alone; lane pins 1.158 ns mean, top registers 2.394 ns against the lanes' 2.479 ns; flow's extraction; DRC not run"
+signoff-lane-4,2026-12-20,emi_lane,e02180e,sign-off,0.209,0.00,0.130,as route-lane-3,0,979077,57662,"SIGNOFF PASS; skew 0.184 ns, IR drop 0.06%, 61.1 mW; extra DRC rules and density not run"

@@ -11,35 +11,44 @@ a 64-bit valid/ready link. A request/acknowledge register port on its own
 20 MHz clock configures the block. The design is built in IHP SG13G2 for a
 133 MHz core clock, with 19 SRAMs.
 
-![Placed top level](doc/images/emi_scan_placed.png)
+![Routed top level](doc/images/emi_scan.png)
 
-The picture shows the top level after detailed placement, with the four lanes as
-macros from west to east and the top column at the west edge.
+The routed top level: the top column at the west edge with its three turned
+SRAMs, the four lanes as hardened blocks from west to east, and the clock trunk
+along the south corridor. `doc/images/emi_lane.png` shows the routed lane.
+Both pictures are made by `make images`.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized, floorplanned,
-scan-stitched and placed at full size. Clock trees, routing, GDS and a whole
-sign-off run are the next work. Open items are listed in `signoff/pending` and
-`tb/pending`.
+The design is **not signed off**. Both levels are built at full size to GDS.
+The lane is signed off: its whole sign-off run gave SIGNOFF PASS (run
+signoff-lane-4, with the extra DRC rules left out as at a release). The top
+has no whole sign-off run on its final layout yet: its DRC has not run since
+the memories' halo was widened, and its `levels` check waits for a whole top run. Open items stand in `signoff/pending`. The project's own scripts for
+flat timing across both levels, clock insertion and skew across the whole
+domain, hold-buffer area, summed IR drop, the bus table, the scan-shift
+simulation and the four-state reset simulation are not written yet, so the
+figures marked "flow" below come from the layout flow's own reports.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| setup, slow corner, 5% OCV, 0.25 ns uncertainty | WNS >= 0 | lane +0.319 ns, top +0.482 ns after placement | ci-1 |
-| hold, slow and fast corners | >= 0 | not met before the clock tree (lane -0.70 ns) | ci-1 |
-| sample path, port to first window register | same for all lanes, at most 5 | 5 cycles in every lane | alignment simulation |
+| setup, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | lane +0.209 ns (sign-off); top +0.899 ns (sign-off timing, partial run) | signoff-lane-4, route-top-2 |
+| hold, slow and fast corners | >= 0 | lane +0.130 ns (sign-off); top +0.155 ns (sign-off timing, partial run) | signoff-lane-4, route-top-2 |
+| sample path, port to first window register | same for all lanes, at most 5 | 5 cycles in every lane (RTL) | alignment simulation |
 | transform interval / N | 1.0 | 1.000 | bench `workload` |
 | merge cycles per result | 1.0 to 2.0 | 2.000 | bench `workload` |
-| clock insertion from the corner port | 5.1 ns | not built yet | |
-| clock skew across the domain | 0.7 ns | not built yet | |
-| hold buffers | under 10% of cell area | not built yet | |
-| static IR drop | 3% per rail (2.0% lane, 1.0% top) | not run yet | |
-| starting utilization | 52% | lane 55.7%, top 53.7% after placement | ci-1 |
+| clock insertion from the corner port | 5.1 ns | about 2.65 ns at slow (flow: lane pins 1.14 to 1.18 ns, lane registers up to 1.47 ns behind them) | route-top-2 |
+| clock skew across the domain | 0.7 ns | lane alone 0.184 ns (sign-off); whole domain about 0.32 ns (flow, no derates); own script not written | signoff-lane-4, route-top-2 |
+| hold buffers | under 10% of cell area | not measured | |
+| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.06% (sign-off); top not run | signoff-lane-4 |
+| starting utilization | 52% | lane 55.7%, top 53.9% after placement | CI, e674e0e |
 | plain channels between lanes | at most 40 um | 20.16 um | floorplan check |
-| lane cells (estimate 19,000) | | 46,950 after synthesis | synth-3 |
-| top cells (estimate 13,000) | | 10,634 after synthesis | synth-3 |
+| lane cells (estimate 19,000) | | 46,950 after synthesis, 57,662 routed | synth-3, route-lane-3 |
+| top cells (estimate 13,000) | | 11,466 after synthesis, 17,023 routed | CI, route-top-2 |
+| mutants caught (sign-off bars 26 of 30, 14 of 20) | | top 27 of 30 and 19 of 20; lane 26 of 30 and 19 of 20 | 63b53e4 |
 
-Figures name the run in `runs/runs.csv` that made them.
+Figures name the run in `runs/runs.csv` (and its record in `runs/`) or the
+commit that made them. The SRAM timing comes from the PDK's Liberty views.
 
 ## Layout of the repository
 
@@ -72,7 +81,8 @@ The landing checks run with:
     make test
 
 They run sign-off's source checks (lock, design, bench, coverage, mutants), the
-alignment simulation, and the flow through global placement with its stage
-checks, the equivalence proof, sign-off's early checks on both levels and the
-floorplan and scan check. `make place` builds both levels through detailed
-placement. `build/` may be a link to a cache folder.
+alignment simulation, and the flow with its stage checks, the equivalence proof
+of the lane after global placement, sign-off's early checks on both levels and
+the floorplan and scan check. `make final` builds both levels to GDS, and
+`signoff run signoff/emi_lane.toml` then `signoff run signoff/emi_scan.toml`
+judge them. `build/` may be a link to a cache folder.
