@@ -87,7 +87,8 @@ a clock tree or sign-off stay planned.
        ``reset``, ``top_data_tb`` case ``bypass``, and netlist runs from random
        register states
      - covered on RTL (``short_dwells``, ``resets``, ``lane_back_tb``,
-       ``top_data_tb``), netlist runs planned
+       ``top_data_tb``) and on the lane's netlists from three random starts
+       and all ones (signoff-lane-4); the top's netlist runs planned
    * - R7
      - A dwell with no whole frame, or one whose drain was fully overrun, yields
        no result word. The sequencer waits, and the next dwell's words close it
@@ -130,7 +131,7 @@ a clock tree or sign-off stay planned.
        measures them, and the integration notes give that arrival. The lower
        insertion of R13 also shortens it.
      - sign-off constraint and slack checks on the ``res_*`` ports
-     - planned
+     - covered by a partial sign-off run of the routed top (route-top-2)
    * - R11
      - A 64x64 SRAM is 784 um wide and a 256x32 two-port 703 um, each with all
        pins on one long edge. One of each cannot stand side by side on an 865 um
@@ -142,7 +143,8 @@ a clock tree or sign-off stay planned.
        SRAM's nets leave through the side gaps.
      - floorplan check (SRAM places, orientations and pin channels), the lane's
        global route with no overflow at the stacks, and the layout picture
-     - stacks covered at placement (ci-1), global route planned
+     - covered (ci-1 at placement; route-lane-3 routed with no violation,
+       signoff-lane-4)
    * - R12
      - An SRAM against the lane's south edge covers its middle on Metal1 to
        Metal4, so ``clk`` and the test pins placed there have no route north.
@@ -150,7 +152,7 @@ a clock tree or sign-off stay planned.
      - The lane's south pins sit in the side gap at its south-west corner,
        where the corridor taps meet them.
      - floorplan check script (pin sides) and the clock tree run
-     - pin sides covered (ci-1), clock tree planned
+     - covered (ci-1; the trunk's taps meet the pins in route-top-2)
    * - R13
      - With 4.9 ns of insertion, 4.1 ns of it unshared between lanes, 5% early
        and late derates add about 0.41 ns to the 0.45 ns nominal skew, giving
