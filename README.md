@@ -24,7 +24,10 @@ The design is **not signed off**. Both levels are built at full size to GDS.
 The lane is signed off: its whole sign-off run gave SIGNOFF PASS (run
 signoff-lane-4, with the extra DRC rules left out as at a release). The top
 has no whole sign-off run on its final layout yet: its DRC has not run since
-the memories' halo was widened, and its `levels` check waits for a whole top run. Open items stand in `signoff/pending`. The project's own scripts for
+the memories' halo was widened, and a partial run of the routed top passed slack, clocks, constraints,
+routing, antenna, grid, macros, structure, LVS and levels, and failed only
+electrical, on a missing buffer at the `rst_n` port. Open items stand in
+`signoff/pending`. The project's own scripts for
 flat timing across both levels, clock insertion and skew across the whole
 domain, hold-buffer area, summed IR drop, the bus table, the scan-shift
 simulation and the four-state reset simulation are not written yet, so the
