@@ -80,6 +80,18 @@ define check_mode
 
 endef
 
+# the ECO stage: $(1) level, $(3) routed database it writes
+define eco_run
+	mkdir -p $(BUILD)/$(1)/eco
+	ECO_IN=$(abspath $(call RESULTS,$(1))/5_2_route_router.odb) ECO_OUT=$(abspath $(3)) \
+	  ECO_SDC=$(SDC_FLOW_$(1)) ECO_EDITS=flow/$(1)/eco.tcl ECO_REPORT_DIR=$(BUILD)/$(1)/eco \
+	  PLATFORM_DIR=$(KIT_PLATFORM) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  SLOW_LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS_$(1)) $(VIEW_SLOW_LIBS_$(1))" \
+	  FAST_LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST_LIBS_$(1)) $(VIEW_FAST_LIBS_$(1))" \
+	  $(PNR) -exit flow/eco.tcl > $(BUILD)/$(1)/eco/eco.log 2>&1 || { grep -E "ERROR|rror" $(BUILD)/$(1)/eco/eco.log; exit 1; }
+	grep FLW-0962 $(BUILD)/$(1)/eco/eco.log
+endef
+
 define level_rules
 
 # synthesis
@@ -140,12 +152,26 @@ $(BUILD)/$(1)/stamps/global_route: $(call RESULTS,$(1))/4_cts.odb $$(call BACK_F
 $(call RESULTS,$(1))/5_1_grt.odb: $(BUILD)/$(1)/stamps/global_route
 	$$(call ORFS,$(1)) do-5_1_grt
 
-# detailed route and fill cells
+# detailed route; the router's own result is kept as 5_2_route_router.odb
 $(BUILD)/$(1)/stamps/detail_route: $(call RESULTS,$(1))/5_1_grt.odb $$(call BACK_FILES,$(1)) FORCE
 	$$(stamp)
 
-$(call RESULTS,$(1))/5_route.odb: $(BUILD)/$(1)/stamps/detail_route
-	$$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(call RESULTS,$(1))/5_2_route_router.odb: $(BUILD)/$(1)/stamps/detail_route
+	$$(call ORFS,$(1)) do-5_2_route
+	mv -f $(call RESULTS,$(1))/5_2_route.odb $$@
+
+# ECO on the routed design, where the level has edits (flow/LEVEL/eco.tcl): the last violations that
+# sign-off finds are mended here, with only the changed cells placed and their nets routed again
+$(BUILD)/$(1)/stamps/eco: $(call RESULTS,$(1))/5_2_route_router.odb flow/eco.tcl $(SDC_FLOW_$(1)) \
+    $$(wildcard flow/$(1)/eco.tcl) FORCE
+	$$(stamp)
+
+$(call RESULTS,$(1))/5_2_route.odb: $(BUILD)/$(1)/stamps/eco
+	$$(if $$(wildcard flow/$(1)/eco.tcl),$$(call eco_run,$(1),$$<,$$@),cp $(call RESULTS,$(1))/5_2_route_router.odb $$@)
+
+# fill cells
+$(call RESULTS,$(1))/5_route.odb: $(call RESULTS,$(1))/5_2_route.odb
+	$$(call ORFS,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, DEF, netlist and parasitics, then the GDS with the macros' layouts
 $(BUILD)/$(1)/stamps/final: $(call RESULTS,$(1))/5_route.odb $$(call BACK_FILES,$(1)) FORCE
@@ -298,3 +324,6 @@ test:
 signoff-source:
 	signoff run signoff/emi_scan.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_SOURCE)/emi_scan -j 8
 	signoff run signoff/emi_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_SOURCE)/emi_lane -j 8
+
+# the project's own checks on the finished layouts, each with a case on a bad input
+include $(wildcard scripts/*.mk)
