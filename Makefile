@@ -243,6 +243,30 @@ $(LANE_VIEW_FILES) &: $(BUILD)/emi_lane/stamps/abstract scripts/clip_obstruction
 
 $(BUILD)/emi_scan/stamps/orfs_synth: $(LANE_VIEW_FILES)
 
+# hand-off views of each level: GDS, netlist, parasitics from the flow's extraction, the constraints of
+# each mode written out plain, and for the lane its LEF and Liberty at each corner
+HANDOFF := build/handoff
+HANDOFF_VIEWS_emi_lane = $(LANE_VIEW_FILES)
+HANDOFF_VIEWS_emi_scan =
+define handoff_rule
+$(HANDOFF)/$(1)/SHA256SUMS: $(call RESULTS,$(1))/6_final.gds $(call RESULTS,$(1))/6_final.def $(SDC_MODES_$(1)) \
+    $(HANDOFF_VIEWS_$(1)) flow/write_handoff_sdc.tcl
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(call RESULTS,$(1))/6_final.gds $$(@D)/$(1).gds
+	cp $(call RESULTS,$(1))/6_final.v $$(@D)/$(1).v
+	cp $(call RESULTS,$(1))/6_final.spef $$(@D)/$(1).spef
+	$$(foreach view,$(HANDOFF_VIEWS_$(1)),cp $$(view) $$(@D)/$$(notdir $$(view)) &&) true
+	$$(foreach mode,func shift,ODB=$(call RESULTS,$(1))/6_final.odb SDC=constraints/$(1)_$$(mode).sdc \
+	  OUT=$$(@D)/$(1)_$$(mode).sdc LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS_$(1)) $(VIEW_SLOW_LIBS_$(1))" \
+	  $(PNR) -exit flow/write_handoff_sdc.tcl > $$(@D)/$(1)_$$(mode).log 2>&1 && test -s $$(@D)/$(1)_$$(mode).sdc &&) true
+	rm -f $$(@D)/*.log
+	cd $$(@D) && sha256sum $$$$(ls | grep -v SHA256SUMS) > SHA256SUMS
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS)
+
 # pictures of the finished layouts for the documents
 IMAGE_WIDTH_emi_lane := 400
 IMAGE_WIDTH_emi_scan := 800
@@ -324,6 +348,22 @@ test:
 signoff-source:
 	signoff run signoff/emi_scan.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_SOURCE)/emi_scan -j 8
 	signoff run signoff/emi_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_SOURCE)/emi_lane -j 8
+
+# sign-off: both levels to GDS with their hand-off views, sign-off of the lane and then of the top, and the
+# project's own checks on the finished layouts; every part runs, and the target fails if any part failed
+OWN_CHECKS := check-flat_timing check-clock_domain check-hold_buffers check-utilization check-ir_drop_sum \
+  check-bus_table check-scan_flush check-align_netlist check-reset_states
+SIGNOFF_JOBS := 8
+.PHONY: signoff
+signoff: final handoff images
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 # the project's own checks on the finished layouts, each with a case on a bad input
 include $(wildcard scripts/*.mk)
