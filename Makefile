@@ -126,7 +126,7 @@ $(call RESULTS,$(1))/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 	  do-2_floorplan do-2_floorplan.sdc
 
 $(BUILD)/$(1)/stamps/global_place: $(call RESULTS,$(1))/2_floorplan.odb $$(call FLOW_FILES,$(1)) flow/scan_stitch.tcl \
-    $$(wildcard flow/$(1)/pins.tcl flow/$(1)/stations.tcl) FORCE
+    flow/port_buffers.tcl $$(wildcard flow/$(1)/pins.tcl flow/$(1)/stations.tcl) FORCE
 	$$(stamp)
 
 $(call RESULTS,$(1))/3_3_place_gp.odb: $(BUILD)/$(1)/stamps/global_place

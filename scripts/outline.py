@@ -8,7 +8,10 @@ CORRIDOR_ROWS = 8
 CHANNEL_SITES = 42
 LANES = 4
 ASPECT = 3.0
-RING = (20.16, 22.68)
+# margins for the supply ring; the south one is a multiple of both the row height and the 0.48 um pitch of
+# the horizontal routing tracks, so that the lanes, which rest on the corridor, have their pins on the
+# top's tracks and each hop between lanes runs straight
+RING = (20.16, 30.24)
 
 
 def area_of(path):

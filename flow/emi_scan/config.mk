@@ -8,12 +8,13 @@ export ADDITIONAL_FAST_LIBS = $(MACRO_FAST_LIBS_emi_scan) $(LANE_FAST_LIB)
 export ADDITIONAL_TYP_LIBS = $(MACRO_TYP_LIBS_emi_scan) $(LANE_TYP_LIB)
 
 # floorplan
-# core: a column of 1141 sites against lane 0, four lanes of 2365 sites with a channel of 42 sites
-# between two lanes, over a corridor of 8 rows, all 454 rows high, from the measured areas
-# (scripts/outline.py); the die adds about 20 um on each side for the supply ring
-export DIE_AREA = 0 0 5189.28 1761.48
-export CORE_AREA = 20.16 22.68 5169.12 1738.80
-export TOP_COLUMN_WIDTH = 547.68
+# core: a column of 1145 sites against lane 0, four lanes of 2411 sites with a channel of 42 sites
+# between two lanes, over a corridor of 8 rows, all 462 rows high, from the measured areas
+# (scripts/outline.py); the die adds 20.16 um west and east and 30.24 um south and north for the supply
+# ring, and the south margin puts the lanes on the horizontal tracks
+export DIE_AREA = 0 0 5279.52 1806.84
+export CORE_AREA = 20.16 30.24 5259.36 1776.60
+export TOP_COLUMN_WIDTH = 549.60
 export MACRO_PLACE_HALO = 2 2
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/emi_scan/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/emi_scan/pdn.tcl

@@ -7,6 +7,31 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# channels
+# the rows in the channels between lanes hold no cells; taken out, they leave the channels without rails
+# and without the via stacks down to them, which would cut the horizontal tracks of the hops between lanes
+set block [ord::get_db_block]
+set lane_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "emi_lane"} {
+    set box [$inst getBBox]
+    lappend lane_edges [list [$box xMin] [$box xMax]]
+  }
+}
+set lane_edges [lsort -integer -index 0 $lane_edges]
+set channel_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  for {set lane 1} {$lane < [llength $lane_edges]} {incr lane} {
+    if {[$box xMin] >= [lindex $lane_edges [expr {$lane - 1}] 1] && [$box xMax] <= [lindex $lane_edges $lane 0]} {
+      odb::dbRow_destroy $row
+      incr channel_rows
+      break
+    }
+  }
+}
+utl::info FLW 956 "$channel_rows rows taken out of the channels"
+
 # core grid
 # TopMetal1 and TopMetal2 carry power alone: a ring, TopMetal1 straps down to the rails of the column and the
 # corridor, and TopMetal2 straps across the whole block, over the lanes
