@@ -68,11 +68,19 @@ a clock tree or sign-off stay planned.
        result wires jog inside every 20 um channel.
      - medium
      - East slot s lies at the height of west slot s, and the one-slot shift is
-       made inside the station.
+       made inside the station. The routed top still jogged the hops, for two
+       more causes. The lanes stood at y = 52.92 um of the die, 0.12 um off
+       the 0.48 um Metal3 tracks, so all 992 hop wires jogged by one track.
+       With the lanes on the tracks, the via stacks down to the Metal1 rails
+       in the channels still made 219 of 996 wires jog around them. The top's
+       south margin is now 30.24 um, which puts the lanes at 60.48 um on the
+       tracks, and the channels' rows are taken out before the power grid, so
+       the channels have no rails and no via stacks.
      - floorplan check (east pins at the height of their west pins), and the
        bus table script on the routed database, showing each hop straight and
        on one layer
-     - pin heights covered (ci-1), routed hops planned
+     - met in the routed top on the outline of RTL freeze, with 996 of 996
+       hop wires straight across the channel on Metal3
    * - R6
      - Back-to-back dwells at N = 256 leave the drain no SRAM cycles, so the
        first frame of dwell d + 1 reads the state of dwell d and reports the
@@ -170,10 +178,16 @@ a clock tree or sign-off stay planned.
      - medium
      - Utilization is taken over the whole core, channels and corridor
        included, with a narrower top column whose SRAMs are turned. The outline
-       itself was later derived again from measured areas (R16).
+       was derived again from measured areas (R16), and once more at RTL
+       freeze from the areas of the frozen RTL, 1.0639 mm2 a lane and
+       0.5051 mm2 for the top: core 5,239.20 x 1,746.36 um at 52.0% and 3:1,
+       lanes 1,157.28 x 1,716.12 um, top column 549.60 um, channels 20.16 um,
+       corridor 30.24 um. The die is 5,279.52 x 1,806.84 um, with margins of
+       20.16 um west and east and 30.24 um south and north.
      - floorplan check (utilization) at placement, and the outline fixed at RTL
        freeze
-     - utilization covered (ci-1), freeze planned
+     - outline fixed at RTL freeze, utilization covered on the earlier outline
+       (ci-1) and planned on the frozen one
    * - R15
      - With a data register, a two-entry FIFO and a registered acknowledge, the
        credit loop is three to four cycles, so a link carries at most two words

@@ -2,18 +2,40 @@ Integration notes
 =================
 
 ``emi_scan`` is a hard block that fills the strip between the channelizer and
-the acquisition memory controller. Its die is 5,189.28 x 1,761.48 um, a core of
-5,148.96 x 1,716.12 um inside a supply ring (20.16 um wide on the west and east
-sides, 22.68 um on the south and north sides). The channelizer abuts its west
-edge and feeds it four decimated subband streams and the dwell control. The
-merged traces leave through a 64-bit valid/ready link on the north edge, toward
-the host interface across the die, and the host configures the block through a
-register port beside it. The east edge carries no signal pins. The chip has one
-instance of the block.
+the acquisition memory controller. Its die is 5,279.52 x 1,806.84 um
+(9,539,248 um2), a core of 5,239.20 x 1,746.36 um inside a supply ring
+(20.16 um wide on the west and east sides, 30.24 um on the south and north
+sides). The channelizer abuts its west edge and feeds it four decimated subband
+streams and the dwell control. The merged traces leave through a 64-bit
+valid/ready link on the north edge, toward the host interface across the die,
+and the host configures the block through a register port beside it. The east
+edge carries no signal pins. The chip has one instance of the block.
 
-The outline was derived from the areas measured by synthesis, at 52%
-utilization and 3:1. It is fixed at RTL freeze from the areas measured then, so
-the figures here can still change by a few percent until that point.
+The outline was derived from the areas that synthesis measured on the RTL at its
+freeze, at 52% utilization and 3:1, and is fixed. Inside the core a corridor of
+30.24 um runs along the south edge, the top's own logic fills a column of
+549.60 um at the west edge, and the four lanes (``u_lane0`` to ``u_lane3``, each
+1,157.28 x 1,716.12 um) stand on the corridor from west to east with a channel
+of 20.16 um between two lanes. In die coordinates the lanes lie at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - x (um)
+     - y (um)
+   * - ``u_lane0``
+     - 569.76 to 1,727.04
+     - 60.48 to 1,776.60
+   * - ``u_lane1``
+     - 1,747.20 to 2,904.48
+     - 60.48 to 1,776.60
+   * - ``u_lane2``
+     - 2,924.64 to 4,081.92
+     - 60.48 to 1,776.60
+   * - ``u_lane3``
+     - 4,102.08 to 5,259.36
+     - 60.48 to 1,776.60
 
 The ports, registers and word formats are given in the Interface document. The
 block's function and floorplan are given in the Annecy-TDS specification.
@@ -63,7 +85,7 @@ Metal3, north and south pins on Metal2.
      - ``scan_en``, ``test_mode``, ``scan_in[16]``, ``scan_out[16]``,
        ``scan_in[17]``, ``scan_out[17]``
      - 6
-     - x = 100.32 to 114.72, 2.88 apart
+     - x = 100.38 to 114.66
      - ``clk``, ``reg_clk`` for chain 17
      - by mode, see the specification
    * - south, below lane k
@@ -73,7 +95,7 @@ Metal3, north and south pins on Metal2.
      - ``clk``
      - by mode, see the specification
 
-All north pins lie above the top column, which spans x = 20.16 to 567.84 um of
+All north pins lie above the top column, which spans x = 20.16 to 569.76 um of
 the die. Every input budget is the delay that the driving block takes after the
 clock edge, and every output budget is the time that the receiving block needs
 before the next edge. Not every minimum delay is 0 ns: the west inputs have

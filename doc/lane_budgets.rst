@@ -90,7 +90,7 @@ The budgets share the cycle evenly between the two lanes:
      - 7.65 ns
      - 0.03 ns over the 7.62 ns needed
 
-3.2 ns inside a lane covers a wire across the whole lane (1,135 um, roughly
+3.2 ns inside a lane covers a wire across the whole lane (1,157 um, roughly
 0.6 ns with repeaters on Metal3) with its register and port buffers, so a station
 can sit anywhere in the central band.
 
@@ -121,7 +121,7 @@ placed).
 
 The top drives lane 0 from registers up to 0.64 ns away in clock arrival, so its
 outputs into lane 0 must hold for 0.05 + 0.64 - 0.32 = 0.37 ns after the top's
-mean arrival. Its paths cross the 548 um column, and the top's timing checks them
+mean arrival. Its paths cross the 550 um column, and the top's timing checks them
 against the lane's abstract.
 
 Reset
@@ -263,10 +263,11 @@ The static IR-drop limit of 3% per rail is shared out as 2.0% in the lane
 The lane's supply pins are its TopMetal1 straps, which the top joins from
 TopMetal2.
 
-The grid is sized for the placed lane's power as the timer estimates it at the
-typical corner with a switching activity of 0.1 on every input, 211 mW. That is
-an upper bound until the workload's activity is known: 176 mA from 1.2 V, spread
-over the 1.6 mm2 of rows outside the SRAM stacks (1.1e-7 A/um2).
+The grid is sized for the lane's power as the timer estimated it for the lane
+placed on the earlier outline of 1,135.20 x 1,685.88 um, at the typical corner
+with a switching activity of 0.1 on every input, 211 mW. That is an upper bound
+until the workload's activity is known: 176 mA from 1.2 V, spread over the
+1.69 mm2 of the lane outside its SRAMs (1.98 mm2 less 0.29 mm2), 1.0e-7 A/um2.
 
 .. list-table::
    :header-rows: 1
@@ -275,12 +276,12 @@ over the 1.6 mm2 of rows outside the SRAM stacks (1.1e-7 A/um2).
      - Shape
      - Drop (mV)
    * - Metal1 rails
-     - 0.44 um (0.31 ohm/um); each ``VDD`` rail feeds two rows, 8.3e-7 A/um,
-       tapped every 75.6 um: 8.3e-7 x 0.31 x 75.6^2 / 8
-     - 0.18
+     - 0.44 um (0.31 ohm/um); each ``VDD`` rail feeds two rows, 7.9e-7 A/um,
+       tapped every 75.6 um: 7.9e-7 x 0.31 x 75.6^2 / 8
+     - 0.17
    * - Via stacks, Metal1 to TopMetal1
      - one at every crossing of a rail and a strap, about 1.8 ohm, carrying
-       8.3e-7 x 75.6 = 63 uA
+       7.9e-7 x 75.6 = 60 uA
      - 0.11
    * - TopMetal1 straps
      - 3.28 um at a 75.6 um pitch for each net (0.0064 ohm/um), the lane's pins,
@@ -295,6 +296,6 @@ The lane's own drop is under 0.5 mV, far inside 24 mV, so the grid is set by
 routing and current density rather than by drop. Metal1 and Metal5 both run
 east-west, so Metal5 straps are drawn only over the SRAM stacks, where they cross
 the SRAMs' upright Metal4 supply pins, and the central band keeps all of Metal5
-for the east-west buses. A rail carries at most 32 uA against the 0.44 mA that
+for the east-west buses. A rail carries at most 30 uA against the 0.44 mA that
 Metal1's current density limit (1 mA/um) allows it. Once the lane is routed,
 sign-off measures the drop at the workload's power.

@@ -490,8 +490,8 @@ each lane's first window register is:
 The limit is 5 cycles, and stream 3 needs exactly five registers with no deskew
 at all, so the bound has no spare cycle and cannot be pipelined further. Each of
 the five steps is a single-cycle register-to-register path. The longest are the
-hop from one lane's station to the next, about one lane pitch (1,155 um), and
-the path from the input register of stream 3 across the top column (548 um) to
+hop from one lane's station to the next, about one lane pitch (1,177 um), and
+the path from the input register of stream 3 across the top column (550 um) to
 lane 0's station.
 
 Floorplan
@@ -507,9 +507,9 @@ sites and 3.78 um rows. The south corridor is 8 rows (30.24 um) and runs the ful
 width, and the three channels between lanes are 42 sites (20.16 um) each. The
 lanes and the top column share the rest at one utilization.
 
-The outline in the flow was derived from interim syntheses made while the RTL
-was being completed, 1.0247 mm2 a lane (45,106 cells) and 0.4946 mm2 for the
-top, cells and SRAMs together:
+The outline is fixed at RTL freeze from the areas that synthesis measured on the
+RTL as frozen, 1.0639 mm2 a lane (46,950 cells) and 0.5051 mm2 for the top
+(11,466 cells), cells and SRAMs together:
 
 .. list-table::
    :header-rows: 1
@@ -518,58 +518,64 @@ top, cells and SRAMs together:
      - Arithmetic
      - Result
    * - content
-     - 4 x 1.0247 + 0.4946
-     - 4.594 mm2
+     - 4 x 1.0639 + 0.5051
+     - 4.7606 mm2
    * - core area at 52%
-     - 4.594 / 0.52
-     - 8.834 mm2
+     - 4.7606 / 0.52
+     - 9.1549 mm2
    * - core height at 3:1
-     - sqrt(8.834 / 3) = 1,716.0 um, 454.0 rows
-     - 454 rows, 1,716.12 um
+     - sqrt(9.1549 / 3) = 1,746.9 um, 462.1 rows
+     - 462 rows, 1,746.36 um
    * - lane height, above the corridor
-     - 454 - 8 = 446 rows
-     - 1,685.88 um
+     - 462 - 8 = 454 rows
+     - 1,716.12 um
    * - width for the lanes and the column
-     - 3 x 1,716.12 - 3 x 20.16
-     - 5,087.88 um
+     - 3 x 1,746.36 - 3 x 20.16
+     - 5,178.60 um
    * - their utilization
-     - 4.594 / (1.68588 x 5.08788)
-     - 53.55%
+     - 4.7606 / (1.71612 x 5.17860)
+     - 53.57%
    * - lane width
-     - 1.0247 / (0.5355 x 1.68588) = 1,135.0 um
-     - 2,365 sites, 1,135.20 um
+     - 1.0639 / (0.5357 x 1.71612) = 1,157.3 um
+     - 2,411 sites, 1,157.28 um
    * - top column width
-     - 0.4946 / (0.5355 x 1.68588) = 547.8 um
-     - 1,141 sites, 547.68 um
+     - 0.5051 / (0.5357 x 1.71612) = 549.4 um
+     - 1,145 sites, 549.60 um
    * - core width
-     - 1,141 + 4 x 2,365 + 3 x 42 = 10,727 sites
-     - 5,148.96 um
+     - 1,145 + 4 x 2,411 + 3 x 42 = 10,915 sites
+     - 5,239.20 um
    * - check
-     - 4.594 / (5.14896 x 1.71612), 5,148.96 / 1,716.12
+     - 4.7606 / (5.23920 x 1.74636), 5,239.20 / 1,746.36
      - 52.0%, 3.00
 
-The core is therefore 5,148.96 x 1,716.12 um and each lane 1,135.20 x
-1,685.88 um. The netlists of run synth-3 were placed on this outline in run
-ci-1 at 55.7% in the lane and 53.7% over the top's core, because the lane had
-grown by 4% to 1.064 mm2 (see `Levels and sizes`_). The outline is fixed at RTL
-freeze: the script is run once more on the areas measured then, and the result
-is fixed in the flow settings of both levels.
+The core is therefore 5,239.20 x 1,746.36 um and each lane 1,157.28 x
+1,716.12 um, which puts both the lanes and the column at 53.6%. These figures
+are held in the flow settings of both levels and no longer follow the RTL.
 
-The lane's die is its outline, 1,135.20 x 1,685.88 um. Its rows stop two sites
-short of the west and east edges (a core of 1,133.28 x 1,685.88 um), so that the
-Metal1 rails end inside the die and the supply pins stay on TopMetal1. The
+The lane's die is its outline, 1,157.28 x 1,716.12 um. Its rows stop two sites
+short of the west and east edges (a core from x = 0.96 to 1,156.32 um), so that
+the Metal1 rails end inside the die and the supply pins stay on TopMetal1. The
 top's core is the outline derived above. Its supply ring lies outside the core,
-in a margin of 20.16 um on the west and east sides and 22.68 um on the south and
-north sides. The top's die is 5,189.28 x 1,761.48 um. Coordinates below are
-from the core's south-west corner.
+in a margin of 20.16 um on the west and east sides and 30.24 um on the south and
+north sides, so the top's die is 5,279.52 x 1,806.84 um (9,539,248 um2).
+
+The south margin sets the height of the lanes' pins in the top. A lane stands on
+the corridor, 30.24 + 30.24 = 60.48 um above the die's south edge, which is a
+whole number both of rows (16) and of the 0.48 um pitch of the horizontal Metal3
+tracks (126). The lane's pins lie on its own 0.48 um grid, so they lie on the
+top's tracks as well, and every hop between lanes is routed as one straight
+Metal3 wire. With the earlier margin of 22.68 um the lanes stood at 52.92 um,
+0.12 um off the tracks, and every hop wire jogged by one track in the channel.
+
+Coordinates below are from the core's south-west corner.
 
 ::
 
    north  res_*, reg_*, above the top column
    +---------+-------------+--+-------------+--+-------------+--+-------------+
    | top     | lane 0      |  | lane 1      |  | lane 2      |  | lane 3      |
-   | column  | 1,135.20 x  |ch|             |ch|             |ch|             |
-   | 547.68  | 1,685.88 um |  |             |  |             |  |             |
+   | column  | 1,157.28 x  |ch|             |ch|             |ch|             |
+   | 549.60  | 1,716.12 um |  |             |  |             |  |             |
    +---------+-------------+--+-------------+--+-------------+--+-------------+
    | south corridor, 30.24 um: clock trunk, reset stations, scan buffers      |
    +--------------------------------------------------------------------------+
@@ -582,29 +588,41 @@ from the core's south-west corner.
      - x (um)
      - y (um)
    * - south corridor
-     - 0 to 5,148.96
+     - 0 to 5,239.20
      - 0 to 30.24
    * - top column
-     - 0 to 547.68
-     - 30.24 to 1,716.12
+     - 0 to 549.60
+     - 30.24 to 1,746.36
    * - ``u_lane0``
-     - 547.68 to 1,682.88
-     - 30.24 to 1,716.12
+     - 549.60 to 1,706.88
+     - 30.24 to 1,746.36
+   * - channel, lanes 0 and 1
+     - 1,706.88 to 1,727.04
+     - 30.24 to 1,746.36
    * - ``u_lane1``
-     - 1,703.04 to 2,838.24
-     - 30.24 to 1,716.12
+     - 1,727.04 to 2,884.32
+     - 30.24 to 1,746.36
+   * - channel, lanes 1 and 2
+     - 2,884.32 to 2,904.48
+     - 30.24 to 1,746.36
    * - ``u_lane2``
-     - 2,858.40 to 3,993.60
-     - 30.24 to 1,716.12
+     - 2,904.48 to 4,061.76
+     - 30.24 to 1,746.36
+   * - channel, lanes 2 and 3
+     - 4,061.76 to 4,081.92
+     - 30.24 to 1,746.36
    * - ``u_lane3``
-     - 4,013.76 to 5,148.96
-     - 30.24 to 1,716.12
+     - 4,081.92 to 5,239.20
+     - 30.24 to 1,746.36
 
 The top column abuts lane 0 without a channel, so the hop from the top to lane 0
 is routed in the top's own area. Lanes 1 to 3 each follow a plain channel of
-20.16 um (40 um at most), which holds no cells. Lanes touch the corridor. The
-top cannot route over a lane, which blocks Metal1 to Metal5, so every east-west
-signal except those in the corridor passes through the lanes.
+20.16 um (40 um at most), which holds no cells. Its rows are taken out before
+the power grid is built, so the channel has no Metal1 rails and no via stacks
+down to them. Those stacks stood on the Metal3 tracks of the hops and made the
+wires jog around them. Lanes touch the corridor. The top cannot route over a
+lane, which blocks Metal1 to Metal5, so every east-west signal except those in
+the corridor passes through the lanes.
 
 Top column
 ~~~~~~~~~~
@@ -617,9 +635,9 @@ and 136.97 um wide, the 256x48 first from the west, each with its pins facing
 east into a 40 um pin channel. With their pin channels they take x = 9.60 to
 521.61 um of the column. They hang 23 to 27 um below the north edge of the core,
 which leaves rows of cells between them and the ``res_*`` pins: the 256x48
-(596.48 um high) spans y = 1,096.20 to 1,692.68 um, and the two 256x32 (702.83 um
-high) y = 986.58 to 1,689.41 um. The rest of the column's logic lies in the pin
-channels and in the 956 um of the column below the SRAMs.
+(596.48 um high) spans y = 1,126.44 to 1,722.92 um, and the two 256x32 (702.83 um
+high) y = 1,016.82 to 1,719.65 um. The rest of the column's logic lies in the pin
+channels and in the 987 um of the column below the SRAMs.
 
 SRAM stacks in the lane
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,29 +654,29 @@ of two, every SRAM centred on the site grid:
      - Content
      - Orientation
    * - 0 to 64.36
-     - RM_IHPSG13_1P_64x64_c2_bm_bist against the south edge, x = 175.20
+     - RM_IHPSG13_1P_64x64_c2_bm_bist against the south edge, x = 186.24
      - MX, pins north
    * - 64.36 to 94.50
      - pin channel with the 64x64's read registers, 30.14 um
      -
    * - 94.50 to 231.47
-     - RM_IHPSG13_2P_256x32_c2_bm_bist, x = 216.00
+     - RM_IHPSG13_2P_256x32_c2_bm_bist, x = 227.04
      - MX, pins north
-   * - 231.47 to 1,451.52
-     - central band, 1,220.05 um high
+   * - 231.47 to 1,481.76
+     - central band, 1,250.29 um high
      -
-   * - 1,451.52 to 1,588.49
-     - RM_IHPSG13_2P_256x32_c2_bm_bist, x = 216.00
+   * - 1,481.76 to 1,618.73
+     - RM_IHPSG13_2P_256x32_c2_bm_bist, x = 227.04
      - R0, pins south
-   * - 1,588.49 to 1,621.52
+   * - 1,618.73 to 1,651.76
      - pin channel with the 64x64's read registers, 33.03 um
      -
-   * - 1,621.52 to 1,685.88
-     - RM_IHPSG13_1P_64x64_c2_bm_bist against the north edge, x = 175.20
+   * - 1,651.76 to 1,716.12
+     - RM_IHPSG13_1P_64x64_c2_bm_bist against the north edge, x = 186.24
      - R0, pins south
 
-The two-port SRAMs leave side gaps of about 216 um, and the 64x64s side gaps of
-about 175 um. The two-port SRAMs start on a row boundary, which makes the pin
+The two-port SRAMs leave side gaps of about 227 um, and the 64x64s side gaps of
+about 186 um. The two-port SRAMs start on a row boundary, which makes the pin
 channels 30.14 and 33.03 um. Inside the SRAMs' 2 um keep-outs the smaller
 channel holds six rows, and the 64 read registers (16.8 um each as scan
 flip-flops) take about 1,075 um of the 4,700 um of row length along the 64x64.
@@ -673,15 +691,20 @@ The west edge holds 429 signal pins and the east edge 332, on Metal3 in the
 central band, 1.92 um apart, which is four tracks of the flow's 0.48 um Metal3
 grid. They are placed slot by slot (31 stream, 2 link control and 64 result pins
 a slot, 97 in all), then the 41 pins of the configuration bus. The west pins
-span 428 x 1.92 = 821.76 um, centred on the lane's height, from y = 432.00 to
-1,253.76 um. Each east pin stands at the height of the west pin of the same slot
+span 428 x 1.92 = 821.76 um, centred on the lane's height, from y = 446.88 to
+1,268.64 um. Each east pin stands at the height of the west pin of the same slot
 and bit, so every hop is a straight wire across the channel (see `Feedthroughs
 and the shift rule`_).
 
 The lane's south pins (``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
-``scan_in``, ``scan_out``) are on Metal2, 2.88 um apart, from x = 8.16 to 39.84
-um in the side gap at the south-west corner, because an SRAM covers the middle
-of the south edge on Metal1 to Metal4.
+``scan_in``, ``scan_out``) are on Metal2, between x = 7.88 and 40.00 um in the
+side gap at the south-west corner, because an SRAM covers the middle of the
+south edge on Metal1 to Metal4.
+
+After global placement every port's buffer is moved to its pin and kept there at
+its size. Placement and hold repair had pulled input buffers up to 730 um into
+the lane, and the wire behind the pin then loaded the driving lane's output
+beyond its capacitance limit in the top.
 
 Clocking
 --------
@@ -725,13 +748,14 @@ The lane budgets therefore give every lane input a minimum delay from the derate
 difference, and the lane fixes hold at its own inputs. The Lane budgets document
 derives those delays and the repair that they need.
 
-Hold buffers must stay under 10% of cell area. At the placement of run ci-1 the
-lane holds 923,931 um2 of cells, scan flip-flops included, so its allowance is
-about 92,400 um2 (about 5,650 sg13g2_dlygate4sd3_1 of 16.33 um2). The top holds
-289,752 um2, an allowance of about 29,000 um2. The lane's allowance is about 15
-delay cells for each of the 364 lane inputs driven from the neighbouring
-station, against the one or two that the lane budgets expect. The hold-buffer
-script measures the share again on the routed design.
+Hold buffers must stay under 10% of cell area. At the placement of run ci-1, on
+the earlier outline of 5,148.96 x 1,716.12 um, the lane held 923,931 um2 of
+cells, scan flip-flops included, so its allowance is about 92,400 um2 (about
+5,650 sg13g2_dlygate4sd3_1 of 16.33 um2). The top held 289,752 um2, an
+allowance of about 29,000 um2. The lane's allowance is about 15 delay cells for
+each of the 364 lane inputs driven from the neighbouring station, against the
+one or two that the lane budgets expect. The hold-buffer script measures the
+share again on the routed design.
 
 Power plan
 ----------
@@ -820,7 +844,7 @@ Targets
      - ``workload`` run
    * - utilization
      - 52% at the start
-     - 52.0% derived, placed 55.7% in the lane and 53.7% in the top (ci-1)
+     - 52.0% over the core, 53.6% in the lanes and the column (derived)
      - floorplan check script
    * - channels between lanes
      - 40 um
