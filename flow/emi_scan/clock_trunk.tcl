@@ -33,8 +33,12 @@ proc pin_x {iterm} {
   expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-# rows of the corridor: repeaters low, taps just below the lane edge
+# rows of the corridor: the run from the corner low, the branches from the middle three rows higher, taps
+# just below the lane edge
+# the west branch runs back over the run's last stretch, and on the same row the two wires coupled enough to
+# clock lanes 0 and 1 0.15 ns after lanes 2 and 3
 set repeater_y [expr {$core_y + 1 * $row_height}]
+set branch_y [expr {$core_y + 4 * $row_height}]
 set tap_y [expr {$core_y + 6 * $row_height}]
 
 set ::trunk_cells {}
@@ -70,15 +74,15 @@ set west_x [expr {($x0 + $x1) / 2}]
 set east_x [expr {($x2 + $x3) / 2}]
 set middle_x [expr {($west_x + $east_x) / 2}]
 
-set west_loads [list [stretch clk_west0 [lindex $taps 0] $west_x $x0 $repeater_y] \
-  [stretch clk_west1 [lindex $taps 1] $west_x $x1 $repeater_y]]
-set west [trunk_buffer clk_west $west_loads $west_x $repeater_y]
-set east_loads [list [stretch clk_east2 [lindex $taps 2] $east_x $x2 $repeater_y] \
-  [stretch clk_east3 [lindex $taps 3] $east_x $x3 $repeater_y]]
-set east [trunk_buffer clk_east $east_loads $east_x $repeater_y]
-set middle_loads [list [stretch clk_middle_west $west $middle_x $west_x $repeater_y] \
-  [stretch clk_middle_east $east $middle_x $east_x $repeater_y]]
-set middle [trunk_buffer clk_middle $middle_loads $middle_x $repeater_y]
+set west_loads [list [stretch clk_west0 [lindex $taps 0] $west_x $x0 $branch_y] \
+  [stretch clk_west1 [lindex $taps 1] $west_x $x1 $branch_y]]
+set west [trunk_buffer clk_west $west_loads $west_x $branch_y]
+set east_loads [list [stretch clk_east2 [lindex $taps 2] $east_x $x2 $branch_y] \
+  [stretch clk_east3 [lindex $taps 3] $east_x $x3 $branch_y]]
+set east [trunk_buffer clk_east $east_loads $east_x $branch_y]
+set middle_loads [list [stretch clk_middle_west $west $middle_x $west_x $branch_y] \
+  [stretch clk_middle_east $east $middle_x $east_x $branch_y]]
+set middle [trunk_buffer clk_middle $middle_loads $middle_x $branch_y]
 set root_x [expr {$core_x + 2.0}]
 set middle_load [stretch clk_run $middle $root_x $middle_x $repeater_y]
 
