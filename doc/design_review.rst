@@ -10,8 +10,7 @@ cases are those of the unit's own section. Rows S1 to S6 come from a
 second review of the plan, and row R16 from the first synthesis, which measured
 the design against the plan's sizes. A row is marked covered only where its run
 was done in full and passed, and the status names that run. Run names such as
-synth-1 and ci-1 are those of the project's run table. Parts that need routing,
-a clock tree or sign-off stay planned.
+synth-1 and ci-1 are those of the project's run table.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +94,9 @@ a clock tree or sign-off stay planned.
        ``reset``, ``top_data_tb`` case ``bypass``, and netlist runs from random
        register states
      - covered on RTL (``short_dwells``, ``resets``, ``lane_back_tb``,
-       ``top_data_tb``) and on the lane's netlists from three random starts
-       and all ones (signoff-lane-4); the top's netlist runs planned
+       ``top_data_tb``), and on the synthesized and final netlists from three
+       random starts and all ones, the lane's (signoff-lane-5) and the top's
+       with the lanes in RTL (signoff-top-3)
    * - R7
      - A dwell with no whole frame, or one whose drain was fully overrun, yields
        no result word. The sequencer waits, and the next dwell's words close it
@@ -170,8 +170,10 @@ a clock tree or sign-off stay planned.
        0.35 ns, so the derated skew is 0.64 ns. Skew is reported with and
        without derates, the derated figure is held to 0.7 ns, and the lane hold
        budgets come from it.
-     - insertion and skew script on the routed databases at slow and fast
-     - planned
+     - ``check-clock_domain``, insertion and skew from the ``clk`` port over
+       every register and SRAM of the top and the lanes, at slow and fast
+     - covered (flat-1): skew 0.600 ns derated and 0.340 ns nominal at slow,
+       insertion 2.909 ns
    * - R14
      - An outline of 4,300 x 1,430 um holds the 3.04 mm2 of cells and SRAM at
        49.4%, not 52%.
@@ -184,10 +186,10 @@ a clock tree or sign-off stay planned.
        lanes 1,157.28 x 1,716.12 um, top column 549.60 um, channels 20.16 um,
        corridor 30.24 um. The die is 5,279.52 x 1,806.84 um, with margins of
        20.16 um west and east and 30.24 um south and north.
-     - floorplan check (utilization) at placement, and the outline fixed at RTL
-       freeze
+     - floorplan check (utilization) at placement, the outline fixed at RTL
+       freeze, and ``check-utilization`` on the final layouts
      - outline fixed at RTL freeze, utilization covered on the earlier outline
-       (ci-1) and planned on the frozen one
+       (ci-1) and on the frozen one (flat-1, ``check-utilization``, 52.03%)
    * - R15
      - With a data register, a two-entry FIFO and a registered acknowledge, the
        credit loop is three to four cycles, so a link carries at most two words

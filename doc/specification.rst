@@ -898,8 +898,17 @@ A separate simulation (``alignment_tb``) checks that samples and markers reach
 the first window register of every lane in the same cycle, 5 cycles after the
 port. Each unit has its own testbench, described in its section. The lane link
 testbench (``lane_link_tb``) chains four result stations and takes a word every
-cycle at the west end. The netlists run the top-level testbench too, once from random register
-states. Flat timing across both levels, clock insertion and skew, hold-buffer
-area, utilization, the bus table, the scan shift through every chain and a short
-four-state simulation in which no control output is unknown after reset are the
-project's own scripts. The sign-off command checks the rest.
+cycle at the west end. The netlists of each level run the top-level testbench
+too, in sign-off, from three random register states and from all ones.
+
+The project's own checks run on the final layouts, each as a make target, and
+are described in the Verification document, section Checks on the layouts:
+flat timing across both levels (``check-flat_timing``), clock insertion and
+skew over the whole domain (``check-clock_domain``), hold-buffer area
+(``check-hold_buffers``), utilization (``check-utilization``), the summed IR
+drop (``check-ir_drop_sum``), the bus table (``check-bus_table``), the scan
+shift through every chain (``check-scan_flush``), the sample path on the
+netlists (``check-align_netlist``) and a short four-state simulation in which
+no control output is unknown after reset (``check-reset_states``).
+``make signoff`` runs the sign-off command on the lane and the top, then these
+checks. The sign-off command checks the rest.

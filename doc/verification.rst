@@ -641,3 +641,136 @@ parts catch are listed first.
        closing drain always fills the register and a word behind moves when
        the one ahead is sent, where both forms count it as free. This was not
        proved
+
+Checks on the layouts
+---------------------
+
+The sign-off command judges each level alone. The targets that span both
+levels, and those that the command does not measure, are checked by the
+project's own scripts on the final layouts of ``make final``. Each check is a
+make target that writes ``build/checks/NAME.rpt`` with ``FIGURE``, ``PASS`` and
+``FAIL`` lines, and fails on a miss or when it cannot run (for example on a
+missing input or a crash). ``make signoff`` runs sign-off on the lane, then on the
+top, then every check below. Each check also has a target ``check-NAME-bad``
+that runs it on a bad input and passes only if the check fails there. The
+requirement column follows the requirements, section Targets, unless another
+section is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 44 22
+
+   * - Make target
+     - Requirement
+     - Method
+     - Bad input
+   * - ``check-flat_timing``
+     - setup and hold met flat across both levels, and each lane within its
+       own budgets
+     - The final netlists of both levels are linked, with the lane's netlist in
+       every instance, and read with sign-off's parasitics of each level, the
+       lane's once for every instance (``read_spef -path``). Each run of the
+       timer takes one mode and one corner, ``func`` and ``shift`` at slow and
+       fast, with the 5% derates. Setup is held at slow and hold at both. The worst path
+       across a lane boundary is reported, and every lane port is held to the
+       budget that the lane's own constraints give it, counted from the lane's
+       mean register clock arrival. A net with loads but no parasitics fails
+       the check
+     - a clock period that leaves too little of the cycle, the lane's
+       parasitics missing, and the top's parasitics cut short after 1,000 nets
+   * - ``check-clock_domain``
+     - clock insertion at most 5.1 ns from the corner port, skew at most 0.7 ns
+       across the domain
+     - Clock arrival from the ``clk`` port at every register and SRAM clock
+       pin, lanes included, at slow and fast, with the 5% derates and without.
+       Insertion is the latest late arrival, and skew is that less the earliest
+       early arrival, with no credit for the shared part of the tree. The limits
+       hold for the derated figures. The mean of the top and of each lane, each
+       lane's ``clk`` pin, and ``reg_clk`` on its own are reported
+     - a skew limit of 0.01 ns
+   * - ``check-hold_buffers``
+     - hold buffers under 10% of cell area
+     - Area of the cells that hold repair inserted (instances ``holdN``) and of
+       every delay cell, over the cell area without fill, tap and decap cells,
+       in each level and over the top with its four lanes
+     - a limit of 1%
+   * - ``check-utilization``
+     - starting utilization 52% (section Floorplan and edges)
+     - Synthesized cell and SRAM area of the top and its four lanes over the
+       top's core, channels and corridor included, within 3 points of 52%. The
+       placed figure is reported beside it
+     - a target of 40%, and synthesis results without an area
+   * - ``check-ir_drop_sum``
+     - static IR drop within 3% per rail
+     - The worst static drop of each rail in each level, from sign-off's report
+       and checked against its logs. Each level must stay within its share
+       (2.0% lane, 1.0% top), and the drops of both levels, added on each rail,
+       within 3%
+     - a top whose VSS log has lost its IR report, and a limit of 0.1%
+   * - ``check-bus_table``
+     - a bus table from the routed database that matches it (section
+       Hand-over)
+     - The Bus table is generated again from the routed top, with the lane's
+       database for the names of its registers, and timed with sign-off's
+       parasitics at slow and fast (the flow's extraction where those are
+       missing, as the table then states). The check fails when the committed
+       table differs, a wire of a bus is not found or a slack is negative.
+       ``make bus-table`` writes the committed table
+     - a database with one stream wire between ``u_lane1`` and ``u_lane2`` cut,
+       and a copy of the table with one length changed
+   * - ``check-scan_flush``
+     - a scan shift simulation through every chain (section Verification and
+       sign-off)
+     - The flops of every chain are counted on the final netlists by tracing
+       each ``scan_out`` back to its ``scan_in``. ``tb/scan_flush_tb.sv`` then
+       shifts random bits through all chains at once and checks that each
+       ``scan_out`` repeats its ``scan_in`` exactly the counted number of cycles
+       later. The lane runs alone (4 chains) and the top with its four lanes
+       (18 chains), in Verilator from random register values and in the
+       four-state simulator from x
+     - a lane netlist with one link cut, its scan data pin tied low (or to x
+       for the four-state run)
+   * - ``check-align_netlist``
+     - the same sample path cycle count in every lane, at most 5
+     - The sample path simulation (see `Sample path`_) on the top's final
+       netlist with the lane's netlist in every instance, in Verilator from
+       random register values
+     - ``+bad``, which expects 4 cycles
+   * - ``check-reset_states``
+     - a short four-state simulation in which no control output is unknown
+       after reset (section Verification and sign-off)
+     - ``tb/reset_states_tb.sv`` in the four-state simulator, with every
+       register at x, on the RTL and on the final netlists. Both resets are
+       asserted from the start and released in either order, one run each.
+       From the second clock cycle every valid, acknowledge and reset at the
+       top's ports and at every lane port must be known, and so must
+       ``reg_rdata`` and every data field whose valid is high. A read of ``ID``
+       must be acknowledged
+     - the resets never asserted, and the RTL with the reset of a link
+       receiver's fill count removed
+
+The results on the final layouts stand in the README's table of targets, the
+summed IR drop among them.
+
+The checks leave these gaps:
+
+* The netlist simulations run without delays. They show function and chain
+  order, and timing rests on the flat timing.
+* Verilator is two-state, so an unknown bit in a chain shows only in the
+  four-state run of the scan flush.
+* The reset testbench does not judge ``scan_out`` in functional mode, because
+  the specification gives it no value there. On the netlists 12 of the 18
+  chains end on data registers without reset and read x.
+* The reset testbench asserts both resets together at the start and never
+  asserts one alone later. Each reset alone is covered on the RTL by the
+  ``resets`` run of the top-level testbench.
+* The flat timing reads the flow's netlists, which leave out the antenna
+  diodes that extraction saw. Their pins (about 1 fF each) move no path by more
+  than 0.03 ns.
+* Registers behind a clock gate whose enable is tied off (at the unused east
+  inputs of ``u_lane3``) see no clock arrival, and the clock-domain check
+  counts them apart as held sinks.
+* A buffer that hold repair sized up to a delay cell counts in full as a hold
+  buffer, which overstates the repair.
+* The bus table counts the nets that the clock trunk, the reset run and
+  ``scan_en`` share between lanes in the row of every lane.
