@@ -17,3 +17,12 @@ route-top-1,2026-12-20,emi_scan,0cc44b2,GDS and sign-off,0.948,0.00,0.168,581 gc
 route-lane-3,2026-12-20,emi_lane,0cc44b2,GDS and sign-off,0.209,0.00,0.130,7 gcell edges over adjusted capacity with free tracks,0,979077,57662,"a diode on each of the 372 input nets at its pin; insertion 1.450 ns mean, sign-off skew 0.184 ns; every check passed, FAIL only on two stale pending rows, since removed; first record row"
 route-top-2,2026-12-20,emi_scan,0cc44b2,GDS and partial sign-off,0.873,0.00,0.167,250 gcell edges over adjusted capacity with free tracks,0 router,342096,17235,"3 um halo at the top's memories, lane obstructions opened at its pins alone; lane pins 1.158 ns mean, top registers 2.394 ns against the lanes' 2.479 ns; flow's extraction; DRC not run"
 signoff-lane-4,2026-12-20,emi_lane,e02180e,sign-off,0.209,0.00,0.130,as route-lane-3,0,979077,57662,"SIGNOFF PASS; skew 0.184 ns, IR drop 0.06%, 61.1 mW; extra DRC rules and density not run"
+eco-top-1,2026-12-20,emi_scan,74f157a,ECO on the routed top,,,,,,,,"a buffer between rst_n and the reset synchronizer, which port buffering leaves out: 1 cell, 2 nets routed again, no antenna fault"
+signoff-top-1,2026-12-20,emi_scan,74f157a,sign-off,0.899,0.00,0.155,as route-top-2,8192 metal1_pin_Offgrid,342105,17236,"FAIL drc, lvs, levels: the lane's GDS was streamed again after its own run, so sign-off read the kit's 64x64 memories inside the lanes (their pin shapes are off the 5 nm grid); electrical passes with the rst_n buffer"
+freeze-1,2026-12-20,emi_scan,4cd6c4c,global route,,,,694 gcell edges short of tracks,,,,"working tree with only the outline derived again at RTL freeze; hold repair had pulled the lanes' input buffers up to 730 um inside, the top buffered the loaded hops in the corridor and global route failed at the channels"
+route-lane-4,2026-12-20,emi_lane,446daa0,GDS,0.47,0.00,0.15,0 gcell edges short of tracks,0,990407,58108,"frozen outline 1157.28 x 1716.12 um, port buffers kept at their pins; flow's extraction"
+route-top-3,2026-12-20,emi_scan,446daa0,GDS,1.04,0.00,0.15,277 gcell edges over adjusted capacity with free tracks,0,345133,17333,"30.24 um south margin and no rows in the channels: 996 of 996 hop wires straight on Metal3 (992 jogged before); flow's extraction"
+signoff-lane-5,2026-12-20,emi_lane,6ec7311,sign-off,0.149,0.00,0.138,as route-lane-4,0,990407,58108,"SIGNOFF PASS, recorded; skew 0.175 ns, insertion 1.453 ns, IR drop 0.095%, 65.2 mW; mutants 26 of 30 and 19 of 20"
+signoff-top-3,2026-12-20,emi_scan,6ec7311,sign-off,1.029,0.00,0.115,as route-top-3,0,345133,17333,"SIGNOFF PASS on the lane run signoff-lane-5; 281.9 mW with the lanes, IR drop 0.079%; lane clk pins 1.10 to 1.25 ns with sign-off's extraction"
+route-top-4,2026-12-20,emi_scan,536a7e3,GDS,,,,,0,,,"trunk branches from the middle on their own corridor row: lane clk pins 1.15 to 1.18 ns with sign-off's extraction, was 1.10 to 1.25"
+flat-1,2026-12-20,both,536a7e3,own checks,0.148,0.00,0.049,,,,,"flat timing func slow and fast, lanes within budgets; insertion 2.909 ns, skew 0.600 ns derated and 0.340 ns nominal; hold buffers 3.29%; utilization 52.03%; bus table 996 straight hop wires; scan flush, alignment and reset states pass on the final netlists"
