@@ -507,8 +507,9 @@ sites and 3.78 um rows. The south corridor is 8 rows (30.24 um) and runs the ful
 width, and the three channels between lanes are 42 sites (20.16 um) each. The
 lanes and the top column share the rest at one utilization.
 
-The outline is fixed at RTL freeze from the areas that synthesis measured on the
-RTL as frozen, 1.0639 mm2 a lane (46,950 cells) and 0.5051 mm2 for the top
+The RTL is frozen at commit 536a7e3, and a later change needs a reason from a
+report, a review row or a failing test. The outline is fixed at that freeze
+from the areas that synthesis measured on the RTL as frozen, 1.0639 mm2 a lane (46,950 cells) and 0.5051 mm2 for the top
 (11,466 cells), cells and SRAMs together:
 
 .. list-table::

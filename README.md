@@ -20,38 +20,53 @@ Both pictures are made by `make images`.
 
 ## Status
 
-The design is **not signed off**. Both levels are built at full size to GDS.
-The lane is signed off: its whole sign-off run gave SIGNOFF PASS (run
-signoff-lane-4, with the extra DRC rules left out as at a release). The top
-has no whole sign-off run on its final layout yet: its DRC has not run since
-the memories' halo was widened, and a partial run of the routed top passed slack, clocks, constraints,
-routing, antenna, grid, macros, structure, LVS and levels, and failed only
-electrical, on a missing buffer at the `rst_n` port. Open items stand in
-`signoff/pending`. The project's own scripts for
-flat timing across both levels, clock insertion and skew across the whole
-domain, hold-buffer area, summed IR drop, the bus table, the scan-shift
-simulation and the four-state reset simulation are not written yet, so the
-figures marked "flow" below come from the layout flow's own reports.
+Both levels are signed off on the layout of commit 536a7e3: the lane's whole
+sign-off run gave SIGNOFF PASS (run signoff-lane-5) and the top's, on that
+lane run, SIGNOFF PASS (run signoff-top-4). The extra DRC rules are left out
+at both levels, as sign-off does at a release of over 10,000 cells, and
+density was not checked. The project's own checks on the same layouts (run
+flat-1, with the IR sum of signoff-top-4) all pass. The lane's run was made at
+commit 6ec7311, whose lane layout is the same, and the runs were made stage by
+stage from one build: `make signoff` has not yet run as one piece from a clean
+checkout. One item stays open in
+`signoff/pending`: 911 enable bits of the top and 66 of the lane are not
+behind a clock gate.
+
+**RTL freeze.** The RTL is frozen at commit 536a7e3 (`rtl/` and the design
+files are unchanged since commit 35316c0). The outline was derived from the
+synthesized areas of that RTL at 52% starting utilization and 3:1, and is
+fixed with it:
+
+| Level | Die (um) | Die area (um2) | Core (um) |
+|---|---|---|---|
+| `emi_scan` | 5,279.52 x 1,806.84 | 9,539,248 | 5,239.20 x 1,746.36 |
+| `emi_lane` | 1,157.28 x 1,716.12 | 1,986,031 | 1,155.36 x 1,716.12 |
+
+Later RTL changes need a reason from a report, a review row or a failing test.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| setup, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | lane +0.209 ns (sign-off); top +0.899 ns (sign-off timing, partial run) | signoff-lane-4, route-top-2 |
-| hold, slow and fast corners | >= 0 | lane +0.130 ns (sign-off); top +0.155 ns (sign-off timing, partial run) | signoff-lane-4, route-top-2 |
-| sample path, port to first window register | same for all lanes, at most 5 | 5 cycles in every lane (RTL) | alignment simulation |
+| setup, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | lane +0.149 ns, top +1.035 ns (sign-off); flat across both levels +0.148 ns | signoff-lane-5, signoff-top-4, flat-1 |
+| hold, slow and fast corners | >= 0 | lane +0.138 ns, top +0.157 ns (sign-off); flat +0.049 ns at fast | signoff-lane-5, signoff-top-4, flat-1 |
+| each lane against its own budgets, flat | >= 0 | every lane's ports within their budgets at slow and fast | flat-1 |
+| sample path, port to first window register | same for all lanes, at most 5 | 5 cycles in every lane, RTL and final netlist | alignment simulation, flat-1 |
 | transform interval / N | 1.0 | 1.000 | bench `workload` |
 | merge cycles per result | 1.0 to 2.0 | 2.000 | bench `workload` |
-| clock insertion from the corner port | 5.1 ns | about 2.65 ns at slow (flow: lane pins 1.14 to 1.18 ns, lane registers up to 1.47 ns behind them) | route-top-2 |
-| clock skew across the domain | 0.7 ns | lane alone 0.184 ns (sign-off); whole domain about 0.32 ns (flow, no derates); own script not written | signoff-lane-4, route-top-2 |
-| hold buffers | under 10% of cell area | not measured | |
-| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.06% (sign-off); top not run | signoff-lane-4 |
-| starting utilization | 52% | lane 55.7%, top 53.9% after placement | CI, e674e0e |
-| plain channels between lanes | at most 40 um | 20.16 um | floorplan check |
-| lane cells (estimate 19,000) | | 46,950 after synthesis, 57,662 routed | synth-3, route-lane-3 |
-| top cells (estimate 13,000) | | 11,466 after synthesis, 17,023 routed | CI, route-top-2 |
-| mutants caught (sign-off bars 26 of 30, 14 of 20) | | top 27 of 30 and 19 of 20; lane 26 of 30 and 19 of 20 | 63b53e4 |
+| clock insertion from the corner port | 5.1 ns | 2.909 ns at slow with derates (2.770 ns without) | flat-1 |
+| clock skew across the domain, lanes included | 0.7 ns | 0.600 ns at slow with 5% derates, 0.340 ns without; lane `clk` pins within 0.029 ns | flat-1 |
+| hold buffers | under 10% of cell area | 3.29% over the top and four lanes (lane 3.17%, top 4.65%) | flat-1 |
+| static IR drop | 3% per rail (2.0% lane, 1.0% top) | VDD 0.090% + 0.079% = 0.169%, VSS 0.095% + 0.074% = 0.169% | signoff-lane-5, signoff-top-4 |
+| starting utilization | 52% | 52.03% over the whole core (placed 62.78%) | flat-1 |
+| plain channels between lanes | at most 40 um | 20.16 um, 996 of 996 hop wires straight on Metal3 | floorplan check, bus table |
+| lane cells (estimate 19,000) | | 46,946 after synthesis, 58,108 routed | signoff-lane-5 |
+| top cells (estimate 13,000) | | 11,459 after synthesis, 17,360 routed | signoff-top-4 |
+| power, workload at slow | | 281.9 mW with the four lanes (65.2 mW a lane) | signoff-top-4, signoff-lane-5 |
+| coverage (90% lines and branches) | | top 99.3% and 97.8%, lane 99.6% and 97.5% | signoff-top-4, signoff-lane-5 |
+| mutants caught (sign-off bars 26 of 30, 14 of 20) | | top 27 of 30 and 19 of 20; lane 26 of 30 and 19 of 20 | signoff-top-4, signoff-lane-5 |
 
-Figures name the run in `runs/runs.csv` (and its record in `runs/`) or the
-commit that made them. The SRAM timing comes from the PDK's Liberty views.
+Figures name the run in `runs/runs.csv` (and its record in `runs/`). The SRAM
+timing comes from the PDK's Liberty views. `doc/bus_table.rst` lists every
+top-level bus hop by hop from the routed database.
 
 ## Layout of the repository
 
@@ -62,8 +77,8 @@ commit that made them. The SRAM timing comes from the PDK's Liberty views.
 | `tb/` | top-level testbench, alignment simulation, unit testbenches |
 | `tests/cases/` | test inputs and expected results, with their generators |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
-| `flow/` | layout flow settings and hooks: floorplan, pins, power grid, scan, stations |
-| `scripts/` | outline derivation, floorplan and scan check |
+| `flow/` | layout flow settings and hooks: floorplan, pins, power grid, scan, stations, clock trunk, ECO |
+| `scripts/` | outline derivation, floorplan and scan check, and the own checks on the layouts |
 | `signoff/` | sign-off configuration of each level and the locked limits |
 | `doc/` | specification, interface, lane budgets, design review, integration notes, verification |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -86,6 +101,19 @@ The landing checks run with:
 They run sign-off's source checks (lock, design, bench, coverage, mutants), the
 alignment simulation, and the flow with its stage checks, the equivalence proof
 of the lane after global placement, sign-off's early checks on both levels and
-the floorplan and scan check. `make final` builds both levels to GDS, and
-`signoff run signoff/emi_lane.toml` then `signoff run signoff/emi_scan.toml`
-judge them. `build/` may be a link to a cache folder.
+the floorplan and scan check.
+
+    make signoff
+
+builds both levels to GDS from a clean checkout, ECO stage included, writes the
+hand-off views, runs sign-off on the lane and then on the top, and then the
+project's own checks (flat timing, clock domain, hold buffers, utilization,
+summed IR drop, bus table, scan flush, alignment on the netlist, four-state
+reset simulation). It runs outside CI and takes about an hour on 8 cores.
+`make final` builds both levels to GDS, `make handoff` writes the hand-off
+views to `build/handoff/` (GDS, netlists, SPEF of the flow's extraction, the
+constraints of each mode written out plain, the lane's LEF and its Liberty at
+each corner, with checksums), and `make images` draws the pictures. Each own
+check is a target `check-NAME` with a `check-NAME-bad` that shows it failing
+on a bad input (`doc/verification.rst`). `build/` may be a link to a cache
+folder.
