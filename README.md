@@ -54,7 +54,7 @@ Later RTL changes need a reason from a report, a review row or a failing test.
 | merge cycles per result | 1.0 to 2.0 | 2.000 | bench `workload` |
 | clock insertion from the corner port | 5.1 ns | 2.909 ns at slow with derates (2.770 ns without) | flat-1 |
 | clock skew across the domain, lanes included | 0.7 ns | 0.600 ns at slow with 5% derates, 0.340 ns without; lane `clk` pins within 0.029 ns | flat-1 |
-| hold buffers | under 10% of cell area | 3.29% over the top and four lanes (lane 3.17%, top 4.65%) | flat-1 |
+| hold buffers | under 10% of cell area | 3.29% over the top and four lanes (lane 3.17%, top 4.68%) | flat-1 |
 | static IR drop | 3% per rail (2.0% lane, 1.0% top) | VDD 0.090% + 0.079% = 0.169%, VSS 0.095% + 0.074% = 0.169% | signoff-lane-5, signoff-top-4 |
 | starting utilization | 52% | 52.03% over the whole core (placed 62.78%) | flat-1 |
 | plain channels between lanes | at most 40 um | 20.16 um, 996 of 996 hop wires straight on Metal3 | floorplan check, bus table |
