@@ -27,3 +27,4 @@ signoff-top-3,2026-12-20,emi_scan,6ec7311,sign-off,1.029,0.00,0.115,as route-top
 route-top-4,2026-12-20,emi_scan,536a7e3,GDS,,,,,0,,,"trunk branches from the middle on their own corridor row: lane clk pins 1.15 to 1.18 ns with sign-off's extraction, was 1.10 to 1.25"
 flat-1,2026-12-20,both,536a7e3,own checks,0.148,0.00,0.049,,,,,"flat timing func slow and fast, lanes within budgets; insertion 2.909 ns, skew 0.600 ns derated and 0.340 ns nominal; hold buffers 3.29%; utilization 52.03%; bus table 996 straight hop wires; scan flush, alignment and reset states pass on the final netlists"
 signoff-top-4,2026-12-20,emi_scan,536a7e3,sign-off,1.035,0.00,0.157,as route-top-4,0,345175,17360,"SIGNOFF PASS on signoff-lane-5, recorded; 281.9 mW with the lanes, IR drop 0.079%; lane clk pins 1.15 to 1.18 ns"
+release-1,2026-12-20,both,0de376c,make signoff from a clean checkout,1.035,0.00,0.157,,0,,,"both levels to GDS, lane SIGNOFF PASS, top SIGNOFF PASS, every own check passed, figures equal to signoff-lane-5, signoff-top-4 and flat-1; 56 min 35 s"

@@ -26,9 +26,10 @@ lane run, SIGNOFF PASS (run signoff-top-4). The extra DRC rules are left out
 at both levels, as sign-off does at a release of over 10,000 cells, and
 density was not checked. The project's own checks on the same layouts (run
 flat-1, with the IR sum of signoff-top-4) all pass. The lane's run was made at
-commit 6ec7311, whose lane layout is the same, and the runs were made stage by
-stage from one build: `make signoff` has not yet run as one piece from a clean
-checkout. One item stays open in
+commit 6ec7311, whose lane layout is the same. `make signoff` then ran as one
+piece from a clean checkout of commit 0de376c (run release-1, 57 minutes on 8
+cores): both levels again gave SIGNOFF PASS, with the same figures, and every
+own check passed. One item stays open in
 `signoff/pending`: 911 enable bits of the top and 66 of the lane are not
 behind a clock gate.
 
