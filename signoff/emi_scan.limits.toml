@@ -56,3 +56,19 @@ max = 1.0
 figure = "bench_merge_cycles_per_result"
 min = 1.0
 max = 2.0
+
+# outline fixed at RTL freeze: 52% starting utilization, about 3:1
+[[goal]]
+figure = "die_width_um"
+min = 5279.5
+max = 5279.6
+
+[[goal]]
+figure = "die_height_um"
+min = 1806.8
+max = 1806.9
+
+[[goal]]
+figure = "die_area_um2"
+min = 9539000
+max = 9539500
