@@ -33,6 +33,7 @@
     "rtl/top/top_config.sv",
     "rtl/top/top_control.sv",
     "rtl/top/top_data_path.sv",
+    "rtl/top/top_link_receiver.sv",
     "rtl/top/top_merge.sv",
     "rtl/top/top_register_crossing_receive.sv",
     "rtl/top/top_register_crossing_send.sv",

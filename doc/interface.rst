@@ -323,6 +323,12 @@ Word addresses.
      - RO
      - 0
      - step numbers lost to a full queue
+   * - 0x0008
+     - ``SKIPPED``
+     - RO
+     - 0
+     - dwells skipped, the sum of the dwells-skipped fields of the status words
+       of every lane
    * - 0x0100 + 16 k + r
      - lane k register r
      - RW
@@ -500,7 +506,9 @@ Overrun is set when the
 next dwell's first transform reached the detectors before every bin was sent,
 or when a change of N flushed a transform of this dwell. Dwells skipped counts
 the dwells just before this one that closed without a status word of their own,
-saturating at 255.
+saturating at 255. The top level adds it to ``SKIPPED`` for every status word
+that it takes, and counts the overrun flag in ``OVERRUNS``. It does not use the
+bins sent.
 
 A lane sends each dwell's readings, frequency-ordered bin f from 0 to N - 1,
 then the dwell's status word. Every dwell closes with exactly one status word

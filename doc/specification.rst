@@ -234,33 +234,112 @@ Clock gating
 ~~~~~~~~~~~~
 
 Synthesis turns register enables into clock gates (sg13g2_slgcp_1, the cell of
-the ``clock_gate`` wrapper). The test enable of every gate is ``scan_en``,
-connected by the flow after the floorplan. Every gate is then open while the
-tester shifts and follows its own enable in capture (see `Port budgets, drivers
-and loads`_). Run synth-3 gated the enables as follows:
+the ``clock_gate`` wrapper), with at most eight register bits behind one gate.
+The test enable of every gate is ``scan_en``, connected by the flow after the
+floorplan. Every gate is then open while the tester shifts and follows its own
+enable in capture (see `Port budgets, drivers and loads`_).
+
+A gate's enable must settle before the clock edge by the gate's setup time, so
+every enable is computed from registers of the gate's own clock domain. An
+enable that reads a lane's output, or a register at either end of a path of the
+register-domain crossing, is late or untimed, and synthesis keeps the
+multiplexer in place of a gate. The top builds its enables as follows:
+
+* A link receiver of the data path loads its port into the entry that the write
+  pointer names in every cycle in which it is not full (see `Top-level data
+  path`_). The entry's gate reads only the pointer and the count, and lane 0's
+  ``res_out_valid`` only moves the pointer on.
+* The core side of the crossing decides a take from the synchronized request
+  and a copy of ``acknowledge`` that stays in the core domain. The bus register
+  is loaded at every take, and ``CONTROL`` is stored from it one cycle later
+  (see `Configuration bus`_). The dwell gate reads a copy of ``configured``, and
+  the register side captures ``read_data`` behind a copy of ``request``.
+
+A set is the register bits that synthesis finds behind one enable. A set of one
+or two bits keeps its hold multiplexer and gets no gate, because the gate costs
+more area and power than the multiplexers it would replace. In the slow library
+sg13g2_slgcp_1 takes 30.84 um2 and sg13g2_mux2_1 18.14 um2, and synthesis
+usually folds a hold into an AND-OR cell of 9.07 um2 (sg13g2_a21oi_1) or
+10.85 um2 (sg13g2_a22oi_1). A gate therefore saves area only from three bits on.
+In the typical library a closed gate still draws about 0.022 pJ a cycle at its
+clock pin (internal energy and 4.98 fF at 1.2 V), where a held sg13g2_dfrbpq_1
+draws 0.025 to 0.035 pJ at its clock pin (2.77 fF). An open gate adds about
+0.015 pJ at its output. One or two bits behind a gate save little while it is
+closed and cost more while it is open.
+
+Each bit of a counter holds while its own carry is 0, each bit of a small state
+register has a hold condition of its own, and each written flag of the merge
+has its own write. Such bits form sets of one, unless synthesis builds the
+counter's enable whole, as it does for some counters of equal form.
+
+The registers that the crossing's delay bounds start from, the holding registers
+and ``read_data``, keep their multiplexers as well, and so does
+``send_read_data``, which captures ``read_data`` under its bound (see
+`Clock-domain crossing`_). Synthesis puts no gate on them even where the enable
+is a single register. Each of them changes at most once a transfer.
+
+Run synth-3 of the lane and run synth-4 of the top gated as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Gates
-     - Enable bits gated
-     - Enable bits without a gate
-   * - ``emi_lane``
+     - Bits gated
+     - Bits without a gate, small sets
+     - Bits without a gate, crossing
+   * - ``emi_lane``, run synth-3
      - 961
-     - 7,403 of 7,469
-     - 66 in sets too small for a gate
-   * - ``emi_scan``, own logic
-     - 180
-     - 1,309 of 2,228
-     - 827 whose enables arrive too late for a gate, 92 in sets too small
+     - 7,403
+     - 66
+     - none
+   * - ``emi_scan``, own logic, run synth-4
+     - 317
+     - 2,394
+     - 380
+     - 90
 
-The registers without a gate keep a multiplexer on their input and are clocked
-in every cycle. This is a known deviation from the requirement of clock gating
-throughout. Most of it is in the top: 784 of the 827 late bits are the FIFO
-entries of the four link receivers, whose write enables are decoded from lane
-0's result outputs and arrive too late in the cycle to meet a gate's enable
-setup.
+No enable of either level is late or untimed. The lane's 66 bits are those that
+the report of synthesis gives in small sets. In the top, 483 of the gated bits,
+the register domain's copy of ``CONTROL`` and of the lane registers, keep a
+multiplexer beside their gate. The report gives 109 bits of the top in small
+sets. Its count leaves out the merge's written flags, the register domain's
+registers, ``configured`` and ``replay_open``, and differs by one bit from the
+108 that remain. The top's bits without a gate, taken from the register record
+of synthesis, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - Set
+   * - flags ``configured``, ``gate_configured``, ``replay_open``, ``blocking``,
+       ``copy_header``, ``copy_issued``, ``held_valid``, ``merged_any``,
+       ``res_valid``, and in the register domain ``copy_sent``,
+       ``replay_control``, ``request``, ``acknowledge_wait``, ``busy``
+     - 14
+     - one bit
+   * - write pointer and count of each link receiver
+     - 16
+     - two bits
+   * - pointers of the step queue, state of the sequencer, ``replay_lane``
+     - 8
+     - two bits
+   * - state of the register port, ``replay_register``, indexes of the
+       sequencer
+     - 13
+     - one bit, counter or state
+   * - lower halves of ``STEP_LOST`` and ``TRACES``, upper halves of
+       ``OVERRUNS`` and ``SKIPPED``, write pointer of the result buffer
+     - 73
+     - one bit, counter
+   * - written flags of the merge
+     - 256
+     - one bit
+   * - holding registers, ``read_data``, ``send_read_data``
+     - 90
+     - crossing
 
 Streams, dwells and traces
 --------------------------
@@ -323,6 +402,15 @@ the top any word of a lane that carries a later dwell number closes every earlie
 dwell of that lane as soon as it reaches the head of its receiver, even while the
 word is held behind the trace being built. A skipped dwell therefore never holds
 up the merge, and the lane's overrun flag is set in that trace's header.
+
+The host learns of skipped dwells in two ways. The header of each trace has an
+overrun bit for each lane enabled for it, set when that lane skipped the trace's
+dwell or lost readings of it, so it tells the lane and the trace. ``SKIPPED``
+adds up the dwells-skipped fields of every status word that the top takes from
+any lane, whether the word is taken for a trace or discarded, and so gives the
+total over all lanes since the core reset. A dwell skipped by several lanes
+counts once for each of them. A skip shows in ``SKIPPED`` only when the lane's
+next status word is taken, and the field saturates at 255 dwells in a lane.
 
 A dwell closed in every enabled lane without a single reading produces no trace.
 It is dropped and counted in ``DROPPED``. Every way in which readings are lost or

@@ -310,10 +310,12 @@ and leaves on ``cfg_valid``, ``cfg_hop``, ``cfg_addr`` and ``cfg_data`` in the
 next ``clk`` cycle, with ``cfg_hop`` = k, ``cfg_addr`` = r and ``cfg_data`` the
 stored value. The bus register is loaded at the take edge and drives lane 0's
 ``cfg_in_*``, and lane k stores the write k + 1 edges later. The crossing sends
-at most one write every six ``reg_clk`` cycles. A ``CONTROL`` write is stored in
-the core domain's ``lane_enable[3:0]`` and ``overlap[5:0]`` at the take edge,
-with reset values 0xF and 0. ``cfg_valid`` is reset and the other bus fields are
-not. ``cfg_data[31:16]`` and ``cfg_addr[5:4]`` are always 0.
+at most one write every six ``reg_clk`` cycles. ``cfg_valid`` is reset and the
+other bus fields are not. Those fields are loaded at every take, whatever the
+transfer, and are read only with ``cfg_valid``. A ``CONTROL`` write is stored in
+the core domain's ``lane_enable[3:0]`` and ``overlap[5:0]`` from the bus
+register, at the edge after the take edge, with reset values 0xF and 0.
+``cfg_data[31:16]`` and ``cfg_addr[5:4]`` are always 0.
 
 Stream input and deskew
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -445,10 +447,12 @@ Signals to the data path
      - in
      - 1
      - the sequencer cannot take another dwell, so starts are blocked
-   * - ``count_traces``, ``count_overruns``, ``count_dropped``
+   * - ``count_traces``, ``count_overruns``, ``count_dropped``,
+       ``count_skipped``
      - in
      - 32 each
-     - ``TRACES``, ``OVERRUNS`` and ``DROPPED``, read through the crossing
+     - ``TRACES``, ``OVERRUNS``, ``DROPPED`` and ``SKIPPED``, read through the
+       crossing
 
 Verification
 ~~~~~~~~~~~~

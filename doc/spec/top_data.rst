@@ -11,10 +11,18 @@ word into the result buffer, which the host drains over the result link
 ``clk`` and reset by the synchronized core reset.
 
 The data path is ``top_data_path``. It contains the four receivers
-(``link_receiver``), each followed by a register that holds the word at its
+(``top_link_receiver``), each followed by a register that holds the word at its
 head, ``top_sequencer``, ``top_merge`` and ``top_result_buffer``. A receiver
 hands its next word to the head register in the cycle in which the register is
 empty or gives up its word.
+
+A receiver follows the link protocol of the lanes' own receivers, but writes its
+entries differently, because lane 0's ``res_out_valid`` arrives too late for a
+clock gate's enable. The entry that the write pointer names is free while the
+receiver holds fewer than three words, and it loads ``lane_data`` in every such
+cycle. A word with ``lane_valid`` moves the write pointer on, which keeps it in
+that entry. The lane holds no credit while the receiver is full, so no word
+arrives then.
 
 .. list-table:: Connections of the data path inside ``emi_scan``
    :header-rows: 1
@@ -52,10 +60,11 @@ empty or gives up its word.
      - out, out, in
      - 1, 64, 1
      - result link to the host
-   * - ``count_traces``, ``count_overruns``, ``count_dropped``
+   * - ``count_traces``, ``count_overruns``, ``count_dropped``,
+       ``count_skipped``
      - out
      - 32 each
-     - the ``TRACES``, ``OVERRUNS`` and ``DROPPED`` counters
+     - the ``TRACES``, ``OVERRUNS``, ``DROPPED`` and ``SKIPPED`` counters
 
 Accept events arrive in dwell order, one for each dwell that the lanes will
 count, and before any lane can send a word of that dwell. The dwell gate reads
@@ -113,9 +122,10 @@ A lane sends its dwells in order, so a word of a later dwell closes every
 earlier dwell of that lane as soon as it reaches the head of the receiver,
 even while it is held. The sequencer therefore records for each lane only
 whether its status word for the head dwell has been taken or discarded, and
-takes the closing by a held word from the receiver itself. The status word's bins-sent and
-dwells-skipped fields are not used. A lane that closes the head dwell without
-its own status word skipped that dwell.
+takes the closing by a held word from the receiver itself. The status word's
+bins-sent field is not used, and its dwells-skipped field is added to
+``count_skipped``. A lane that closes the head dwell without its own status word
+skipped that dwell.
 
 The head dwell is finished when every lane enabled for its trace has closed it
 and the merge pipeline is empty. If at least one reading was merged, the trace
@@ -261,21 +271,28 @@ Counters
    :header-rows: 1
 
    * - Counter
-     - Increased by one for
+     - Increased by
    * - ``count_traces``
-     - every trace whose last word has been written into the result buffer
+     - one for every trace whose last word has been written into the result
+       buffer
    * - ``count_overruns``
-     - every status word with the overrun flag taken from a receiver, whether
-       it was taken for its trace or discarded
+     - one for every status word with the overrun flag taken from a receiver,
+       whether it was taken for its trace or discarded
    * - ``count_dropped``
-     - every dwell dropped without a trace
+     - one for every dwell dropped without a trace
+   * - ``count_skipped``
+     - the dwells-skipped field (0 to 255) of every status word taken from a
+       receiver, whether it was taken for its trace or discarded
 
-All three are 32 bits wide, wrap, and return to 0 at a core reset. Each is kept
+All four are 32 bits wide, wrap, and return to 0 at a core reset. Each is kept
 in two halves of 16 bits, so that no carry runs through 32 bits in one cycle.
 ``count_traces`` and ``count_dropped`` include an event from the second cycle
-after it. ``count_overruns`` includes a status word from the third cycle after it
-is taken, by up to four at once, as its lower half is shown a cycle late beside
-the upper half that takes its carry.
+after it. ``count_overruns`` and ``count_skipped`` include a status word from
+the third cycle after it is taken, from up to four receivers at once. The
+increment of the cycle's status words is registered first, and the lower half is
+shown a cycle late beside the upper half that takes its carry. Four fields of
+up to 255 add at most 1,020 in a cycle, so the lower half carries at most once a
+cycle.
 
 Lost readings and dropped traces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +303,9 @@ Readings are lost, or traces not sent, only in the following ways:
   transform. The lane's status word has the overrun flag, ``count_overruns`` is
   increased, and the lane's overrun flag is set in the header.
 * A lane closes a dwell without its status word. The lane's overrun flag is set
-  in the header, and ``count_overruns`` is not increased for it.
+  in the header, and ``count_overruns`` is not increased for it. The lane's next
+  status word counts the dwell as skipped, and ``count_skipped`` adds it when
+  that word is taken.
 * No enabled lane delivers a reading of a dwell (every enabled lane sent only
   its status word or skipped the dwell, or no lane is enabled). The dwell is
   dropped and ``count_dropped`` is increased.

@@ -60,6 +60,7 @@ module emi_scan (
   logic [31:0]  count_traces;
   logic [31:0]  count_overruns;
   logic [31:0]  count_dropped;
+  logic [31:0]  count_skipped;
 
   top_control #(
     .MAX_POINTS (emi_pkg::MAX_POINTS)
@@ -110,7 +111,8 @@ module emi_scan (
     .dwell_accept_last   (dwell_accept_last),
     .count_traces        (count_traces),
     .count_overruns      (count_overruns),
-    .count_dropped       (count_dropped)
+    .count_dropped       (count_dropped),
+    .count_skipped       (count_skipped)
   );
 
   // data path: result receivers, dwell sequencer, merge, result buffer
@@ -136,7 +138,8 @@ module emi_scan (
     .res_ready           (res_ready),
     .count_traces        (count_traces),
     .count_overruns      (count_overruns),
-    .count_dropped       (count_dropped)
+    .count_dropped       (count_dropped),
+    .count_skipped       (count_skipped)
   );
 
   // lane chain: streams and configuration east, results west

@@ -11,6 +11,7 @@ module top_config (
   input  logic        port_alive,
 
   output logic        configured,
+  output logic        gate_configured,
   output logic [3:0]  lane_enable,
   output logic [5:0]  overlap,
 
@@ -25,6 +26,7 @@ module top_config (
 
   logic                 lane_write;
   logic                 control_write;
+  logic                 control_taken;
   logic                 opening;
   logic                 closing;
   logic                 replay_open;
@@ -37,27 +39,40 @@ module top_config (
   assign opening = take && take_first;
   assign closing = take && take_last && replay_open;
 
-  // control register of the core domain
+  // control register of the core domain. its write decode reads the holding registers, which the
+  // crossing's bound leaves untimed for a clock gate, so the value is stored a cycle after the take,
+  // from the bus register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_taken <= 1'b0;
+    end else begin
+      control_taken <= control_write;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_enable <= 4'hF;
       overlap <= 6'd0;
-    end else if (control_write) begin
-      lane_enable <= take_data[3:0];
-      overlap <= take_data[13:8];
+    end else if (control_taken) begin
+      lane_enable <= bus_data[3:0];
+      overlap <= bus_data[13:8];
     end
   end
 
-  // replay tracking
+  // replay tracking. configured crosses under the crossing's bound, so the dwell gate reads an equal
+  // register whose paths stay timed for clock gates
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       replay_open <= 1'b0;
       settle <= '0;
       configured <= 1'b0;
+      gate_configured <= 1'b0;
     end else if (!port_alive) begin
       replay_open <= 1'b0;
       settle <= '0;
       configured <= 1'b0;
+      gate_configured <= 1'b0;
     end else begin
       if (opening) begin
         replay_open <= 1'b1;
@@ -67,6 +82,7 @@ module top_config (
       settle <= {settle[BUS_DELAY-2:0], closing};
       if (settle[BUS_DELAY-1]) begin
         configured <= 1'b1;
+        gate_configured <= 1'b1;
       end
     end
   end
@@ -80,8 +96,10 @@ module top_config (
     end
   end
 
+  // the bus fields load at every take, because a decode of the holding registers could not drive a
+  // clock gate. cfg_valid marks the lane writes
   always_ff @(posedge clk) begin
-    if (lane_write) begin
+    if (take) begin
       cfg_hop <= take_address[5:4];
       bus_register <= take_address[3:0];
       bus_data <= take_data;

@@ -60,7 +60,8 @@ module top_control #(
 
   input  logic [31:0]  count_traces,
   input  logic [31:0]  count_overruns,
-  input  logic [31:0]  count_dropped
+  input  logic [31:0]  count_dropped,
+  input  logic [31:0]  count_skipped
 );
 
   logic        reg_domain_rst_n;
@@ -92,6 +93,7 @@ module top_control #(
   logic        take;
   logic        port_alive_sync;
   logic        configured;
+  logic        gate_configured;
   logic        dwell_start;
   logic        start_accept;
   logic        step_valid;
@@ -170,7 +172,7 @@ module top_control #(
     .rst_n           (core_rst_n),
     .request         (request),
     .hold_write      (hold_write),
-    .hold_address    (hold_address[2:0]),
+    .hold_address    (hold_address[3:0]),
     .port_alive      (port_alive),
     .acknowledge     (acknowledge),
     .read_data       (read_data),
@@ -180,27 +182,29 @@ module top_control #(
     .count_traces    (count_traces),
     .count_overruns  (count_overruns),
     .count_dropped   (count_dropped),
+    .count_skipped   (count_skipped),
     .count_blocked   (count_blocked),
     .count_step_lost (count_step_lost)
   );
 
   top_config u_config (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .take         (take),
-    .take_write   (hold_write),
-    .take_address (hold_address),
-    .take_data    (hold_data),
-    .take_first   (hold_first),
-    .take_last    (hold_last),
-    .port_alive   (port_alive_sync),
-    .configured   (configured),
-    .lane_enable  (lane_enable),
-    .overlap      (overlap),
-    .cfg_valid    (cfg_valid),
-    .cfg_hop      (cfg_hop),
-    .cfg_addr     (cfg_addr),
-    .cfg_data     (cfg_data)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .take            (take),
+    .take_write      (hold_write),
+    .take_address    (hold_address),
+    .take_data       (hold_data),
+    .take_first      (hold_first),
+    .take_last       (hold_last),
+    .port_alive      (port_alive_sync),
+    .configured      (configured),
+    .gate_configured (gate_configured),
+    .lane_enable     (lane_enable),
+    .overlap         (overlap),
+    .cfg_valid       (cfg_valid),
+    .cfg_hop         (cfg_hop),
+    .cfg_addr        (cfg_addr),
+    .cfg_data        (cfg_data)
   );
 
   top_stream_input u_stream (
@@ -240,7 +244,7 @@ module top_control #(
     .step_number         (step_number),
     .step_last           (step_last),
     .dwell_start         (dwell_start),
-    .configured          (configured),
+    .configured          (gate_configured),
     .dwell_open_full     (dwell_open_full),
     .start_accept        (start_accept),
     .dwell_accept_valid  (dwell_accept_valid),

@@ -20,7 +20,8 @@ module top_data_path (
 
   output logic [31:0]  count_traces,
   output logic [31:0]  count_overruns,
-  output logic [31:0]  count_dropped
+  output logic [31:0]  count_dropped,
+  output logic [31:0]  count_skipped
 );
 
   // lane result receivers, each followed by a register for the word at its head, so that the
@@ -38,7 +39,7 @@ module top_data_path (
   logic [4:0]   next_trace_dwell;
 
   for (genvar k = 0; k < 4; k++) begin : g_receiver
-    link_receiver #(.WIDTH(64)) u_receiver (
+    top_link_receiver #(.WIDTH(64)) u_receiver (
       .clk       (clk),
       .rst_n     (rst_n),
       .in_valid  (lane_valid[k]),
@@ -97,6 +98,7 @@ module top_data_path (
   // word fields
   logic [3:0]   word_status;
   logic [3:0]   word_overrun;
+  logic [31:0]  word_skipped;
   logic [7:0]   result_code;
   logic [31:0]  result_bin;
   logic [191:0] result_readings;
@@ -105,6 +107,7 @@ module top_data_path (
     for (int k = 0; k < 4; k++) begin
       word_status[k] = word_data[64*k + 63];
       word_overrun[k] = word_data[64*k + 46];
+      word_skipped[8*k +: 8] = word_data[64*k + 38 +: 8];
       result_code[2*k +: 2] = word_data[64*k + 61 +: 2];
       result_bin[8*k +: 8] = word_data[64*k + 48 +: 8];
       result_readings[48*k +: 48] = word_data[64*k +: 48];
@@ -139,6 +142,7 @@ module top_data_path (
     .word_earlier        (word_earlier),
     .next_trace_dwell    (next_trace_dwell),
     .word_overrun        (word_overrun),
+    .word_skipped        (word_skipped),
     .word_pop            (word_pop),
     .trace_start         (trace_start),
     .result_waiting      (result_waiting),
@@ -153,7 +157,8 @@ module top_data_path (
     .header_step         (header_step),
     .count_traces        (count_traces),
     .count_overruns      (count_overruns),
-    .count_dropped       (count_dropped)
+    .count_dropped       (count_dropped),
+    .count_skipped       (count_skipped)
   );
 
   logic        buffer_room;

@@ -4,7 +4,7 @@ module top_register_crossing_receive (
 
   input  logic        request,
   input  logic        hold_write,
-  input  logic [2:0]  hold_address,
+  input  logic [3:0]  hold_address,
   input  logic        port_alive,
   output logic        acknowledge,
   output logic [31:0] read_data,
@@ -16,11 +16,13 @@ module top_register_crossing_receive (
   input  logic [31:0] count_traces,
   input  logic [31:0] count_overruns,
   input  logic [31:0] count_dropped,
+  input  logic [31:0] count_skipped,
   input  logic [31:0] count_blocked,
   input  logic [31:0] count_step_lost
 );
 
   logic        request_sync;
+  logic        request_seen;
   logic [31:0] counter;
 
   sync_2ff u_request_sync (
@@ -37,25 +39,30 @@ module top_register_crossing_receive (
     .q     (port_alive_sync)
   );
 
-  assign take = request_sync && !acknowledge;
-
+  // acknowledge crosses under the crossing's bound, which leaves its paths untimed for clock gates,
+  // so take reads an equal register that stays in the core domain
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
+      request_seen <= 1'b0;
     end else begin
       acknowledge <= request_sync;
+      request_seen <= request_sync;
     end
   end
+
+  assign take = request_sync && !request_seen;
 
   // counter select
   always_comb begin
     case (hold_address)
-      3'd2: counter = count_dwells;
-      3'd3: counter = count_traces;
-      3'd4: counter = count_overruns;
-      3'd5: counter = count_dropped;
-      3'd6: counter = count_blocked;
-      3'd7: counter = count_step_lost;
+      4'd2: counter = count_dwells;
+      4'd3: counter = count_traces;
+      4'd4: counter = count_overruns;
+      4'd5: counter = count_dropped;
+      4'd6: counter = count_blocked;
+      4'd7: counter = count_step_lost;
+      4'd8: counter = count_skipped;
       default: counter = 32'd0;
     endcase
   end

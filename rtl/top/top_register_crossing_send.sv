@@ -26,6 +26,7 @@ module top_register_crossing_send (
 );
 
   logic acknowledge_sync;
+  logic acknowledge_wait;
   logic busy;
   logic load;
 
@@ -47,19 +48,23 @@ module top_register_crossing_send (
   assign load = send_valid && !busy;
   assign send_done = busy && !request && !acknowledge_sync;
 
-  // four-phase handshake
+  // four-phase handshake. request crosses under the crossing's bound, so the read capture follows an
+  // equal register whose paths stay timed for a clock gate
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
+      acknowledge_wait <= 1'b0;
       busy <= 1'b0;
       port_alive <= 1'b0;
     end else begin
       port_alive <= 1'b1;
       if (load) begin
         request <= 1'b1;
+        acknowledge_wait <= 1'b1;
         busy <= 1'b1;
       end else if (request && acknowledge_sync) begin
         request <= 1'b0;
+        acknowledge_wait <= 1'b0;
       end else if (send_done) begin
         busy <= 1'b0;
       end
@@ -78,7 +83,7 @@ module top_register_crossing_send (
   end
 
   always_ff @(posedge reg_clk) begin
-    if (request && acknowledge_sync) begin
+    if (acknowledge_wait && acknowledge_sync) begin
       send_read_data <= read_data;
     end
   end

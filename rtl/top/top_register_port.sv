@@ -87,7 +87,7 @@ module top_register_port #(
 
   assign is_id = reg_addr == 16'h0000;
   assign is_control = reg_addr == 16'h0001;
-  assign is_counter = (reg_addr[15:3] == 13'd0) && (reg_addr[2:1] != 2'b00);
+  assign is_counter = (reg_addr[15:4] == 12'd0) && (reg_addr[3:0] >= 4'd2) && (reg_addr[3:0] <= 4'd8);
   assign is_lane = (reg_addr[15:6] == 10'd4) && (reg_addr[3:0] <= 4'd8);
   assign host_lane = reg_addr[5:4];
   assign host_register = reg_addr[3:0];
@@ -164,7 +164,7 @@ module top_register_port #(
     end else if (is_lane) begin
       send_address = {1'b1, host_lane, host_register};
     end else begin
-      send_address = {4'd0, reg_addr[2:0]};
+      send_address = {3'd0, reg_addr[3:0]};
     end
   end
 

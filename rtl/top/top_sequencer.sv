@@ -16,6 +16,7 @@ module top_sequencer (
   input  logic [3:0]  word_earlier,
   output logic [4:0]  next_trace_dwell,
   input  logic [3:0]  word_overrun,
+  input  logic [31:0] word_skipped,
   output logic [3:0]  word_pop,
 
   output logic        trace_start,
@@ -33,7 +34,8 @@ module top_sequencer (
 
   output logic [31:0] count_traces,
   output logic [31:0] count_overruns,
-  output logic [31:0] count_dropped
+  output logic [31:0] count_dropped,
+  output logic [31:0] count_skipped
 );
 
   localparam int OPEN_DWELLS = 8;
@@ -71,6 +73,7 @@ module top_sequencer (
   logic        active;
   logic        finish;
   logic        drop;
+  logic [3:0]  status_popped;
   logic [3:0]  overrun_popped;
   logic [2:0]  overrun_increment;
 
@@ -223,14 +226,17 @@ module top_sequencer (
   assign count_dropped = {counter_high[1], counter_low[1]};
 
   // overruns, up to four at once: the lower half keeps its carry for the upper half, and is shown a
-  // cycle late beside it, so the count read is always that of the cycle before
+  // cycle late beside it, so the count read is always that of the cycle before. the lower half and its
+  // copy load only in the cycle after a change, so that they get clock gates
   logic [15:0] overruns_low;
   logic [15:0] overruns_low_shown;
+  logic        overruns_moved;
   logic        overruns_carry;
   logic [15:0] overruns_high;
   logic [16:0] overruns_sum;
 
-  assign overrun_popped = (discard | status_take) & word_status & word_overrun;
+  assign status_popped = (discard | status_take) & word_status;
+  assign overrun_popped = status_popped & word_overrun;
   assign overruns_sum = {1'b0, overruns_low} + {14'd0, overrun_increment};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -238,14 +244,22 @@ module top_sequencer (
       overrun_increment <= 3'd0;
       overruns_low <= 16'd0;
       overruns_low_shown <= 16'd0;
+      overruns_moved <= 1'b0;
       overruns_carry <= 1'b0;
       overruns_high <= 16'd0;
     end else begin
-      overrun_increment <= 3'(overrun_popped[0]) + 3'(overrun_popped[1])
-                         + 3'(overrun_popped[2]) + 3'(overrun_popped[3]);
-      overruns_low <= overruns_sum[15:0];
+      if ((overrun_popped != 4'd0) || (overrun_increment != 3'd0)) begin
+        overrun_increment <= 3'(overrun_popped[0]) + 3'(overrun_popped[1])
+                           + 3'(overrun_popped[2]) + 3'(overrun_popped[3]);
+      end
+      if (overrun_increment != 3'd0) begin
+        overruns_low <= overruns_sum[15:0];
+      end
+      overruns_moved <= overrun_increment != 3'd0;
       overruns_carry <= overruns_sum[16];
-      overruns_low_shown <= overruns_low;
+      if (overruns_moved) begin
+        overruns_low_shown <= overruns_low;
+      end
       if (overruns_carry) begin
         overruns_high <= overruns_high + 16'd1;
       end
@@ -253,5 +267,50 @@ module top_sequencer (
   end
 
   assign count_overruns = {overruns_high, overruns_low_shown};
+
+  // dwells skipped, summed over the same status words and kept in the same way. four fields of up to
+  // 255 give at most 1,020 a cycle, so the lower half carries at most once a cycle
+  logic [9:0]  skipped_increment;
+  logic [15:0] skipped_low;
+  logic [15:0] skipped_low_shown;
+  logic        skipped_moved;
+  logic        skipped_carry;
+  logic [15:0] skipped_high;
+  logic [16:0] skipped_sum;
+  logic [9:0]  skipped_popped [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_skipped
+    assign skipped_popped[k] = status_popped[k] ? {2'b00, word_skipped[8*k +: 8]} : 10'd0;
+  end
+
+  assign skipped_sum = {1'b0, skipped_low} + {7'd0, skipped_increment};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skipped_increment <= 10'd0;
+      skipped_low <= 16'd0;
+      skipped_low_shown <= 16'd0;
+      skipped_moved <= 1'b0;
+      skipped_carry <= 1'b0;
+      skipped_high <= 16'd0;
+    end else begin
+      if ((status_popped != 4'd0) || (skipped_increment != 10'd0)) begin
+        skipped_increment <= skipped_popped[0] + skipped_popped[1] + skipped_popped[2] + skipped_popped[3];
+      end
+      if (skipped_increment != 10'd0) begin
+        skipped_low <= skipped_sum[15:0];
+      end
+      skipped_moved <= skipped_increment != 10'd0;
+      skipped_carry <= skipped_sum[16];
+      if (skipped_moved) begin
+        skipped_low_shown <= skipped_low;
+      end
+      if (skipped_carry) begin
+        skipped_high <= skipped_high + 16'd1;
+      end
+    end
+  end
+
+  assign count_skipped = {skipped_high, skipped_low_shown};
 
 endmodule

@@ -50,6 +50,7 @@ module top_control_tb;
   logic [31:0]  count_traces;
   logic [31:0]  count_overruns;
   logic [31:0]  count_dropped;
+  logic [31:0]  count_skipped;
 
   // bench state
   int           errors = 0;
@@ -59,6 +60,7 @@ module top_control_tb;
   bit           counters_fixed = 1'b1;
   logic [31:0]  fixed_traces;
   logic [31:0]  fixed_overruns;
+  logic [31:0]  fixed_skipped;
   logic [31:0]  fixed_dropped;
   logic [31:0]  running_traces;
   string        cases;
@@ -110,7 +112,8 @@ module top_control_tb;
     .dwell_accept_last   (dwell_accept_last),
     .count_traces        (count_traces),
     .count_overruns      (count_overruns),
-    .count_dropped       (count_dropped)
+    .count_dropped       (count_dropped),
+    .count_skipped       (count_skipped)
   );
 
   function automatic void fail(string message);
@@ -156,6 +159,7 @@ module top_control_tb;
   assign count_traces = counters_fixed ? fixed_traces : running_traces;
   assign count_overruns = fixed_overruns;
   assign count_dropped = fixed_dropped;
+  assign count_skipped = fixed_skipped;
 
   // lanes: configuration chain and stream stations
   logic        lane_cfg_valid [4];
@@ -929,10 +933,12 @@ module top_control_tb;
     foreach (lines[n]) begin
       case (lines[n][0])
         "K": begin
-          void'($sscanf(lines[n], "K %h %h %h", first, second, third));
+          fourth = 32'd0;
+          void'($sscanf(lines[n], "K %h %h %h %h", first, second, third, fourth));
           fixed_traces = first;
           fixed_overruns = second;
           fixed_dropped = third;
+          fixed_skipped = fourth;
           counters_fixed = 1'b1;
         end
         "W": begin
@@ -1460,6 +1466,7 @@ module top_control_tb;
     fixed_traces = 32'd0;
     fixed_overruns = 32'd0;
     fixed_dropped = 32'd0;
+    fixed_skipped = 32'd0;
     reset_expect();
     load_gate({cases, "/topctl_gate.txt"});
     $display("reg_clk half period %0.4f ns, first edge at %0.3f ns", reg_half_period, reg_start);
@@ -1492,6 +1499,7 @@ module top_control_tb;
     host_read_check(16'h0003, fixed_traces);
     host_read_check(16'h0004, fixed_overruns);
     host_read_check(16'h0005, fixed_dropped);
+    host_read_check(16'h0008, fixed_skipped);
     $display("gate vectors: %0d cycles, %0d dwells, %0d blocked, %0d steps lost", vector_count,
              vector_final[0], vector_final[1], vector_final[2]);
 
