@@ -16,7 +16,7 @@ TOPDATA_SRAM_MODELS := \
 TOPDATA_RTL := \
   rtl/common/sram_sp256x48.sv \
   rtl/common/sram_tp256x32.sv \
-  rtl/common/link_receiver.sv \
+  rtl/top/top_link_receiver.sv \
   rtl/common/link_sender.sv \
   rtl/top/top_sequencer.sv \
   rtl/top/top_merge.sv \
