@@ -53,7 +53,29 @@ LANE_VIEWS = $(call RESULTS,emi_lane)
 LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS)/,emi_lane.lef emi_lane_slow.lib emi_lane_fast.lib emi_lane_typ.lib)
 EXTRA_emi_scan = LANE_LEF=$(abspath $(LANE_VIEWS)/emi_lane.lef) LANE_SLOW_LIB=$(abspath $(LANE_VIEWS)/emi_lane_slow.lib) \
   LANE_FAST_LIB=$(abspath $(LANE_VIEWS)/emi_lane_fast.lib) LANE_TYP_LIB=$(abspath $(LANE_VIEWS)/emi_lane_typ.lib) \
-  LANE_GDS=$(abspath $(LANE_VIEWS)/6_final.gds) LANE_INSERTION=$$(awk -f scripts/lane_insertion.awk $(LANE_VIEWS)/emi_lane_slow.lib)
+  LANE_GDS=$(abspath $(LANE_VIEWS)/6_final.gds) LANE_INSERTION=$(abspath $(LANE_INSERTION_TABLE))
+
+# the lane's own clock insertion for the top's balance: the mean register arrival of the routed lane against
+# the slew at its clk pin, extracted as sign-off reads the slow corner, with the kit's via resistances (the
+# platform's RC script lowers them tenfold) and 12% more capacitance
+KIT_VIA_RESISTANCE := $(shell awk '/^LAYER/ {layer = $$2; cut = 0} /TYPE[ \t]+CUT/ {cut = 1} \
+  cut && /^[ \t]*RESISTANCE/ {print layer, $$2; cut = 0}' $(TECH_LEF))
+SLOW_CAP_SCALE := 1.12
+LANE_INSERTION_TABLE := $(BUILD)/emi_scan/lane_insertion.txt
+$(LANE_INSERTION_TABLE): $(LANE_VIEWS)/6_final.odb scripts/lane_insertion.tcl constraints/emi_lane_func.sdc
+	@mkdir -p $(@D)
+	LANE_DB=$< VIA_RESISTANCE="$(KIT_VIA_RESISTANCE)" RULES=$(KIT_PLATFORM)/rcx_patterns.rules \
+	  LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS_emi_lane)" \
+	  SDC=constraints/emi_lane_func.sdc CAP_SCALE=$(SLOW_CAP_SCALE) SPEF=$(@D)/lane_insertion.spef OUT=$@.new \
+	  $(PNR) -threads $(THREADS) -exit scripts/lane_insertion.tcl > $(@:.txt=.log) 2>&1 \
+	  || { grep -E "FAULT|rror" $(@:.txt=.log); exit 1; }
+	mv $@.new $@
+	grep FIGURE $(@:.txt=.log)
+
+# the clock step and the ECO stage balance the top's branch against the table, on extracted wires in the ECO
+BALANCE_INPUTS_emi_scan = $(LANE_INSERTION_TABLE)
+ECO_INPUTS_emi_scan = $(LANE_INSERTION_TABLE) flow/emi_scan/clock_arrival.tcl
+ECO_ENV_emi_scan = LANE_INSERTION=$(LANE_INSERTION_TABLE) VIA_RESISTANCE="$(KIT_VIA_RESISTANCE)" CAP_SCALE=$(SLOW_CAP_SCALE)
 
 # a stage check in one mode: the flow reads the functional constraints without SIGNOFF_MODE, sign-off
 # with it; the run fails on a fault of the script, an SDC name that matches nothing or an unconstrained
@@ -85,7 +107,7 @@ define eco_run
 	mkdir -p $(BUILD)/$(1)/eco
 	ECO_IN=$(abspath $(call RESULTS,$(1))/5_2_route_router.odb) ECO_OUT=$(abspath $(3)) \
 	  ECO_SDC=$(SDC_FLOW_$(1)) ECO_EDITS=flow/$(1)/eco.tcl ECO_REPORT_DIR=$(BUILD)/$(1)/eco \
-	  PLATFORM_DIR=$(KIT_PLATFORM) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  PLATFORM_DIR=$(KIT_PLATFORM) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(ECO_ENV_$(1)) \
 	  SLOW_LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS_$(1)) $(VIEW_SLOW_LIBS_$(1))" \
 	  FAST_LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST_LIBS_$(1)) $(VIEW_FAST_LIBS_$(1))" \
 	  $(PNR) -exit flow/eco.tcl > $(BUILD)/$(1)/eco/eco.log 2>&1 || { grep -E "ERROR|rror" $(BUILD)/$(1)/eco/eco.log; exit 1; }
@@ -139,7 +161,8 @@ $(call RESULTS,$(1))/3_place.odb: $(BUILD)/$(1)/stamps/detail_place
 	$$(call ORFS,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # clock tree, with timing repaired behind it against the constraints read again
-$(BUILD)/$(1)/stamps/cts: $(call RESULTS,$(1))/3_place.odb $$(call BACK_FILES,$(1)) $(SDC_FLOW_$(1)) FORCE
+$(BUILD)/$(1)/stamps/cts: $(call RESULTS,$(1))/3_place.odb $$(call BACK_FILES,$(1)) $(SDC_FLOW_$(1)) \
+    $$(BALANCE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 $(call RESULTS,$(1))/4_cts.odb: $(BUILD)/$(1)/stamps/cts
@@ -163,7 +186,7 @@ $(call RESULTS,$(1))/5_2_route_router.odb: $(BUILD)/$(1)/stamps/detail_route
 # ECO on the routed design, where the level has edits (flow/LEVEL/eco.tcl): the last violations that
 # sign-off finds are mended here, with only the changed cells placed and their nets routed again
 $(BUILD)/$(1)/stamps/eco: $(call RESULTS,$(1))/5_2_route_router.odb flow/eco.tcl $(SDC_FLOW_$(1)) \
-    $$(wildcard flow/$(1)/eco.tcl) FORCE
+    $$(wildcard flow/$(1)/eco.tcl) $$(ECO_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 $(call RESULTS,$(1))/5_2_route.odb: $(BUILD)/$(1)/stamps/eco
@@ -354,14 +377,24 @@ signoff-source:
 OWN_CHECKS := check-flat_timing check-clock_domain check-hold_buffers check-utilization check-ir_drop_sum \
   check-bus_table check-scan_flush check-align_netlist check-reset_states
 SIGNOFF_JOBS := 8
-.PHONY: signoff
+SIGNOFF_RELEASE ?= --release
+.PHONY: signoff decks
 signoff: final handoff images
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# the kit's whole DRC deck, extra and density rules included, on each level's final GDS; outside the landing
+# checks, after make signoff, since the top's run finds the lane's passing run in build/signoff/emi_lane
+decks: final
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.decks.toml --only drc -j $(SIGNOFF_JOBS) --out build/decks/$$level || status=1; \
 	done; \
 	exit $$status
 
