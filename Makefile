@@ -266,18 +266,25 @@ $(LANE_VIEW_FILES) &: $(BUILD)/emi_lane/stamps/abstract scripts/clip_obstruction
 
 $(BUILD)/emi_scan/stamps/orfs_synth: $(LANE_VIEW_FILES)
 
-# hand-off views of each level: GDS, netlist, parasitics from the flow's extraction, the constraints of
-# each mode written out plain, and for the lane its LEF and Liberty at each corner
+# hand-off views of each level: GDS, netlist and the constraints of each mode written out plain. The lane
+# adds the flow's parasitics and its LEF and Liberty at each corner. The top adds its LEF and Liberty
+# (scripts/top_views.mk) and, for timing through the lanes, sign-off's parasitics of both levels at each
+# corner, the lane's netlist and the list of its instances, so its hand-off waits for both sign-off runs.
 HANDOFF := build/handoff
+TOP_VIEWS = $(BUILD)/emi_scan/views
+TOP_VIEW_CORNERS := slow fast typ
 HANDOFF_VIEWS_emi_lane = $(LANE_VIEW_FILES)
-HANDOFF_VIEWS_emi_scan =
+HANDOFF_VIEWS_emi_scan = $(addprefix $(TOP_VIEWS)/,emi_scan.lef emi_scan_lanes.txt emi_lane.v \
+  $(foreach corner,$(TOP_VIEW_CORNERS),emi_scan_$(corner).lib emi_scan_$(corner).spef emi_lane_$(corner).spef))
+HANDOFF_SPEF_emi_lane = $(call RESULTS,emi_lane)/6_final.spef
+HANDOFF_SPEF_emi_scan =
 define handoff_rule
 $(HANDOFF)/$(1)/SHA256SUMS: $(call RESULTS,$(1))/6_final.gds $(call RESULTS,$(1))/6_final.def $(SDC_MODES_$(1)) \
     $(HANDOFF_VIEWS_$(1)) flow/write_handoff_sdc.tcl
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	cp $(call RESULTS,$(1))/6_final.gds $$(@D)/$(1).gds
 	cp $(call RESULTS,$(1))/6_final.v $$(@D)/$(1).v
-	cp $(call RESULTS,$(1))/6_final.spef $$(@D)/$(1).spef
+	$$(foreach spef,$(HANDOFF_SPEF_$(1)),cp $$(spef) $$(@D)/$(1).spef &&) true
 	$$(foreach view,$(HANDOFF_VIEWS_$(1)),cp $$(view) $$(@D)/$$(notdir $$(view)) &&) true
 	$$(foreach mode,func shift,ODB=$(call RESULTS,$(1))/6_final.odb SDC=constraints/$(1)_$$(mode).sdc \
 	  OUT=$$(@D)/$(1)_$$(mode).sdc LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS_$(1)) $(VIEW_SLOW_LIBS_$(1))" \
@@ -372,18 +379,20 @@ signoff-source:
 	signoff run signoff/emi_scan.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_SOURCE)/emi_scan -j 8
 	signoff run signoff/emi_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_SOURCE)/emi_lane -j 8
 
-# sign-off: both levels to GDS with their hand-off views, sign-off of the lane and then of the top, and the
-# project's own checks on the finished layouts; every part runs, and the target fails if any part failed
+# sign-off: both levels to GDS, sign-off of the lane and then of the top, the hand-off views (the top's read
+# sign-off's parasitics) and the project's own checks on the finished layouts; every part runs, and the target
+# fails if any part failed
 OWN_CHECKS := check-flat_timing check-clock_domain check-hold_buffers check-utilization check-ir_drop_sum \
   check-bus_table check-scan_flush check-align_netlist check-reset_states
 SIGNOFF_JOBS := 8
 SIGNOFF_RELEASE ?= --release
 .PHONY: signoff decks
-signoff: final handoff images
+signoff: final images
 	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory handoff || { echo "FAILED handoff"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
 	done; \

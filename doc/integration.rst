@@ -239,24 +239,64 @@ Annecy-TDS specification, section Clock gating.
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database.
+The Makefile builds every view from the routed database. The timing views are
+written one corner a session from the netlists of both levels with the
+parasitics that sign-off extracted, in the ``func`` mode and from constraints
+without the port drivers, so that they time the paths through the lanes as the
+flat timing does.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
+   * - ``emi_scan.gds``
      - ``emi_scan`` with the four lanes and all SRAMs merged in
-   * - LEF
-     - abstract of ``emi_scan``: outline, signal and supply pins, obstructions
-       on Metal1 to TopMetal2
-   * - Liberty
-     - timing model of ``emi_scan`` at slow_1p08V_125C and fast_1p32V_m40C,
-       with arcs from the clock ports
-   * - netlist
-     - Verilog of ``emi_scan`` and ``emi_lane`` after scan insertion and routing
-   * - SPEF
-     - extracted parasitics of both levels
-   * - SDC
-     - constraints of ``emi_scan`` for the ``func`` and ``shift`` modes
+   * - ``emi_scan.lef``
+     - abstract of ``emi_scan``: the outline, the signal pins on their edges
+       (Metal3 on the west edge, Metal2 on the north and south edges), ``VDD``
+       and ``VSS`` on TopMetal1 and TopMetal2, and obstructions over the
+       outline on Metal1 to TopMetal2
+   * - ``emi_scan_slow.lib``
+     - timing model of ``emi_scan`` at slow_1p08V_125C, with the clock tree
+       delays of ``clk`` and ``reg_clk``, setup and hold at the inputs and
+       clock-to-output at the outputs. The setup and hold arcs include the 5%
+       derates, and the clock-to-output arcs take the derates of the session
+       that reads them. ``scan_en``, ``test_mode`` (held by case analysis in
+       both modes) and ``reg_wdata[31:16]`` (unread) have no arcs.
+       ``rst_n`` and ``reg_rst_n`` are timed by their 7.5 ns bound from the
+       pin and not by the model. At slow and fast the port timing is within
+       2% or 20 ps of the flat timing, but for the hold of ``reg_wdata[13]``,
+       which the slow view asks 23 ps short (run views-1).
+   * - ``emi_scan_fast.lib``
+     - as ``emi_scan_slow.lib``, at fast_1p32V_m40C
+   * - ``emi_scan_typ.lib``
+     - as ``emi_scan_slow.lib``, at typ_1p20V_25C
+   * - ``emi_scan.v``
+     - Verilog of ``emi_scan`` after scan insertion and routing, with the four
+       lanes as instances of ``emi_lane``
+   * - ``emi_lane.v``
+     - Verilog of ``emi_lane`` after scan insertion and routing
+   * - ``emi_scan_lanes.txt``
+     - the instances ``u_lane0`` to ``u_lane3`` of ``emi_scan.v``, each with
+       the module ``emi_lane`` that it binds to
+   * - ``emi_scan_slow.spef``
+     - parasitics of ``emi_scan`` as sign-off extracted them, at
+       slow_1p08V_125C (capacitance 1.12 times the typical)
+   * - ``emi_scan_fast.spef``
+     - as ``emi_scan_slow.spef``, at fast_1p32V_m40C (capacitance 0.88 times
+       the typical)
+   * - ``emi_scan_typ.spef``
+     - as ``emi_scan_slow.spef``, at typ_1p20V_25C
+   * - ``emi_lane_slow.spef``
+     - parasitics of ``emi_lane`` as sign-off extracted them, at
+       slow_1p08V_125C, read once for each instance (``read_spef -path
+       u_lane0`` and so on)
+   * - ``emi_lane_fast.spef``
+     - as ``emi_lane_slow.spef``, at fast_1p32V_m40C
+   * - ``emi_lane_typ.spef``
+     - as ``emi_lane_slow.spef``, at typ_1p20V_25C
+   * - ``emi_scan_func.sdc``
+     - constraints of ``emi_scan`` for the ``func`` mode
+   * - ``emi_scan_shift.sdc``
+     - constraints of ``emi_scan`` for the ``shift`` mode
