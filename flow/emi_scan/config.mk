@@ -22,6 +22,7 @@ export PDN_TCL = $(FLOW_DIR)/emi_scan/pdn.tcl
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/emi_scan/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/emi_scan/stations.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PLACE_DENSITY = 0.60
 
 # scan: the lanes hold chains 0 to 15; the top's core flops form chain 16 and the register domain chain 17

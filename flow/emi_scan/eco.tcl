@@ -32,11 +32,77 @@ unset text
 read_spef -corner slow $spef
 file delete $spef.raw $spef
 
+# the two halves of the trunk on extracted wires
+# the router can step one half's branch round the via stacks of the corridor's straps, which clocks its two
+# lanes up to 0.1 ns late; each lane of the early half then gets a buffer in front of its tap, sized to the
+# cell that brings its clk pin closest to the late half's mean, and kept only where it brings it closer
+source [file join [file dirname [info script]] clock_arrival.tcl]
+proc lane_pin {index} {
+  get_pins u_lane$index/clk
+}
+set pin_times [lmap index {0 1 2 3} {arrival [lane_pin $index]}]
+set west_mean [mean [lrange $pin_times 0 1]]
+set east_mean [mean [lrange $pin_times 2 3]]
+if {$west_mean < $east_mean} {
+  set early {0 1}
+  set late_mean $east_mean
+} else {
+  set early {2 3}
+  set late_mean $west_mean
+}
+set tap_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tap_trims {}
+foreach index $early {
+  set pin [lane_pin $index]
+  set gap [expr {$late_mean - [arrival $pin]}]
+  set tap_name [get_full_name [get_cells clk_tap_u_lane$index*]]
+  set tap [$block findInst $tap_name]
+  set location [lmap value [$tap getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}]
+  set feed [get_nets -of_objects [get_pins $tap_name/A]]
+  unset_dont_touch $feed
+  unset_dont_touch [get_cells $tap_name]
+  set trim [insert_buffer -buffer_cell [lindex $tap_cells 0] -load_pins $tap_name/A -location $location \
+    -buffer_name clk_tap_trim -net_name clk_tap_trim_net]
+  set best ""
+  foreach cell $tap_cells {
+    replace_cell $trim $cell
+    set left [expr {$late_mean - [arrival $pin]}]
+    if {$best eq "" || abs($left) < abs($best_left)} {
+      set best $cell
+      set best_left $left
+    }
+  }
+  if {abs($best_left) >= abs($gap)} {
+    remove_buffers [list $trim]
+    set feed [get_nets -of_objects [get_pins $tap_name/A]]
+    set_dont_touch $feed
+    set_dont_touch [get_cells $tap_name]
+    lappend ::eco_nets [get_full_name $feed]
+    continue
+  }
+  replace_cell $trim $best
+  set_dont_touch $feed
+  set_dont_touch [get_cells $tap_name]
+  set_dont_touch $trim
+  lappend tap_trims [get_full_name $trim]
+}
+utl::info FLW 967 "trunk halves on extracted wires: lane clk pins at [lmap time $pin_times {format %.3f $time}] ns,\
+  [lmap index {0 1 2 3} {format %.3f [arrival [lane_pin $index]]}] ns after [llength $tap_trims] tap buffers\
+  ([lmap name $tap_trims {get_property [get_cells $name] ref_name}])"
+foreach name $tap_trims {
+  set inst [$block findInst $name]
+  lappend ::eco_insts $name
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend ::eco_nets [[$iterm getNet] getName]
+    }
+  }
+}
+
 # the top's branch against the lanes on extracted wires
 # the clock step balanced on placement estimates; buffers in front of the branch take up what is left,
 # each sized to the cell that brings the top's mean arrival closest to the lanes', and a buffer that
 # brings it no closer is taken out again
-source [file join [file dirname [info script]] clock_arrival.tcl]
 set target [lane_mean]
 set start [top_mean]
 set gap [expr {$target - $start}]
