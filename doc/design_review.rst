@@ -79,7 +79,8 @@ synth-1 and ci-1 are those of the project's run table.
        bus table script on the routed database, showing each hop straight and
        on one layer
      - met in the routed top on the outline of RTL freeze, with 996 of 996
-       hop wires straight across the channel on Metal3
+       hop wires straight across the channel on Metal3 (flat-1, on the top of
+       signoff-top-4)
    * - R6
      - Back-to-back dwells at N = 256 leave the drain no SRAM cycles, so the
        first frame of dwell d + 1 reads the state of dwell d and reports the
@@ -96,7 +97,7 @@ synth-1 and ci-1 are those of the project's run table.
      - covered on RTL (``short_dwells``, ``resets``, ``lane_back_tb``,
        ``top_data_tb``), and on the synthesized and final netlists from three
        random starts and all ones, the lane's (signoff-lane-5) and the top's
-       with the lanes in RTL (signoff-top-3)
+       with the lanes in RTL (signoff-top-5)
    * - R7
      - A dwell with no whole frame, or one whose drain was fully overrun, yields
        no result word. The sequencer waits, and the next dwell's words close it
@@ -139,7 +140,9 @@ synth-1 and ci-1 are those of the project's run table.
        measures them, and the integration notes give that arrival. The lower
        insertion of R13 also shortens it.
      - sign-off constraint and slack checks on the ``res_*`` ports
-     - covered by a partial sign-off run of the routed top (route-top-2)
+     - covered (signoff-top-5): worst output setup +1.361 ns at
+       ``res_data[40]`` at slow, every port register within 0.056 ns of the
+       mean arrival
    * - R11
      - A 64x64 SRAM is 784 um wide and a 256x32 two-port 703 um, each with all
        pins on one long edge. One of each cannot stand side by side on an 865 um
@@ -151,8 +154,9 @@ synth-1 and ci-1 are those of the project's run table.
        SRAM's nets leave through the side gaps.
      - floorplan check (SRAM places, orientations and pin channels), the lane's
        global route with no overflow at the stacks, and the layout picture
-     - covered (ci-1 at placement; route-lane-3 routed with no violation,
-       signoff-lane-4)
+     - covered (route-lane-4, global route with no edge short of tracks;
+       signoff-lane-5, SRAMs placed legally, routed with no violation, DRC and
+       LVS clean)
    * - R12
      - An SRAM against the lane's south edge covers its middle on Metal1 to
        Metal4, so ``clk`` and the test pins placed there have no route north.
@@ -160,7 +164,9 @@ synth-1 and ci-1 are those of the project's run table.
      - The lane's south pins sit in the side gap at its south-west corner,
        where the corridor taps meet them.
      - floorplan check script (pin sides) and the clock tree run
-     - covered (ci-1; the trunk's taps meet the pins in route-top-2)
+     - covered (signoff-lane-5 and signoff-top-5, routed with no violation and
+       LVS clean; the lane ``clk`` pins at 1.299 to 1.334 ns at slow in
+       flat-2)
    * - R13
      - With 4.9 ns of insertion, 4.1 ns of it unshared between lanes, 5% early
        and late derates add about 0.41 ns to the 0.45 ns nominal skew, giving
@@ -172,8 +178,8 @@ synth-1 and ci-1 are those of the project's run table.
        budgets come from it.
      - ``check-clock_domain``, insertion and skew from the ``clk`` port over
        every register and SRAM of the top and the lanes, at slow and fast
-     - covered (flat-1): skew 0.600 ns derated and 0.340 ns nominal at slow,
-       insertion 2.909 ns
+     - covered (flat-2): skew 0.483 ns derated and 0.207 ns nominal at slow,
+       insertion 3.011 ns
    * - R14
      - An outline of 4,300 x 1,430 um holds the 3.04 mm2 of cells and SRAM at
        49.4%, not 52%.
@@ -189,7 +195,7 @@ synth-1 and ci-1 are those of the project's run table.
      - floorplan check (utilization) at placement, the outline fixed at RTL
        freeze, and ``check-utilization`` on the final layouts
      - outline fixed at RTL freeze, utilization covered on the earlier outline
-       (ci-1) and on the frozen one (flat-1, ``check-utilization``, 52.03%)
+       (ci-1) and on the frozen one (flat-2, ``check-utilization``, 51.96%)
    * - R15
      - With a data register, a two-entry FIFO and a registered acknowledge, the
        credit loop is three to four cycles, so a link carries at most two words
@@ -211,9 +217,10 @@ synth-1 and ci-1 are those of the project's run table.
        547.68 um. It is fixed at RTL freeze from the areas measured then.
        ``MAX_POINTS`` stays at 256, since 128 saves only 2% of the lane's
        cells.
-     - synth-1 (measured sizes), ci-1 (placement at 55.7% in the lane and
-       53.7% in the top), and the floorplan check
-     - covered (synth-1, ci-1)
+     - synth-1 (measured sizes), the outline derived again at RTL freeze, and
+       ``check-utilization`` on the final layouts
+     - covered (synth-1; flat-2, 51.96% over the core from the synthesized
+       areas and 62.73% as placed)
    * - S1
      - At N = 256 (1.92 us frame) with a 160 ms constant and p = 9, the average
        takes only one frame in 512. A pulse in one frame of 512 reads A or 0

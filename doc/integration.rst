@@ -11,12 +11,11 @@ valid/ready link on the north edge, toward the host interface across the die,
 and the host configures the block through a register port beside it. The east
 edge carries no signal pins. The chip has one instance of the block.
 
-The outline was derived from the areas that synthesis measured on the RTL at its
-freeze, at 52% utilization and 3:1, and is fixed. Inside the core a corridor of
-30.24 um runs along the south edge, the top's own logic fills a column of
-549.60 um at the west edge, and the four lanes (``u_lane0`` to ``u_lane3``, each
-1,157.28 x 1,716.12 um) stand on the corridor from west to east with a channel
-of 20.16 um between two lanes. In die coordinates the lanes lie at:
+Inside the core a corridor of 30.24 um runs along the south edge, the top's own
+logic fills a column of 549.60 um at the west edge, and the four lanes
+(``u_lane0`` to ``u_lane3``, each an instance of ``emi_lane``, 1,157.28 x
+1,716.12 um) stand on the corridor from west to east with a channel of 20.16 um
+between two lanes. In die coordinates the lanes lie at:
 
 .. list-table::
    :header-rows: 1
@@ -37,14 +36,17 @@ of 20.16 um between two lanes. In die coordinates the lanes lie at:
      - 4,102.08 to 5,259.36
      - 60.48 to 1,776.60
 
-The ports, registers and word formats are given in the Interface document. The
-block's function and floorplan are given in the Annecy-TDS specification.
+The layout described here is the top of run signoff-top-5 on the lane of run
+signoff-lane-5, whose layout has not changed since the outline was frozen. Its
+sign-off is not yet complete (see `Open items`_). The ports, registers and word
+formats are given in the Interface document, and the block's function and
+floorplan in the Annecy-TDS specification.
 
-Ports by edge
--------------
+Pins
+----
 
 Positions are pin centres from the die's south-west corner. West pins are on
-Metal3, north and south pins on Metal2.
+Metal3, north and south pins on Metal2. The block has 333 signal pins.
 
 .. list-table::
    :header-rows: 1
@@ -53,79 +55,160 @@ Metal3, north and south pins on Metal2.
      - Ports
      - Pins
      - Position (um)
-     - Clock
-     - Budget, max (min)
    * - west, beside the corridor
      - ``clk``, ``rst_n``
      - 2
      - y = 32.16 and 40.80
-     -
-     - ``rst_n`` asynchronous
    * - west
      - ``smpK_i[13:0]``, ``smpK_q[13:0]``, ``smpK_valid``, ``smpK_dwell[1:0]``
        for K = 0 to 3, then ``dwl_valid``, ``dwl_last``, ``dwl_step[15:0]``
-     - 124 + 18
-     - y = 90.24 to 496.32, 2.88 apart
-     - ``clk``
-     - input 3.3 ns (-0.2 ns)
+     - 142
+     - y = 90.24 to 496.32, 2.88 apart, in that order
    * - north
      - ``res_valid``, ``res_ready``, ``res_data[63:0]``
      - 66
      - x = 30.24 to 248.64, 3.36 apart
-     - ``clk``
-     - input and output 4.0 ns (0.0 ns)
    * - north
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_ack``,
        ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
      - 85
      - x = 252.00 to 534.24, 3.36 apart
-     - ``reg_clk``
-     - input and output 22 ns (0.0 ns)
    * - south, below the top column
      - ``scan_en``, ``test_mode``, ``scan_in[16]``, ``scan_out[16]``,
        ``scan_in[17]``, ``scan_out[17]``
      - 6
      - x = 100.38 to 114.66
-     - ``clk``, ``reg_clk`` for chain 17
-     - by mode, see the specification
    * - south, below lane k
-     - ``scan_in[4k + 3:4k]``, ``scan_out[4k + 3:4k]``
+     - ``scan_out[4k + 3:4k]``, ``scan_in[4k + 3:4k]``
      - 8 a lane
-     - below the lane's own scan pins
-     - ``clk``
-     - by mode, see the specification
+     - x = 577.92 to 598.08 (lane 0), 1,755.18 to 1,775.34 (lane 1),
+       2,932.44 to 2,952.60 (lane 2), 4,110.12 to 4,130.28 (lane 3)
 
 All north pins lie above the top column, which spans x = 20.16 to 569.76 um of
-the die. Every input budget is the delay that the driving block takes after the
-clock edge, and every output budget is the time that the receiving block needs
-before the next edge. Not every minimum delay is 0 ns: the west inputs have
--0.2 ns. The minimum delays, and the drivers and loads assumed at each port, are
-derived in the Annecy-TDS specification, section Port budgets, drivers and
-loads.
+the die.
 
-The budgets count from the mean arrival of the clock at the block's registers,
-not from the clock port, because that is the time at which the block's port
-registers are clocked. The clock tree's budget allows at most 3.2 ns from
-``clk`` to any register. The mean arrival for ``clk`` and for ``reg_clk`` is
-given here after the clock tree is built. The chip's clock tree must balance the
-channelizer's launch registers to the mean arrival of ``clk`` within 0.3 ns,
-because the minimum input delay of the west ports rests on it.
+Port budgets
+------------
 
-Clocks and resets
------------------
+The chip must meet these budgets at the pins. An input budget is the latest
+(earliest) time after the clock edge at which the driving block may change the
+input, and an output budget is the time that the receiving block needs before
+(after) the edge. Both count from the mean arrival of the port's clock at the
+block's registers, given in `Clock entry`_, and not from the clock pin. The
+drivers and loads are those that the block was timed with. The minimum delays
+and the loads are derived in the Annecy-TDS specification, section Port
+budgets, drivers and loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, ports
+     - Clock
+     - ``func``, max (min) ns
+     - ``shift``, max (min) ns
+     - Driver or load
+   * - west, streams and dwell control
+     - ``clk``
+     - input 3.3 (-0.2)
+     - input 11.0 (3.8)
+     - sg13g2_buf_1, 4 fF
+   * - west, ``clk``
+     -
+     -
+     -
+     - sg13g2_buf_8
+   * - west, ``rst_n``
+     - none
+     - 7.5 from the pin to the synchronizer
+     - as ``func``
+     - sg13g2_buf_2, 20 fF
+   * - north, ``res_ready``
+     - ``clk``
+     - input 4.0 (0.0)
+     - input 11.0 (3.8)
+     - sg13g2_buf_8, 170 fF
+   * - north, ``res_valid``, ``res_data``
+     - ``clk``
+     - output 4.0 (0.0)
+     - output 24.2 (0.0)
+     - 180 fF
+   * - north, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - input 22.0 (0.0)
+     - input 11.0 (3.8)
+     - sg13g2_buf_8, 170 fF
+   * - north, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - output 22.0 (0.0)
+     - output 24.2 (0.0)
+     - 180 fF
+   * - north, ``reg_clk``
+     -
+     -
+     -
+     - sg13g2_buf_8, 170 fF
+   * - north, ``reg_rst_n``
+     - none
+     - 7.5 from the pin to the synchronizer
+     - as ``func``
+     - sg13g2_buf_8, 170 fF
+   * - south, ``scan_en``, ``test_mode``, ``scan_in[16:0]``
+     - ``clk``
+     - input 3.3 (-0.2)
+     - input 11.0 (3.8), ``scan_in`` only
+     - sg13g2_buf_4, 85 fF
+   * - south, ``scan_out[16:0]``
+     - ``clk``
+     - output 4.0 (0.0)
+     - output 24.2 (0.0)
+     - 90 fF
+   * - south, ``scan_in[17]``
+     - ``reg_clk``
+     - input 22.0 (0.0)
+     - input 11.0 (3.8)
+     - sg13g2_buf_4, 85 fF
+   * - south, ``scan_out[17]``
+     - ``reg_clk``
+     - output 22.0 (0.0)
+     - output 24.2 (0.0)
+     - 90 fF
+
+``rst_n`` and ``reg_rst_n`` are asynchronous. Each reaches only the clear pins
+of its reset synchronizer, within 7.5 ns of the pin with no clock latency
+counted, and has no hold requirement. ``scan_en`` and ``test_mode`` are held
+constant in each mode (see `Scan and test`_). ``reg_wdata[31:16]`` is not read.
+
+The channelizer abuts the west edge. Its output pins must stand at the heights
+of the block's west pins, on Metal3, and it drives the streams and the dwell
+control straight from its output registers over about 20 um of wire. The
+minimum input delay of -0.2 ns rests on its launch registers being balanced by
+the chip's clock tree to this block's mean arrival of ``clk`` within 0.3 ns,
+with a clock-to-output of at least 0.13 ns at the fast corner. The west margin of
+the die holds only the supply ring and the ends of the straps, on TopMetal1 and
+TopMetal2, so the Metal3 wires of the two blocks meet at the die edge.
+
+The north ports are timed with 1 mm of repeated wire to the host interface
+(170 fF on each input, 180 fF on each output). The minimum of 0.0 ns on them
+is kept although that wire alone delays a change by more.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Pin
      - Functional
      - Scan shift
      - Source
    * - ``clk``
+     - west, y = 32.16 um
      - 133 MHz (7.5 ns)
      - 25 MHz
      - channelizer clock
    * - ``reg_clk``
+     - north, x = 252.00 um
      - 20 MHz (50 ns), asynchronous to ``clk``
      - 25 MHz
      - host interface clock
@@ -134,68 +217,162 @@ The streams, the dwell control and the result link are synchronous to ``clk``,
 and the register port to ``reg_clk``. The only crossing between the two domains
 is inside the block.
 
-``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Both are
-active low, and may be asserted and released at any time without regard to
-either clock. Assertion is asynchronous. The release is synchronized inside the
-block, so it takes effect only while the domain's clock runs. The core registers
-leave reset at the fifth rising edge of ``clk`` after ``rst_n`` rises, and the
-register domain at the second rising edge of ``reg_clk`` after ``reg_rst_n``
-rises. One domain can be reset while the other keeps running. While a domain is
-in reset its ports accept nothing, so ``res_valid`` and ``reg_ack`` stay low and
-no sample is taken during a core reset. While the register domain is in reset,
-start markers are blocked.
+Clock entry
+~~~~~~~~~~~
 
-After a reset
--------------
+``clk`` enters on Metal3 at the south-west corner, at the height of the
+corridor. The block's trunk runs east along the corridor, taps up to each
+lane's ``clk`` pin at the lane's south-west corner, and feeds the top's own
+registers through a branch balanced to the lanes' mean register arrival. The
+chip's tree must balance against the mean arrival over the block's registers,
+which is what every port budget counts from. Measured from the ``clk`` pin with
+sign-off's parasitics of both levels (run flat-2), the arrivals are:
 
-The host must wait for the acknowledge of its first request after either reset.
-When a reset ends, the block sends its whole configuration from the register file
-to the lanes by itself, and only then acknowledges a request. The replay is 37
-transfers and takes about 9.5 us at 20 MHz. The host neither repeats its writes
-nor polls for the end of this replay. A start marker that arrives before the
-replay has reached every lane is blocked and counted in ``BLOCKED``.
+.. list-table:: arrival of ``clk`` from its pin (ns)
+   :header-rows: 1
 
-After a core reset the register file keeps its contents, and the counters, the
-dwell numbers and the trace numbers start again from 0. The queue of step numbers
-is empty, so the channelizer must give a step number before the next start
-marker, and a trace that was being sent when the reset came is cut short. The
-host should discard a trace that has fewer points than its header states.
+   * - Corner
+     - Mean, whole block
+     - Mean, top
+     - Mean, each lane
+     - Lane ``clk`` pins
+     - Latest register, derated
+   * - slow_1p08V_125C
+     - 2.752
+     - 2.749
+     - 2.736 to 2.768
+     - 1.299 to 1.334
+     - 3.011
+   * - fast_1p32V_m40C
+     - 1.233
+     - 1.212
+     - 1.232 to 1.239
+     - 0.564 to 0.571
+     - 1.350
 
-After a register reset every register returns to its reset value, and these are
-the values sent to the lanes. The host must therefore write its configuration
-again, and each lane takes it at its next dwell start.
+The means are taken over the clock pins of the 33,003 registers and SRAMs that
+``clk`` reaches, 2,827 of them in the top, each at the middle of its early and
+late arrival. They leave out 576 registers of lane 3 behind clock gates whose
+enables are tied off. The 5% derates leave the means as they are. The skew across the
+domain is 0.483 ns with derates at slow (limit 0.7 ns) and 0.207 ns without,
+and 0.236 ns and 0.113 ns at fast.
 
-Scan
-----
+``reg_clk`` enters on Metal2 on the north edge and reaches the 595 registers of
+the register domain at a mean of 1.156 ns at slow and 0.499 ns at fast, within
+0.060 ns and 0.043 ns of each other without derates.
 
-Every flip-flop is a scan flip-flop, and the test enable of every clock gate is
-``scan_en``. There are 18 chains, stitched by the flow after the first global
-placement. Chains 4k to 4k + 3 lie in lane k, chain 16 holds the top's core
-registers and chain 17 the register domain.
+Resets
+------
+
+``rst_n`` resets the core domain, the top's core logic and all four lanes, and
+``reg_rst_n`` the register domain. Both are active low, and may be asserted and
+released in any order and at any time without regard to either clock.
+Assertion is asynchronous. Each release is synchronized inside the block, so it
+takes effect only while the domain's clock runs. The core registers of the top
+and of every lane leave reset together at the fifth rising edge of ``clk``
+after ``rst_n`` rises, and the register domain at the second rising edge of
+``reg_clk`` after ``reg_rst_n`` rises. At power-up both resets must be asserted,
+and they may be released in either order.
+
+One domain can be reset while the other keeps running:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
+   * - Reset alone
+     - Register domain
+     - Core domain and lanes
+   * - ``rst_n``
+     - The register file is kept. Requests are not acknowledged until the core
+       is out of reset and the configuration has been sent again.
+     - Every counter, the step queue, the dwell and trace numbers, ``CONTROL``
+       and the lanes' registers return to their reset values. No sample is
+       taken, ``res_valid`` is low, and a trace being sent is cut short.
+   * - ``reg_rst_n``
+     - Every register returns to its reset value, and ``reg_ack`` and
+       ``reg_rdata`` are 0.
+     - The lanes and ``CONTROL`` keep their settings, and dwells that have
+       started run on. New start markers are blocked.
+
+When either reset ends, the block sends its whole configuration from the
+register file to the lanes and the merge by itself, 37 transfers, and only then
+acknowledges a request. After a core reset these are the values that the host
+wrote before. After a register reset they are the reset values, so the host
+must write its configuration again, and each lane takes it at its next dwell
+start. The host neither repeats its writes nor polls for the end of the replay.
+The first accesses after a reset see the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First access
+     - Result
+   * - request in the first ``reg_clk`` cycle after ``reg_rst_n`` rises
+     - Acknowledged after the replay, 265 ``reg_clk`` cycles (13.3 us) after
+       the rise. A read returns the reset value, or the current counter.
+   * - request in the first ``reg_clk`` cycle after ``rst_n`` rises
+     - Acknowledged after the replay, 266 ``reg_clk`` cycles after the rise
+       when the core reset lasted a few cycles. A counter read returns what was
+       counted since the core reset.
+   * - sample at the ports after ``rst_n`` rises
+     - The first sample taken is the one present at the fifth ``clk`` edge.
+   * - start marker after a core reset
+     - Blocked and counted in ``BLOCKED`` until the replay has reached lane 3
+       and a step number given after the reset waits.
+
+A request that is pending when a reset strikes is served after the replay as a
+new request. The queue of step numbers is empty after a core reset, so the
+channelizer must give a step number before the next start marker. The host
+should discard a trace that has fewer points than its header states.
+
+Scan and test
+-------------
+
+Every flip-flop is a scan flip-flop, and the test enable of every clock gate is
+``scan_en``. The constraints assume this tester protocol:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
      - ``scan_en``
      - ``test_mode``
      - Clocks
+     - Timed in mode
    * - functional
      - 0
      - 0
-     - 133 MHz and 20 MHz
+     - ``clk`` 133 MHz, ``reg_clk`` 20 MHz
+     - ``func``
    * - scan shift
      - 1
      - 1
      - 25 MHz on ``clk`` and ``reg_clk``
+     - ``shift``
+   * - capture
+     - 0
+     - 1
+     - ``clk`` at 133 MHz or slower, ``reg_clk`` at 20 MHz or slower
+     - ``func``
 
 While ``test_mode`` is 1 the synchronized resets are held inactive, so every
-register is controlled by scan. ``scan_in`` and ``scan_out`` are timed against
-the shift clock of their chain's domain, with the budgets given in the
-specification together with the other ports.
+register is controlled by scan. Apart from the resets, a capture uses the paths
+that ``func`` times. The tester holds ``rst_n`` and ``reg_rst_n`` inactive while
+it shifts.
 
-The chain lengths below are those of the placement of run ci-1. They follow the
-RTL and will move until it is frozen.
+Sign-off holds ``scan_en`` at 0 in ``func`` and at 1 in ``shift``, so only the
+layout flow times its paths. The functional constraints of both levels
+(``constraints/emi_scan_func.sdc`` and ``constraints/emi_lane_func.sdc``, read
+without ``SIGNOFF_MODE``) give every path from ``scan_en`` four cycles of its
+register's clock for setup, with hold at the launching edge. ``scan_en`` must
+therefore be held at 0 for at least four ``clk`` cycles (30 ns at 133 MHz)
+before a capture edge, and at 1 for at least four cycles before the first shift
+edge after the capture. For chain 17 the same holds in ``reg_clk`` cycles.
+
+There are 18 chains, stitched by the flow after the first global placement.
+Chains 4k to 4k + 3 lie in lane k, chain 16 holds the top's core registers and
+chain 17 the register domain. Their lengths, counted on the final netlists
+(run flat-2), are:
 
 .. list-table::
    :header-rows: 1
@@ -211,41 +388,87 @@ RTL and will move until it is frozen.
      - 1,921
    * - 16
      - ``clk``
-     - 2,469
+     - 2,822
    * - 17
      - ``reg_clk``
-     - 593
+     - 595
 
-The longest chain, 16, needs 2,469 shift cycles, about 99 us at 25 MHz.
+The block holds 34,145 scan flip-flops. The longest chain, 16, needs 2,822
+shift cycles, 112.9 us at 25 MHz.
 
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its supply pins are the
-top level's ring and straps on TopMetal1 and TopMetal2. The ring is 5 um wide on
-each layer with 2 um spacing, 4.5 um outside the core, and the TopMetal2 straps
-are 5 um wide and run east-west across the whole block at a pitch of 37.8 um.
-The chip's grid connects to them. The SRAMs' array supply is tied to ``VDD``
-inside the block. The static IR drop limit of 3% per rail counts from these
-pins, so the chip's own drop up to them is outside it. Signals use Metal1 to
-Metal5, and TopMetal1 and TopMetal2 carry power only.
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its supply pins are
+the top level's ring and straps on TopMetal1 and TopMetal2:
 
-Clock gating is not complete. Some registers have no gate and keep a
-multiplexer on their enable, most of them the link receivers' FIFO entries in
-the top, whose enables arrive too late for a gate. They are clocked in every
-cycle and add to the block's clock power. The figures are given in the
-Annecy-TDS specification, section Clock gating.
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Layer
+     - Size and place
+   * - ring
+     - TopMetal1 (west and east sides) and TopMetal2 (south and north sides)
+     - 5 um wide with 2 um spacing, 4.5 um outside the core: ``VSS`` 4.5 to
+       9.5 um and ``VDD`` 11.5 to 16.5 um outside it
+   * - straps across the whole block
+     - TopMetal2
+     - 5 um wide, east-west, one of each net every 37.8 um
+   * - straps
+     - TopMetal1
+     - 3.28 um wide, north-south, one of each net every 75.6 um, and every
+       15.12 um over the top's SRAMs
+
+The chip's grid connects to them. The SRAMs' array supply is tied to ``VDD``
+inside the block. Registers in sets of one or two enable bits, and those that
+the register crossing bounds, keep a multiplexer in place of a clock gate and
+are clocked in every cycle (the Annecy-TDS specification, section Clock
+gating). Signals use Metal1 to Metal5, and TopMetal1 and TopMetal2
+carry power only.
+
+Sign-off feeds each net of the top over its 48 shapes on TopMetal2, the ring's
+south and north sides and the straps, so the chip's grid is best joined there.
+
+The static IR drop limit is 3% per rail (36 mV) over the block, shared out as
+2.0% in the lane and 1.0% in the top, each counted from its own supply pins. On
+the testbench's ``workload`` run at the typical corner the block draws 277.5 mW,
+65.2 mW in each lane (runs signoff-top-5 and signoff-lane-5). Its own static
+drops add up as follows (run flat-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Lane (signoff-lane-5)
+     - Top (signoff-top-5)
+     - Block
+     - Left of 36 mV
+   * - ``VDD``
+     - 1.080 mV, 0.090%
+     - 0.947 mV, 0.079%
+     - 2.027 mV, 0.169%
+     - 33.97 mV, 2.83%
+   * - ``VSS``
+     - 1.140 mV, 0.095%
+     - 0.890 mV, 0.074%
+     - 2.030 mV, 0.169%
+     - 33.97 mV, 2.83%
+
+Where the chip counts the 3% from its own supply, its grid may drop the rest,
+about 34 mV on each rail, up to the block's pins.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database. The timing views are
-written one corner a session from the netlists of both levels with the
-parasitics that sign-off extracted, in the ``func`` mode and from constraints
-without the port drivers, so that they time the paths through the lanes as the
-flat timing does.
+``make handoff`` builds every view from the routed databases into
+``build/handoff/emi_scan`` and ``build/handoff/emi_lane``, each with a
+``SHA256SUMS`` of its files. The top's timing views are written one corner a
+session from the netlists of both levels with the parasitics that sign-off
+extracted, in the ``func`` mode and from constraints without the port drivers,
+so that they time the paths through the lanes as the flat timing does.
 
-.. list-table::
+.. list-table:: ``build/handoff/emi_scan``
    :header-rows: 1
 
    * - File
@@ -262,12 +485,9 @@ flat timing does.
        delays of ``clk`` and ``reg_clk``, setup and hold at the inputs and
        clock-to-output at the outputs. The setup and hold arcs include the 5%
        derates, and the clock-to-output arcs take the derates of the session
-       that reads them. ``scan_en``, ``test_mode`` (held by case analysis in
-       both modes) and ``reg_wdata[31:16]`` (unread) have no arcs.
-       ``rst_n`` and ``reg_rst_n`` are timed by their 7.5 ns bound from the
-       pin and not by the model. At slow and fast the port timing is within
-       2% or 20 ps of the flat timing, but for the hold of ``reg_wdata[13]``,
-       which the slow view asks 23 ps short (run views-1).
+       that reads them. ``scan_en``, ``test_mode`` and ``reg_wdata[31:16]`` have
+       no arcs. ``rst_n`` and ``reg_rst_n`` are bounded by 7.5 ns from the pin
+       and not by the model.
    * - ``emi_scan_fast.lib``
      - as ``emi_scan_slow.lib``, at fast_1p32V_m40C
    * - ``emi_scan_typ.lib``
@@ -297,6 +517,94 @@ flat timing does.
    * - ``emi_lane_typ.spef``
      - as ``emi_lane_slow.spef``, at typ_1p20V_25C
    * - ``emi_scan_func.sdc``
-     - constraints of ``emi_scan`` for the ``func`` mode
+     - constraints of ``emi_scan`` for the ``func`` mode, written out plain
+       behind the built clock tree
    * - ``emi_scan_shift.sdc``
-     - constraints of ``emi_scan`` for the ``shift`` mode
+     - as ``emi_scan_func.sdc``, for the ``shift`` mode
+
+.. list-table:: ``build/handoff/emi_lane``
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``emi_lane.gds``
+     - ``emi_lane`` with its four SRAMs merged in
+   * - ``emi_lane.lef``
+     - abstract of ``emi_lane``, as the top was built with it
+   * - ``emi_lane_slow.lib``, ``emi_lane_fast.lib``, ``emi_lane_typ.lib``
+     - timing models of ``emi_lane`` at each corner, from the flow's extraction
+   * - ``emi_lane.v``
+     - Verilog of ``emi_lane`` after scan insertion and routing
+   * - ``emi_lane.spef``
+     - parasitics of ``emi_lane`` from the flow's extraction
+   * - ``emi_lane_func.sdc``, ``emi_lane_shift.sdc``
+     - constraints of ``emi_lane`` for each mode, written out plain
+
+The lane's views are those that the top was built and signed off with. The chip
+needs only the top's: the lane's Liberty views carry the flow's extraction and
+were seen to miss the flat port timing by up to 0.19 ns (run views-1).
+
+``make correlate-views`` reads each of the top's Liberty views in place of the
+block and compares its port timing with the flat timing of both netlists at
+slow and fast, in both modes. A figure passes within 2% or 20 ps. On the frozen
+layout (run views-1) every figure passed but the hold of ``reg_wdata[13]`` at
+slow, which the view asked 23 ps short because the port's input buffer stood
+0.79 mm from its pin. The top's port buffers now stand at their pins. The views
+of this layout have not been compared yet.
+
+Estimates and checks not run
+----------------------------
+
+These figures rest on estimates:
+
+* Power and IR drop come from the testbench's ``workload`` run, simulated
+  without cell delays, so glitch power is left out. The block's power counts
+  each lane with the power of the lane's own run. The IR drop is static, with
+  ideal supplies at the pins.
+* The kit's extraction rules are typical only. The slow and fast corners take
+  its capacitance times 1.12 and 0.88.
+* The kit has no fast library of the SRAMs at -40 C, so their fast_1p32V_m55C
+  library stands in at the fast corner.
+* The clock-to-output arcs of the Liberty views carry no derates of their own.
+
+These were not run:
+
+* gate-level simulation with timing. The testbench, the scan flush and the
+  alignment simulation ran on the final netlists with cells without delay;
+* a proof of the scan path. Sign-off's equivalence and RTL checks compare the
+  netlists with ``scan_en`` at 0 and leave out the scan outputs, and the chains
+  are checked by the scan flush simulation alone;
+* a proof of the crossing between ``clk`` and ``reg_clk``. Sign-off checks its
+  structure, and the testbenches its handshake;
+* crosstalk. The flat timing counts the coupling capacitance to ground;
+* electromigration and current density, which sign-off does not judge, and
+  dynamic IR drop;
+* flat timing at the typical corner, so the typical views are not compared;
+* routing against the top's LEF at a chip level. The LEF was only read back;
+* the kit's extra DRC rules on the top, which sign-off leaves out above 10,000
+  cells, and the density rules. Run decks-1 found the lane clean in the main and
+  extra rules and short of density on Metal1 to Metal5, TopMetal1 and TopMetal2,
+  globally and in the 800 um windows, because the GDS holds no metal fill. Metal
+  fill and the density result of the whole block are added here once they are
+  done.
+
+Open items
+----------
+
+* The top's whole sign-off run on this layout, signoff-top-5, passed every
+  check but two and ended SIGNOFF FAIL. ``levels`` failed because the lane's
+  passing run, signoff-lane-5, was made before the top's RTL changed, and the
+  top's sources are among its inputs. The lane needs a whole run on the current
+  sources, although its layout is the same. ``record`` failed because four
+  figures moved by more than 2% from the row of signoff-top-4: 10,093 cells
+  after synthesis against 11,459, 18,270 timed endpoints against 17,711, 392
+  excepted endpoints against 428 and 1.526 m of wire against 1.596 m. They
+  follow the change of the RTL and the layout, and a run with ``--record``
+  writes the new row. The run was not made with ``--release``.
+* The hand-off views of this layout and their correlation with the flat timing
+  (run views-2) are not yet made.
+* Of the project's own checks on this layout, the bus table, the scan flush,
+  the alignment on the netlist and the four-state reset simulation are not
+  yet recorded.
+* Metal fill and the density rules, as given in `Estimates and checks not
+  run`_.

@@ -116,8 +116,9 @@ The receiving lane repairs hold at its own inputs: each capturing path needs
 about 0.27 + 0.1 + 0.05 = 0.42 ns at the fast corner, one or two
 sg13g2_dlygate4sd3_1 (0.26 ns at the fast corner) on each of the 364 inputs that
 a neighbour's station drives. That is under 12,000 um2, an eighth of the lane's
-hold-buffer allowance of 10% of cell area (about 92,000 um2 of the 920,000 um2
-placed).
+hold-buffer allowance of 10% of cell area (about 99,000 um2 of the 990,407 um2
+routed in run signoff-lane-5). The routed lane holds 3,081 hold buffers of
+31,418 um2 in all, 3.17% of its cell area (run flat-2).
 
 The top drives lane 0 from registers up to 0.64 ns away in clock arrival, so its
 outputs into lane 0 must hold for 0.05 + 0.64 - 0.32 = 0.37 ns after the top's
@@ -263,11 +264,11 @@ The static IR-drop limit of 3% per rail is shared out as 2.0% in the lane
 The lane's supply pins are its TopMetal1 straps, which the top joins from
 TopMetal2.
 
-The grid is sized for the lane's power as the timer estimated it for the lane
-placed on the earlier outline of 1,135.20 x 1,685.88 um, at the typical corner
-with a switching activity of 0.1 on every input, 211 mW. That is an upper bound
-until the workload's activity is known: 176 mA from 1.2 V, spread over the
-1.69 mm2 of the lane outside its SRAMs (1.98 mm2 less 0.29 mm2), 1.0e-7 A/um2.
+The grid was sized before the lane was routed, for an upper bound of the lane's
+power. It is checked here against the power that sign-off measured on the routed
+lane, 65.2 mW at the typical corner on the testbench's ``workload`` run (run
+signoff-lane-5): 54 mA from 1.2 V, spread over the 1.69 mm2 of the lane outside
+its SRAMs (1.99 mm2 less 0.29 mm2), 3.2e-8 A/um2.
 
 .. list-table::
    :header-rows: 1
@@ -276,13 +277,14 @@ until the workload's activity is known: 176 mA from 1.2 V, spread over the
      - Shape
      - Drop (mV)
    * - Metal1 rails
-     - 0.44 um (0.31 ohm/um); each ``VDD`` rail feeds two rows, 7.9e-7 A/um,
-       tapped every 75.6 um: 7.9e-7 x 0.31 x 75.6^2 / 8
-     - 0.17
+     - 0.44 um (0.31 ohm/um); each ``VDD`` rail feeds two rows, 2.4e-7 A/um,
+       tapped every 75.6 um: 2.4e-7 x 0.31 x 75.6^2 / 8
+     - 0.05
    * - Via stacks, Metal1 to TopMetal1
-     - one at every crossing of a rail and a strap, about 1.8 ohm, carrying
-       7.9e-7 x 75.6 = 60 uA
-     - 0.11
+     - one at every crossing of a rail and a strap, eight cuts of 20 ohm on
+       each of Via1 to Via4 and three of 4 ohm on TopVia1, 11.3 ohm, carrying
+       2.4e-7 x 75.6 = 18 uA
+     - 0.21
    * - TopMetal1 straps
      - 3.28 um at a 75.6 um pitch for each net (0.0064 ohm/um), the lane's pins,
        fed along their length
@@ -290,12 +292,16 @@ until the workload's activity is known: 176 mA from 1.2 V, spread over the
    * - Metal5 over the SRAMs
      - 2.2 um straps every 12.6 um across each SRAM, each crossing of a Metal4
        supply pin joined
-     - under 0.1 for 5 mW an SRAM
+     - under 0.1 (4.8 mW for the four SRAMs)
 
-The lane's own drop is under 0.5 mV, far inside 24 mV, so the grid is set by
-routing and current density rather than by drop. Metal1 and Metal5 both run
-east-west, so Metal5 straps are drawn only over the SRAM stacks, where they cross
-the SRAMs' upright Metal4 supply pins, and the central band keeps all of Metal5
-for the east-west buses. A rail carries at most 30 uA against the 0.44 mA that
-Metal1's current density limit (1 mA/um) allows it. Once the lane is routed,
-sign-off measures the drop at the workload's power.
+The estimate spreads the current evenly over the lane. Sign-off's static
+analysis takes each cell's current at the workload's power and the kit's
+resistances, and measured 1.08 mV on ``VDD`` and 1.14 mV on ``VSS`` (0.090% and
+0.095%, run signoff-lane-5), three to four times the estimate and still a twentieth
+of the 24 mV share. The grid is therefore set by routing and current density
+rather than by drop. Metal1 and Metal5 both run east-west, so Metal5 straps are
+drawn only over the SRAM stacks, where they cross the SRAMs' upright Metal4
+supply pins, and the central band keeps all of Metal5 for the east-west buses. A
+rail carries about 9 uA at most against the 0.44 mA that Metal1's current
+density limit (1 mA/um) allows it. Current density is an estimate, since
+sign-off does not judge it.

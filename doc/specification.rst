@@ -81,7 +81,9 @@ its enables were turned into clock gates (run synth-3). The lane is bound by its
 flip-flops, which take about half of its cell area before scan flip-flops
 replace them: the FFT's flip-flop delay lines alone hold 2,016 bits, the
 detector pipeline 1,025 and the result stations 865. The top's own logic came
-out at about 10,600 cells, below its estimate.
+out below its estimate, at 10,583 cells (run synth-1), and at 10,100 cells once
+its clock gates took their enables from registers alone (run synth-4, see
+`Clock gating`_).
 
 .. list-table::
    :header-rows: 1
@@ -134,9 +136,15 @@ out at about 10,600 cells, below its estimate.
      - 3,062
      - 222,745
      - 3
+   * - ``emi_scan`` own logic, gates from registered enables
+     - synth-4
+     - 10,100
+     - 3,417
+     - 235,617
+     - 3
 
-The whole block holds 4 x 46,950 + 10,634 = 198,434 cells and 19 SRAMs after
-synthesis, against the 89,000 cells of the plan.
+The whole block holds 4 x 46,950 + 10,100 = 197,900 cells and 19 SRAMs after
+synthesis (runs synth-3 and synth-4), against the 89,000 cells of the plan.
 
 The sizing parameter is ``MAX_POINTS``, the largest transform length, 256 or
 128. At 128 the first FFT stage and its 64x64 SRAM are left out, and per-lane
@@ -166,7 +174,7 @@ remain are the same. That is too little to be worth the halved resolution, so
      - 0.0708
      - overlap merge, one 48-bit entry a point
 
-With the cell areas of run synth-3, the levels hold:
+With the cell areas of runs synth-3 (lane) and synth-4 (top), the levels hold:
 
 .. list-table::
    :header-rows: 1
@@ -180,13 +188,13 @@ With the cell areas of run synth-3, the levels hold:
      - 2 x 0.0505 + 2 x 0.0963 = 0.294
      - 1.064
    * - ``emi_scan``, own logic
-     - 0.223
+     - 0.236
      - 0.0708 + 2 x 0.0963 = 0.263
-     - 0.486
+     - 0.499
    * - whole block
-     - 4 x 0.770 + 0.223 = 3.304
+     - 4 x 0.770 + 0.236 = 3.317
      - 4 x 0.294 + 0.263 = 1.437
-     - 4.741
+     - 4.754
 
 The outline derived from the measured areas is given in `Floorplan`_.
 
@@ -294,19 +302,19 @@ Run synth-3 of the lane and run synth-4 of the top gated as follows:
      - 66
      - none
    * - ``emi_scan``, own logic, run synth-4
-     - 317
-     - 2,394
-     - 380
+     - 330
+     - 2,492
+     - 387
      - 90
 
 No enable of either level is late or untimed. The lane's 66 bits are those that
 the report of synthesis gives in small sets. In the top, 483 of the gated bits,
 the register domain's copy of ``CONTROL`` and of the lane registers, keep a
-multiplexer beside their gate. The report gives 109 bits of the top in small
-sets. Its count leaves out the merge's written flags, the register domain's
-registers, ``configured`` and ``replay_open``, and differs by one bit from the
-108 that remain. The top's bits without a gate, taken from the register record
-of synthesis, are these:
+multiplexer beside their gate. The report gives 88 bits of the top in small
+sets. Its count leaves out bits that synthesis builds as counters of single
+bits and the merge's written flags. The top's bits without a gate are these,
+found in the netlist of synthesis as registers whose data input reads their own
+output:
 
 .. list-table::
    :header-rows: 1
@@ -314,25 +322,28 @@ of synthesis, are these:
    * - Registers
      - Bits
      - Set
-   * - flags ``configured``, ``gate_configured``, ``replay_open``, ``blocking``,
-       ``copy_header``, ``copy_issued``, ``held_valid``, ``merged_any``,
+   * - flags ``configured``, ``gate_configured``, ``replay_open``,
+       ``dwell_accept_valid``, ``blocking``, ``copy_header``, ``copy_issued``,
+       ``even_cycle``, ``held_valid``, ``merged_any``, ``output_held``,
        ``res_valid``, and in the register domain ``copy_sent``,
        ``replay_control``, ``request``, ``acknowledge_wait``, ``busy``
-     - 14
+     - 17
      - one bit
-   * - write pointer and count of each link receiver
-     - 16
-     - two bits
-   * - pointers of the step queue, state of the sequencer, ``replay_lane``
-     - 8
+   * - write pointer and count of each link receiver, pointers of the step
+       queue, state of the sequencer, ``replay_lane``
+     - 24
      - two bits
    * - state of the register port, ``replay_register``, indexes of the
        sequencer
      - 13
      - one bit, counter or state
-   * - lower halves of ``STEP_LOST`` and ``TRACES``, upper halves of
-       ``OVERRUNS`` and ``SKIPPED``, write pointer of the result buffer
-     - 73
+   * - the sequencer's status flags of each lane (``status_overrun``,
+       ``status_taken``) and ``word_valid``
+     - 11
+     - one bit
+   * - lower halves of ``DWELLS``, ``BLOCKED`` and ``STEP_LOST``, read base and
+       write pointer of the result buffer
+     - 66
      - one bit, counter
    * - written flags of the merge
      - 256
@@ -340,6 +351,12 @@ of synthesis, are these:
    * - holding registers, ``read_data``, ``send_read_data``
      - 90
      - crossing
+
+Which counters synthesis builds whole, with one gate for the word, and which
+bit by bit depends on the rest of the netlist: in run synth-4 the lower halves
+of ``TRACES``, ``DROPPED``, ``OVERRUNS`` and ``SKIPPED`` and the upper halves of
+``OVERRUNS`` and ``SKIPPED`` are gated whole, and the lower halves above are
+not.
 
 Streams, dwells and traces
 --------------------------
@@ -597,8 +614,9 @@ lanes and the top column share the rest at one utilization.
 
 The RTL is frozen at commit 536a7e3, and a later change needs a reason from a
 report, a review row or a failing test. The outline is fixed at that freeze
-from the areas that synthesis measured on the RTL as frozen, 1.0639 mm2 a lane (46,950 cells) and 0.5051 mm2 for the top
-(11,466 cells), cells and SRAMs together:
+from the areas that synthesis measured on the RTL as frozen, 1.0639 mm2 a lane
+(46,950 cells) and 0.5051 mm2 for the top (11,466 cells), cells and SRAMs
+together (run freeze-1):
 
 .. list-table::
    :header-rows: 1
@@ -793,7 +811,7 @@ south edge on Metal1 to Metal4.
 After global placement every port's buffer is moved to its pin and kept there at
 its size. Placement and hold repair had pulled input buffers up to 730 um into
 the lane, and the wire behind the pin then loaded the driving lane's output
-beyond its capacitance limit in the top.
+beyond its capacitance limit in the top (run freeze-1).
 
 Clocking
 --------
@@ -829,6 +847,11 @@ skew becomes 0.35 + 0.1 x 2.9 = 0.64 ns, 0.06 ns inside the limit. Skew is
 reported both with and without derates, and the derated figure is held to the
 limit.
 
+On the final layout (run flat-2) the lane ``clk`` pins lie within 0.035 ns of
+each other at slow, between 1.299 and 1.334 ns, and the top's registers arrive
+0.003 ns before the lanes' mean. The insertion is 3.011 ns with derates and
+2.868 ns without, and the skew 0.483 ns with derates and 0.207 ns without.
+
 Hold
 ~~~~
 
@@ -837,14 +860,14 @@ The lane budgets therefore give every lane input a minimum delay from the derate
 difference, and the lane fixes hold at its own inputs. The Lane budgets document
 derives those delays and the repair that they need.
 
-Hold buffers must stay under 10% of cell area. At the placement of run ci-1, on
-the earlier outline of 5,148.96 x 1,716.12 um, the lane held 923,931 um2 of
-cells, scan flip-flops included, so its allowance is about 92,400 um2 (about
-5,650 sg13g2_dlygate4sd3_1 of 16.33 um2). The top held 289,752 um2, an
-allowance of about 29,000 um2. The lane's allowance is about 15 delay cells for
-each of the 364 lane inputs driven from the neighbouring station, against the
-one or two that the lane budgets expect. The hold-buffer script measures the
-share again on the routed design.
+Hold buffers must stay under 10% of cell area. The routed lane holds
+990,407 um2 of cells, scan flip-flops included (run signoff-lane-5), so its
+allowance is about 99,000 um2 (about 6,060 sg13g2_dlygate4sd3_1 of 16.33 um2),
+some 17 delay cells for each of the 364 lane inputs driven from the neighbouring
+station, against the one or two that the lane budgets expect. The routed top
+holds 340,877 um2 (run signoff-top-5), an allowance of about 34,100 um2. The
+hold-buffer check measured 3.17% in the lane (31,418 um2), 4.98% in the top
+(16,986 um2) and 3.32% over the top and four lanes (run flat-2).
 
 Power plan
 ----------
@@ -917,7 +940,8 @@ Targets
      - insertion and skew script
    * - hold buffers
      - under 10% of cell area
-     - allowance about 92,400 um2 a lane, 29,000 um2 in the top (ci-1)
+     - allowance about 99,000 um2 a lane (signoff-lane-5), 34,100 um2 in the
+       top (signoff-top-5)
      - hold-buffer area script
    * - static IR drop
      - 3% per rail
