@@ -28,3 +28,10 @@ route-top-4,2026-12-20,emi_scan,536a7e3,GDS,,,,,0,,,"trunk branches from the mid
 flat-1,2026-12-20,both,536a7e3,own checks,0.148,0.00,0.049,,,,,"flat timing func slow and fast, lanes within budgets; insertion 2.909 ns, skew 0.600 ns derated and 0.340 ns nominal; hold buffers 3.29%; utilization 52.03%; bus table 996 straight hop wires; scan flush, alignment and reset states pass on the final netlists"
 signoff-top-4,2026-12-20,emi_scan,536a7e3,sign-off,1.035,0.00,0.157,as route-top-4,0,345175,17360,"SIGNOFF PASS on signoff-lane-5, recorded; 281.9 mW with the lanes, IR drop 0.079%; lane clk pins 1.15 to 1.18 ns"
 release-1,2026-12-20,both,0de376c,make signoff from a clean checkout,1.035,0.00,0.157,,0,,,"both levels to GDS, lane SIGNOFF PASS, top SIGNOFF PASS, every own check passed, figures equal to signoff-lane-5, signoff-top-4 and flat-1; 56 min 35 s"
+synth-4,2026-12-21,emi_scan,96bff60,synthesis,0.19,0.00,,,,235617,10100,"clock gates from registered enables: 330 gates on 2492 bits, 88 bits in small sets, none late or untimed (827 late at synth-3); slack is the synthesis estimate of the layout; equivalence with the RTL EQUIVALENT"
+balance-1,2026-12-21,emi_scan,429c2f4,GDS and partial sign-off,0.985,0.00,0.133,53 gcell edges over adjusted capacity with free tracks,0,343651,17142,"RTL of 536a7e3; top's branch balanced to the routed lane's insertion at its pin slew and trimmed on extracted wires in the ECO; top registers 2.661 against the lanes' 2.626 to 2.651 ns; skew 0.465 ns derated and 0.200 nominal at slow; flat hold +0.131 at fast; sign-off slack, clocks, parasitics, electrical, routing and antenna only"
+views-1,2026-12-21,emi_scan,26408b0,hand-off views,,,,,,,,"layout of 536a7e3; LEF and Liberty (slow, fast, typ) of the top from both netlists with sign-off's parasitics; port timing within 2% or 20 ps of the flat run in func and shift at slow and fast but the hold of reg_wdata[13] at slow (-23 ps, its buffer 0.79 mm from the pin); lane views 0.19 ns off, the flow's extraction 0.90 ns off"
+decks-1,2026-12-21,emi_lane,536a7e3,kit's whole DRC deck,,,,,0 main and extra; 43 density,,,"lane GDS of signoff-lane-5 with the extra and density rules: main and extra rules clean; density markers only (Mn.j, MnFil.h, TMn.c), the GDS holding no metal fill; 31 min"
+route-top-5,2026-12-21,emi_scan,5aef8eb,GDS,,,,,0,340877,15957,"RTL of synth-4; 314 port buffers kept at their pins; ECO evens the trunk halves (two tap buffers) and trims the top's branch on extracted wires (one sg13g2_buf_8)"
+signoff-top-5,2026-12-21,emi_scan,5aef8eb,sign-off,0.969,0.00,0.138,as route-top-5,0,340877,15957,"FAIL only on levels (the lane's run predates the top's RTL change) and record (synth cells, endpoints and wire length moved over 2%); every other check passed; 277.5 mW with the lanes, the top's clock power 5.82 mW (6.99 at signoff-top-4), IR drop 0.079%; mutants 27 of 30 and 19 of 20; bench files of the working tree"
+flat-2,2026-12-21,both,5aef8eb,own checks,0.148,0.00,0.138,,,,,"flat timing func and shift on signoff-lane-5 and signoff-top-5, lanes within budgets; insertion 3.011 ns, skew 0.483 ns derated and 0.207 ns nominal; top 0.003 ns before the lanes' mean, lane clk pins within 0.035 ns; hold buffers 3.32%; utilization 51.96%; IR sum 0.169% on each rail; chains 16 and 17 hold 2822 and 595"
