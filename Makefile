@@ -368,12 +368,16 @@ clean-flow:
 
 # landing checks: sign-off's source checks on both levels, the alignment simulation, then the flow
 SIGNOFF_SOURCE := build/signoff-source
-.PHONY: test signoff-source
+.PHONY: test signoff-source proofs
 # the flow runs beside the simulations in a make of its own, since the layout flow's steps must run in order
 test:
 	$(MAKE) --no-print-directory ci & flow=$$!; \
-	$(MAKE) --no-print-directory signoff-source align-verilator; status=$$?; \
+	$(MAKE) --no-print-directory signoff-source align-verilator proofs; status=$$?; \
 	wait $$flow && exit $$status
+
+# the proofs that settle surviving mutants, each also seen to fail on a mutant that reaches an output
+proofs:
+	$(MAKE) --no-print-directory -f tests/proofs/proofs.mk proofs proofs-bad
 
 signoff-source:
 	signoff run signoff/emi_scan.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_SOURCE)/emi_scan -j 8

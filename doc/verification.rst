@@ -130,7 +130,7 @@ Every ``reg_clk`` cycle:
   ignore.
 
 Every read is compared with the model's value. Each case ends by reading ``ID``,
-``CONTROL``, all six counters and all 36 lane registers. After the last command
+``CONTROL``, all seven counters and all 36 lane registers. After the last command
 the testbench waits for every expected trace and request, watches 200 more
 cycles for stray words, and prints ``BENCH PASS`` only if nothing failed. A
 watchdog set by each case ends a run that hangs with ``BENCH FAIL``.
@@ -170,7 +170,7 @@ core cycles of one run at seed 1.
      - Stimulus and checks
      - Covers
    * - ``workload``
-     - 15,448
+     - 15,541
      - All four lanes at one sample a cycle. One dwell at N = 64 in every lane,
        then three at N = 64, 128, 256 and 256, overlap 4, 1,024 samples each,
        with gaps of 1,500 cycles that lose nothing and a host that is always
@@ -181,13 +181,18 @@ core cycles of one run at seed 1.
      - sustained throughput, ``transform_interval_ratio``,
        ``merge_cycles_per_result``, activity for power
    * - ``detector_bands``
-     - 21,361
+     - 24,868
      - Lanes 0 and 1 with band B constants and lanes 2 and 3 with band C/D,
        CISPR times scaled down 2,000 times, at N = 64 and 256. Tone pulses of
-       several rates and a steady tone over 96 frames of 64 samples, twice
-     - R1
+       several rates and a steady tone over 96 frames of 64 samples, twice.
+       Then 24 frames in which lane 0 has a plain window, ``AVERAGE`` = 34,953
+       and a steady tone of level 1,500 on bin 10, starting at phase 0. In a
+       late frame the average of that bin rounds within a few units of 2^-24
+       of its threshold, so a frame dither that is off by that much changes
+       the average reading of point 10 (292 against 296 in the model)
+     - R1, the frame dither
    * - ``detector_pulses``
-     - 77,748
+     - 77,781
      - 1,024 frames at N = 64. Lane 0 has one pulse in 2^3 frames with
        ``SLOW_SHIFT`` = 3 and the fastest average, and its average reads the
        pulse over 8 (1,456 against 11,776 / 8 = 1,472 in the model). Lane 1 has a
@@ -196,7 +201,7 @@ core cycles of one run at seed 1.
        cycles in four
      - S1, S3, R1
    * - ``overlap_tone``
-     - 32,981
+     - 33,014
      - N = 64, 64, 128 and 256, overlap 4. One tone on the point shared by
        lanes 0 and 1, 1 and 2, and 2 and 3, stronger in the lower lane, then in
        the upper one. Then three dwells of broadband noise over a tone, at
@@ -214,7 +219,7 @@ core cycles of one run at seed 1.
        takes about half the words
      - R2
    * - ``resolution_change``
-     - 31,394
+     - 31,414
      - N of lane 1 and the overlap written while the drain of a dwell at
        N = 256 is in flight. Lane 2 lowered from 256 to 64 across a gap of 100
        cycles, so its last frame is cut and the dwell is marked overrun, then
@@ -233,7 +238,7 @@ core cycles of one run at seed 1.
        marked overrun. Each N is written inside the dwell before
      - R3, R9
    * - ``short_dwells``
-     - 30,741
+     - 30,834
      - Two dwells at N = 256 40 cycles apart, so the first drains only part of
        its bins and the second starts fresh. A dwell of 200 samples (no frame at
        N = 256) and one of 40 (no frame anywhere, dropped). Stray markers 2 and
@@ -251,7 +256,7 @@ core cycles of one run at seed 1.
        of the front end's queue (11 merges in each lane)
      - R6, R7
    * - ``host_stall``
-     - 25,974
+     - 26,021
      - Overlap 0, N = 64, 128, 256 and 64. The host stops before trace 0, so
        trace 1 (257 words) stays in the copy and the top holds every later
        word. Dwell 2 fills the links (6, 9, 12 and 15 readings in lanes 0 to 3)
@@ -262,21 +267,27 @@ core cycles of one run at seed 1.
        frame, except dwell 10 in lanes 0 and 3. Their status words wait
        behind the stalled drain and replace each other, and dwell 12 overruns
        dwell 8. Every word of the overrun traces,
-       step numbers in every header and all counters are checked
+       step numbers in every header and all counters are checked. Status
+       words that replace each other give ``SKIPPED`` = 4 after the first hold
+       and 16 at the end
      - R4, R7, S2
    * - ``lane_disable``
-     - 15,874
+     - 18,041
      - Lane 2 disabled at overlap 8, so its own points are unwritten. A dwell
        with no lane enabled (dropped at once), a dwell where only lane 0 has a
        frame, one with none, lane 2 alone at overlap 32 with one sample in
        three cycles missing, and all four lanes with one cycle in four
-       invalid inside the dwell. Gaps of invalid cycles. Writes of every bit to
-       read-only, unused and
+       invalid inside the dwell. Gaps of invalid cycles. Then, with no lane
+       enabled and N = 256, 256, 64 and 256, a dwell of 100 samples (one frame
+       in lane 2 alone) and two dwells of 30. The first of these ends while
+       lane 2 sends its bins, and the second ends in the cycle in which lane
+       2's waiting status word moves ahead, so it waits with no dwell skipped
+       (``SKIPPED`` stays 0). Writes of every bit to read-only, unused and
        limited registers (``CONTROL`` overlap above 32, N code 3), and reads of
        unused addresses
-     - S4, R7
+     - S4, R7, the dwells-skipped field
    * - ``resets``, and ``resets`` with ``+seed=2``
-     - 41,048
+     - 41,328
      - A core reset in the middle of a dwell while a slow host takes the
        previous trace. A read raised in the first ``reg_clk`` cycle after the
        core reset, a step number given during the reset and one in the first
@@ -322,8 +333,8 @@ detectors, drain start, copy and result buffer) is the same in both, so
 (latency_704 - latency_256) / (704 - 256) is the merge's cycles per result. The
 readings wait at the merge throughout, because the lanes deliver them at up to
 one a cycle each. The two dwells end on cycles of equal parity, so the merge's
-even-cycle grant does not add a cycle to one of them. The run measured 636 and
-1,532 cycles, 2.000 cycles a result.
+even-cycle grant does not add a cycle to one of them. The run measured 640 and
+1,536 cycles, 2.000 cycles a result.
 
 Sample path
 -----------
@@ -392,6 +403,18 @@ hold are compared word for word. With lane 0 given one word fewer, ``host_stall`
 fails at point 5 of traces 2 and 7. In lanes 1 and 2 one reading fewer can leave
 the trace unchanged, because the point keeps the largest of its 2 or 4 bins.
 
+``SKIPPED`` is the sum of the dwells-skipped fields of the status words that the
+sequencer model takes or discards, counted where ``OVERRUNS`` is. A field depends
+on the cycle in which a waiting status word moves ahead. The model has that cycle
+exactly where the top takes none of a lane's words (a hold) and where it takes
+each word as it arrives (the lane is not enabled for the trace). In the ten runs
+the model's ``SKIPPED`` also matches the design everywhere else. It ends at 16 in
+``host_stall`` and ``resolution_change`` and at 36 in ``short_dwells``, and at 0
+in the other runs.
+With no lane enabled, a discarded status word of the head dwell closes that dwell
+for its lane, as in the design, so a last dwell with no lane enabled is dropped
+too.
+
 The generator also compares the bit-accurate readings of each tone bin in
 ``detector_bands`` with ideal detectors (``lane_back.ideal_readings``) at the
 times that the register values stand for. Over these scaled dwells the peak and
@@ -399,15 +422,21 @@ the average are within 0.8%, and the quasi-peak within 1% at N = 64 and within
 6% at N = 256, where a dwell of 24 frames is short against the slow update. The
 generator fails above 10%.
 
-Three more assertions keep the lane corners that the mutant check found
+Five more assertions keep the lane corners that the mutant check found
 untested from drifting away when a case changes. In ``short_dwells`` the model's
 front end of every lane must merge exactly 11 dwell ends into waiting queue
 entries, in ``resolution_change`` it must drop exactly one whole frame in every
 lane, and in ``overlap_tone`` every lane must store a charge value of 32,768 to
-40,959 in at least 20 updates. Each assertion was seen to fail: with the gaps
-of the queue runs 100 times as long, with the last dwell of
-``resolution_change`` started 64 cycles later, and with the tone levels of
-``overlap_tone`` halved.
+40,959 in at least 20 updates. In ``detector_bands`` at least one bin of lane 0
+must change its readings when the frame dither's lowest bit is held at 1 from
+the third frame on (``lane_back.bin_readings`` with other dithers), and in
+``lane_disable`` exactly one dwell end of lane 2 must arrive in the cycle in
+which its waiting status word moves ahead (``Block.lane_back_stats``). Each
+assertion was seen to fail: with the gaps of the queue runs 100 times as long,
+with the last dwell of ``resolution_change`` started 64 cycles later, with the
+tone levels of ``overlap_tone`` halved, with the tone of the dither dwell at
+level 1,400, and with the gap before the last dwell of ``lane_disable`` one
+cycle shorter.
 
 Running
 -------
@@ -436,36 +465,50 @@ Results
 
 Every run passes on the RTL in Verilator 5.046, and so does each run at seeds 2
 to 5. The sign-off command's bench and coverage checks pass with the ten runs
-listed above, and the runs reach 99.3% of the RTL's lines (1,625 of 1,637) and
-97.8% of its branches (746 of 763).
+listed above (run mutants-2), and the runs reach 99.2% of the RTL's lines (1,688
+of 1,702) and 97.8% of its branches (784 of 802). The lane's RTL alone is
+reached to 99.6% of its lines (1,085 of 1,089) and 97.5% of its branches (468 of
+480).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Wall time in the sign-off bench (s)
+     - Wall time, lane sign-off (s)
+     - Wall time, top sign-off (s)
    * - ``workload``
-     - 1.01
+     - 0.42
+     - 0.80
    * - ``detector_bands``
-     - 1.05
+     - 1.30
+     - 1.29
    * - ``detector_pulses``
-     - 3.62
+     - 2.44
+     - 4.44
    * - ``overlap_tone``
-     - 1.83
+     - 1.02
+     - 1.74
    * - ``resolution_change``
-     - 1.56
-   * - ``short_dwells``
-     - 1.81
-   * - ``host_stall``
-     - 1.45
-   * - ``lane_disable``
-     - 0.69
-   * - ``resets``
+     - 0.99
      - 1.67
+   * - ``short_dwells``
+     - 0.86
+     - 1.82
+   * - ``host_stall``
+     - 1.27
+     - 1.43
+   * - ``lane_disable``
+     - 0.55
+     - 1.11
+   * - ``resets``
+     - 1.35
+     - 2.18
    * - ``resets``, ``+seed=2``
-     - 1.96
+     - 1.26
+     - 2.58
    * - total
-     - 16.7
+     - 11.4
+     - 19.1
 
 The machine was shared with other work, so the times vary by a factor of two or
 so from run to run.
@@ -489,17 +532,63 @@ with ``+bad`` in both. ``bench-broken`` fails on both corrupted expectations.
 Mutants
 ~~~~~~~
 
-The sign-off mutant check (``--only design,bench,mutants``) is run twice, once
-with mutants drawn from the whole design (``signoff/emi_scan.toml``) and once
-with mutants drawn from the lane's RTL only (``signoff/emi_lane.toml``), where
-the same ten runs test the lane in place.
+The sign-off mutant check is run twice, once with mutants drawn from the whole
+design (``signoff/emi_scan.toml``) and once with mutants drawn from the lane's
+RTL only (``signoff/emi_lane.toml``), where the same ten runs test the lane in
+place. The figures below are those of run mutants-2, on the RTL with
+``SKIPPED``, made by::
+
+   signoff run signoff/emi_lane.toml --only design,bench,coverage,mutants --out build/mutants/emi_lane -j 4
+   signoff run signoff/emi_scan.toml --only design,bench,coverage,mutants --out build/mutants/emi_scan -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Caught
+     - Bar
+     - Replaced by the check as equivalent
+     - Survivors
+   * - ``emi_lane``
+     - all modules
+     - 27 of 30
+     - 26
+     - 2
+     - 6, 13, 21
+   * - ``emi_lane``
+     - control logic
+     - 20 of 20
+     - 14
+     - 2
+     - none
+   * - ``emi_scan``
+     - all modules
+     - 27 of 30
+     - 26
+     - 1
+     - 17, 18, 23
+   * - ``emi_scan``
+     - control logic
+     - 20 of 20
+     - 14
+     - 2
+     - none
+
+The check counts six survivors. Three of them (lane 13 and 21, top 17) are proved
+equivalent to the RTL at the ports of their module, under the assumptions of
+`Equivalence proofs`_. The other three (lane 6, top 18 and 23) rest on an
+argument only and stay survivors.
 
 Top level
 ^^^^^^^^^
 
-The check catches 27 of 30 mutants over all modules (bar 26) and 19 of 20 in
-control logic (bar 14), where two more were proved equivalent. Without the dwell
-of large magnitudes in ``overlap_tone`` it caught 26 of 30.
+The top's RTL changes (its own link receivers, clock gates driven from
+registers, ``SKIPPED``) moved the top's draw. The mutants numbered 15, 16, 22
+and 104 in the earlier run are 17, 18, 23 and 105 in mutants-2. Before
+``SKIPPED`` and the last part of ``lane_disable`` the check caught 19 of 20 in
+control logic. Without the dwell of large magnitudes in ``overlap_tone`` it
+caught one fewer over all modules.
 
 .. list-table::
    :header-rows: 1
@@ -517,49 +606,42 @@ of large magnitudes in ``overlap_tone`` it caught 26 of 30.
        of clipped tones at 45 degrees gives such magnitudes in 16 frames of
        every lane. With the mutant the peak reading of trace 8, point 8 falls
        from 0x9000 to 0x8800
-   * - 15
-     - ``lane_window``, ``product_a0`` of lane 1 loaded in every cycle instead
-       of at a valid first sample
-     - survives, equivalent. Its only reader, ``weight_a0``, loads it in the
-       cycle after a valid first sample, and in that cycle both forms hold
-       the ``dwell_a0`` of that sample, whatever the cycles between samples
-       carry
-   * - 16
-     - ``top_config``, ``overlap`` of the core domain without reset
-     - survives, no port reaches it. The value is used only when a trace
-       starts. A trace needs an accepted dwell, the gate accepts none until the
-       core is configured, and every replay writes ``CONTROL`` first. Host
-       reads of ``CONTROL`` come from the register domain's copy
-   * - 22
-     - ``lane_registers``, ``charge`` of lane 3 without reset
-     - survives, no port reaches it. The value is used only at the lane's dwell
-       start, which follows an accepted start marker and so a whole replay, and
-       the lane registers are never read back through the register port
-   * - 104
+   * - 105
      - ``lane_drain``, ``behind_skipped`` of lane 2 counts the waiting status
        word as skipped when it moves ahead in the cycle in which a later dwell
        ends without a frame
-     - survives, no port of ``emi_scan`` reaches it. Only the dwells-skipped
-       field (bits 45:38) of a status word changes, and the top uses only the
-       status bit, the dwell number and the overrun flag of a status word
-       (Annecy-TDS specification, section Dwell sequencer). The order of the
-       words and the dwell that each status word closes do not change
-
-``host_stall`` runs lane 2 (N = 256) through three dwells without a frame
-that end while its drain is held, so that their status words wait in
-``behind`` and replace each other, and then move ahead over the drain's own.
-Its traces, ``OVERRUNS`` and ``DROPPED`` match the model, but the field that
-mutant 104 changes leaves the lane only inside the link. The lane's back-end
-testbench compares whole status words at the lane's ports.
+     - caught by ``lane_disable``. The last part of the run makes exactly
+       that cycle, and the dwell's status word then carries one dwell skipped
+       too many. ``SKIPPED`` reads 1 instead of 0
+   * - 17
+     - ``lane_window``, ``product_a0`` of lane 1 loaded in every cycle instead
+       of at a valid first sample
+     - survives, proved equivalent (``window_product_a0``). Its only reader,
+       ``weight_a0``, loads it in the cycle after a valid first sample, and
+       in that cycle both forms hold the ``dwell_a0`` of that sample
+   * - 18
+     - ``top_config``, ``overlap`` of the core domain without reset
+     - survives, no port reaches it. The value is used only when a trace
+       starts. A trace needs an accepted dwell, the gate accepts none until
+       the replay that follows a reset has ended (``gate_configured``), and
+       every replay writes ``CONTROL`` first. Host reads of ``CONTROL`` come
+       from the register domain's copy. Not proved: the argument needs the
+       order of the replay's writes, which the top's ports set only through
+       the register port
+   * - 23
+     - ``lane_registers``, ``charge`` of lane 3 without reset
+     - survives, no port reaches it. The value is used only at the lane's
+       dwell start, which follows an accepted start marker and so a whole
+       replay, and the lane registers are never read back through the
+       register port. Not proved, for the same reason as mutant 18
 
 Lane
 ^^^^
 
-The check catches 26 of 30 mutants over all modules (bar 26) and
-19 of 20 in control logic (bar 14), where two of each were proved
-equivalent. Before the last parts of ``overlap_tone``, ``resolution_change``
-and ``short_dwells`` were added it caught 23 and 15. The mutants that those
-parts catch are listed first.
+Before ``SKIPPED`` and the dither dwell of ``detector_bands`` the check caught
+26 of 30 over all modules and 19 of 20 in control logic. Before the last parts
+of ``overlap_tone``, ``resolution_change`` and ``short_dwells`` it caught 23 and
+15. The mutants that those parts catch are listed first.
 
 .. list-table::
    :header-rows: 1
@@ -602,45 +684,107 @@ parts catch are listed first.
        a frame dropped behind waiting dwell ends (Annecy-TDS specification,
        section Changes of N), whose dwell ends later. With the mutant the
        dwell loses its overrun flag, and ``OVERRUNS`` reads 7 instead of 11
+   * - 29
+     - ``lane_detector``, bit 0 of the dither step's low half stuck at 1
+     - caught by ``detector_bands``. From the third frame of a dwell the
+       dither grows by about one unit of 2^-24 a frame against the design's,
+       so a rounding changes only where a value sits that close to its
+       threshold. A search over every ``AVERAGE`` coefficient with the model,
+       mutated the same way, found a steady tone of level 1,500 whose average
+       at 34,953 rounds the other way in a late frame of a 24-frame dwell. The
+       average reading of trace 2, point 10 rises from 292 to 296
+   * - 101
+     - ``lane_drain``, the status word register ahead never counts as free
+       when empty
+     - caught by ``workload``, and by every run that reads ``SKIPPED`` after
+       a drain of lane 0. A drain closes while the register ahead is empty,
+       and the mutant gives its status word the register's stale count plus
+       one as dwells skipped. ``SKIPPED`` reads 10 instead of 0
    * - 6
      - ``lane_fft_stage``, ``pending`` of stage 6 stuck at 1
      - survives, no port reaches it. The mutant marks a first sum at every
        phase equal to the delay, where the output counter of an aligned stage
        is 0 anyway, and the extra frame starts it passes on fall where the
        periods of stages 7 and 8 (4 tokens) restart. Only the tokens before the
-       first frame after a reset differ, and they belong to no frame
+       first frame after a reset differ, and they belong to no frame. Not
+       proved: a miter of the stage or of the transform alone is not
+       equivalent, because those tokens leave the transform with other
+       values, and the front end that drops them was not tried
    * - 13
      - ``lane_magnitude``, ``sum_valid`` without reset
-     - survives, no port reaches it. The lane has no clock gate, and its
-       reset, released through a synchronizer, lasts at least two clock edges,
-       at which the reset ``square_valid`` loads 0 into ``sum_valid``
+     - survives, proved equivalent (``magnitude_sum_valid``). While the
+       reset is low the mutant's ``sum_valid`` may be 1 for one edge, which
+       loads stage 1 of the square root, but stage 1's valid is held low by
+       the reset, so those values are overwritten before any stage reads them
    * - 21
      - ``lane_frame_output``, given as bit 2 of the merged entry count stuck
        at 0
-     - survives, equivalent. The cell changed is the sign bit of a signed
-       3-bit index check against -4 that synthesis adds for
-       ``entry_count[tail]``, and that check holds for every value of the
-       two index bits with either sign bit. The count itself is not changed.
-       ``short_dwells`` merges six dwells into one entry
-   * - 29
-     - ``lane_detector``, bit 0 of the dither step's low half stuck at 1
-     - survives. From the third frame of a dwell the dither grows by about
-       one unit of 2^-24 a frame against the design's, so a rounding changes
-       with a probability of about k x 2^-24 in frame k for each bin. Over the
-       1,024 frames of ``detector_pulses`` that is about two changed roundings
-       a lane, and the model shows none that reaches a reading. A dwell long
-       enough to show it would take longer than every run together
-   * - 101
-     - ``lane_drain``, the status word register ahead never counts as free
-       when empty
-     - survives, and no port of ``emi_scan`` is known to reach it. Where the
-       register is empty the mutant counts the status word's earlier dwells
-       as skipped, which changes only the dwells-skipped field that the top
-       does not use (see mutant 104 of the top level). A waiting word moves
-       ahead in the same cycles in every case traced by hand, because a
-       closing drain always fills the register and a word behind moves when
-       the one ahead is sent, where both forms count it as free. This was not
-       proved
+     - survives, proved equivalent (``frame_output_index``). The cell changed
+       is the sign bit of a signed 3-bit index check against -4 that the RTL
+       reader adds for ``entry_count[tail]``, and that check holds for every
+       value of the two index bits with either sign bit
+
+Equivalence proofs
+^^^^^^^^^^^^^^^^^^
+
+``tests/proofs/miter.py`` builds, for one mutant, a miter of the original
+module and a copy with the mutant's change (modules renamed ``*_mutant``), and
+proves it with sby. ``make -f tests/proofs/proofs.mk proofs`` runs every proof,
+and ``proofs-bad`` runs the same miters with a change that reaches an output,
+each of which must fail. The copies share every input, and every output is
+compared in every cycle. The assumptions are:
+
+* Both copies start from the same arbitrary state. Every register of the copy
+  equals its twin in the first cycle, registers without reset included.
+* ``rst_n`` is low for the first two clock edges, and every later assertion
+  lasts at least two edges. The lanes' reset comes from the top's reset
+  pipeline through a synchronizer, which guarantees both.
+* An asynchronous reset acts from the cycle in which it is asserted, which is
+  how sby models it at the clock's granularity.
+
+The proofs are by k-induction (smtbmc with Yices, depth 4). To keep the
+induction one step deep, every register of the copy is also asserted equal to
+its twin in every cycle, except the registers listed below, which must agree
+only under the condition given. Where the outputs would be compared through two
+copies of a multiplier, the register that carries the difference is first
+proved equal on its own cone, and then both copies read the original's, so
+that their registers of equal inputs merge. This is sound because both copies
+start equal and no two registers of the module share their inputs, which the
+script checks. The change of mutant 21 is made on the netlist as the check's
+reader builds it: bit 2 of input A of the one ``$ge`` cell at line 198 is tied
+to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 36 30
+
+   * - Proof
+     - Mutant
+     - Registers that may differ
+     - Result (mutants-2 tree)
+   * - ``magnitude_sum_valid``
+     - lane 13
+     - ``sum_valid`` while ``rst_n`` is low, and stage 1's data while stage
+       1's valid is low
+     - PASS
+   * - ``frame_output_index``
+     - lane 21
+     - none
+     - PASS
+   * - ``window_product_a0``
+     - top 17 (every lane's window)
+     - ``product_a0`` outside the cycle after a valid first sample, then
+       ``weight_a0`` shared
+     - PASS, in two steps
+
+Each proof takes under ten seconds. ``proofs-bad`` sets ``sum_valid`` also from
+``in_valid``, loads ``product_a0`` from ``dwell_a1``, and changes the constant
+of the same ``$ge`` cell from -4 to -3. The three miters, with only the outputs
+asserted, fail at ``out_valid``, ``out_re`` and ``dwell_end_n_code``.
+
+No proof was made for lane 6, top 18 or top 23. Mutant 6 needs the whole front
+end, and 18 and 23 depend on the order of the configuration writes of a replay,
+which a module-level miter cannot assume without restating the register port.
 
 Checks on the layouts
 ---------------------

@@ -16,6 +16,7 @@ REG = {
     "DROPPED": 0x0005,
     "BLOCKED": 0x0006,
     "STEP_LOST": 0x0007,
+    "SKIPPED": 0x0008,
 }
 
 # idle tokens that stand for a wait of unknown length: more than a 256-point
@@ -88,6 +89,7 @@ class Block:
         counters["traces"] = result.count_traces
         counters["overruns"] = result.count_overruns
         counters["dropped"] = result.count_dropped
+        counters["skipped"] = result.count_skipped
         return self.registers.read(addr, counters)
 
     # core domain
@@ -103,6 +105,7 @@ class Block:
         self.replaying = True
         self.set_core(self.snapshot())
         self.cache = None
+        self.back_stats = [{"ends_at_move": 0} for _ in range(4)]
         self.holds = []
         self.held_dwells = set()
 
@@ -215,7 +218,14 @@ class Block:
         schedule, end_cycle = self.lane_schedule(bins, events, lane, starts)
         # a hold can keep a lane busy after its last bin and event
         cycles = max(end_cycle, self.token_count) + FLUSH_CYCLES
-        return group_words(self.run_lane(schedule, cycles, HELD_BEYOND_MODEL[lane]))
+        words, back = self.run_lane(schedule, cycles, HELD_BEYOND_MODEL[lane])
+        self.back_stats[lane] = {"ends_at_move": back.ends_at_move}
+        return group_words(words)
+
+    def lane_back_stats(self, lane):
+        """Counts of the back end since the last core reset."""
+        self.outcome()
+        return self.back_stats[lane]
 
     def lane_front_stats(self, lane):
         """Frame and dwell-end counts of the lane's front end since the last core reset."""
@@ -285,7 +295,7 @@ class Block:
             if word is not None:
                 words.append(word)
             cycle += 1
-        return words
+        return words, lane
 
     def lane_registers(self, lane):
         changes = self.config_changes

@@ -175,10 +175,11 @@ def frame_dither(frame):
     return (DITHER_START + frame * DITHER_STEP) & DITHER_MASK
 
 
-def bin_readings(magnitudes, constants):
+def bin_readings(magnitudes, constants, dithers=None):
     state = FRESH
     for frame, magnitude in enumerate(magnitudes):
-        state = update(state, magnitude, frame & FRAME_COUNTER_MASK, frame_dither(frame), constants)
+        dither = frame_dither(frame) if dithers is None else dithers[frame]
+        state = update(state, magnitude, frame & FRAME_COUNTER_MASK, dither, constants)
     return reading(state[0]), reading(state[3]), reading(state[5])
 
 
@@ -234,6 +235,7 @@ class LaneBack:
         self.drain = None
         self.ahead = None
         self.behind = None
+        self.ends_at_move = 0
         self.read_last = None
         self.read_word = None
         self.credits = LINK_CREDITS
@@ -349,6 +351,8 @@ class LaneBack:
                 behind = closed if behind is None else merge(closed, behind)
             elif behind is not None:
                 if ahead_free:
+                    # a later dwell end in the cycle in which the waiting word moves ahead skips nothing
+                    self.ends_at_move += 1
                     ahead, behind = behind, closed
                 else:
                     behind = merge(closed, behind)

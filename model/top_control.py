@@ -12,6 +12,7 @@ COUNTERS = {
     0x0005: "dropped",
     0x0006: "blocked",
     0x0007: "step_lost",
+    0x0008: "skipped",
 }
 CONTROL_RESET = 0x0000000F
 

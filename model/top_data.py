@@ -71,6 +71,7 @@ class Outcome:
     count_traces: int = 0
     count_overruns: int = 0
     count_dropped: int = 0
+    count_skipped: int = 0
 
     def words(self):
         return [word for trace in self.traces for word in trace.words]
@@ -96,8 +97,9 @@ def run(dwells, lane_words):
     def take(lane):
         word = streams[lane][position[lane]]
         position[lane] += 1
-        if is_status(word) and word >> 46 & 1:
-            outcome.count_overruns += 1
+        if is_status(word):
+            outcome.count_overruns += word >> 46 & 1
+            outcome.count_skipped = (outcome.count_skipped + (word >> 38 & 0xFF)) & 0xFFFFFFFF
         return word
 
     for index, dwell in enumerate(dwells):
@@ -116,6 +118,11 @@ def run(dwells, lane_words):
                     closed = True
                     break
                 word = take(lane)
+
+                # with no lane enabled, a discarded status word closes the dwell too
+                if offset == 0 and not enabled and is_status(word) and dwell.lane_enable & 0xF == 0:
+                    closed = True
+                    break
                 if offset != 0 or not enabled:
                     continue
                 if is_status(word):

@@ -302,7 +302,7 @@ class Case:
 
     def read_counters(self):
         """Reads every counter while the streams wait, so that nothing counts meanwhile."""
-        for name in ("DWELLS", "TRACES", "OVERRUNS", "DROPPED", "BLOCKED", "STEP_LOST"):
+        for name in ("DWELLS", "TRACES", "OVERRUNS", "DROPPED", "BLOCKED", "STEP_LOST", "SKIPPED"):
             self.read(REG[name])
         self.sync()
 
@@ -699,16 +699,44 @@ def case_lane_disable():
     case.dwell(600, density=64)
     gap(case, 40, valid=False)
     case.wait_traces()
+    status_at_move(case, 0x406)
     register_map(case)
     case.read_all()
     case.finish()
     return case
 
 
+def status_at_move(case, number):
+    """A dwell end in the cycle in which lane 2's waiting status word moves ahead.
+
+    With no lane enabled the top discards every word as it arrives, so lane 2's drain sends a word
+    a cycle, as in the model. Dwell A has one frame in lane 2 alone (N = 64, 256 elsewhere). Dwell B,
+    without a frame, ends while A's bins are sent and its status word waits. Dwell C ends in the
+    cycle in which A's status word leaves and B's moves ahead, so C's word waits with no dwell
+    skipped.
+    """
+    before = case.model.lane_back_stats(2)["ends_at_move"]
+    points = [256, 256, 64, 256]
+    configure(case, points=points, overlap=0, enable=0, registers=fast_detectors(points))
+    case.sync()
+    steady_tones(case, points, [30, 70, 40, 200], [5000, 4000, 3000, 6000])
+    gap(case, 20, step=number)
+    case.dwell(100)
+    gap(case, 20, step=number + 1)
+    case.dwell(30)
+    gap(case, 24, step=number + 2)
+    case.dwell(30)
+    gap(case, 40)
+    case.wait_traces()
+    ends = case.model.lane_back_stats(2)["ends_at_move"] - before
+    print(f"  {case.name} lane 2: {ends} dwell end as the waiting status word moves ahead")
+    assert ends == 1
+
+
 def register_map(case):
     """Stored bits, limits, read-only and unused addresses of the register port."""
-    unused = (0x0008, 0x00FF, 0x0109, 0x010F, 0x0140, 0x0200, 0x8001, 0xFFFF)
-    for addr in (REG["ID"], REG["DWELLS"], REG["STEP_LOST"]) + unused:
+    unused = (0x0009, 0x00FF, 0x0109, 0x010F, 0x0140, 0x0200, 0x8001, 0xFFFF)
+    for addr in (REG["ID"], REG["DWELLS"], REG["STEP_LOST"], REG["SKIPPED"]) + unused:
         case.write(addr, 0xFFFFFFFF)
     case.write(REG["CONTROL"], 0xFFFFFFFF)
     case.write(lane_register(0, 0), 3)
@@ -1115,9 +1143,50 @@ def case_detector_bands():
         check_ideal(case, samples[lane], lane, points[lane], bins[lane])
     gap(case, 2000)
     case.wait_traces()
+    dither_threshold(case, 0x802)
     case.read_all()
     case.finish()
     return case
+
+
+# a steady tone in lane 0 whose average, at this coefficient, rounds within a few units of 2^-24 of
+# its threshold in a late frame, found by a search over every coefficient with the model
+THRESHOLD_LEVEL = 1500
+THRESHOLD_BIN = 10
+THRESHOLD_AVERAGE = 34953
+THRESHOLD_FRAMES = 24
+
+
+def low_bit_set_dithers(frames):
+    """Dithers of a frame sum whose lowest bit is held at 1 after the second frame."""
+    dithers = [lane_back.frame_dither(0), lane_back.frame_dither(1)]
+    while len(dithers) < frames:
+        dithers.append(((dithers[-1] + lane_back.DITHER_STEP) & lane_back.DITHER_MASK) | 1)
+    return dithers[:frames]
+
+
+def dither_threshold(case, number):
+    """A dwell whose average reading in lane 0 changes when the frame dither is off by a few units."""
+    registers = {(0, 1): 0xFFFF, (0, 2): 0x0000, (0, 3): 0x0000, (0, 7): THRESHOLD_AVERAGE}
+    configure(case, registers=registers)
+    case.sync()
+    gap(case, 20, step=number)
+    set_phase(case, 0)
+    tone_bin(case, 0, 64, THRESHOLD_BIN, THRESHOLD_LEVEL)
+    samples = recorded_dwell(case, lambda: case.dwell(64 * THRESHOLD_FRAMES))
+    gap(case, 1000)
+    case.wait_traces()
+
+    lane_registers = case.model.registers.lanes[0]
+    magnitudes = lane_front.transform_frames(samples[0], lane_registers, 64)
+    constants = lane_back.Constants(*lane_registers[4:9])
+    changed = 0
+    for b in range(64):
+        column = [int(m) for m in magnitudes[:, b]]
+        changed += (lane_back.bin_readings(column, constants)
+                    != lane_back.bin_readings(column, constants, low_bit_set_dithers(THRESHOLD_FRAMES)))
+    print(f"  {case.name} lane 0: {changed} bins whose readings change with the dither's lowest bit held at 1")
+    assert changed >= 1
 
 
 def case_detector_pulses():
