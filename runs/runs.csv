@@ -35,3 +35,5 @@ decks-1,2026-12-21,emi_lane,536a7e3,kit's whole DRC deck,,,,,0 main and extra; 4
 route-top-5,2026-12-21,emi_scan,5aef8eb,GDS,,,,,0,340877,15957,"RTL of synth-4; 314 port buffers kept at their pins; ECO evens the trunk halves (two tap buffers) and trims the top's branch on extracted wires (one sg13g2_buf_8)"
 signoff-top-5,2026-12-21,emi_scan,5aef8eb,sign-off,0.969,0.00,0.138,as route-top-5,0,340877,15957,"FAIL only on levels (the lane's run predates the top's RTL change) and record (synth cells, endpoints and wire length moved over 2%); every other check passed; 277.5 mW with the lanes, the top's clock power 5.82 mW (6.99 at signoff-top-4), IR drop 0.079%; mutants 27 of 30 and 19 of 20; bench files of the working tree"
 flat-2,2026-12-21,both,5aef8eb,own checks,0.148,0.00,0.138,,,,,"flat timing func and shift on signoff-lane-5 and signoff-top-5, lanes within budgets; insertion 3.011 ns, skew 0.483 ns derated and 0.207 ns nominal; top 0.003 ns before the lanes' mean, lane clk pins within 0.035 ns; hold buffers 3.32%; utilization 51.96%; IR sum 0.169% on each rail; chains 16 and 17 hold 2822 and 595"
+mutants-2,2026-12-21,emi_lane,720764f,"sign-off design, bench, coverage, mutants",,,,,,,,"27 of 30 over all modules and 20 of 20 in control logic; lane 29 caught by detector_bands (a dwell whose average coefficient the model found), 101 by SKIPPED; 13 and 21 proved equal at their module's ports (make proofs); 6 survives on argument; coverage 99.6% lines, 97.5% branches; bench 11.4 s"
+mutants-2,2026-12-21,emi_scan,720764f,"sign-off design, bench, coverage, mutants",,,,,,,,"27 of 30 over all modules and 20 of 20 in control logic; 105 caught by lane_disable through SKIPPED, 17 proved equal at its module's ports; 18 and 23 survive on argument (configuration order); coverage 99.2% lines, 97.8% branches; bench 19.1 s"
