@@ -45,4 +45,53 @@ Every marker is a density rule, because the GDS holds no metal fill:
      - 8.78%, 0.00%
      - at least 25% (TM1.c, TM2.c)
 
-Fill is the fix for every marker. The top was not run in this record.
+The top of route-top-5 (commit 5aef8eb) went through the same rules from
+``signoff/emi_scan.decks.toml``, with the lane as a black box whose own run
+passed, in 53 minutes. Its main and extra rules are clean too, and again every
+marker is a density rule: the global densities of Activ (34.76% against 35%,
+from the channels and the corridor, which hold no cells), Metal1 to Metal5 and
+TopMetal1, and the 800 um window rule on Metal2 to Metal5 (51 or 52 windows on
+each layer). TopMetal2 reaches 26.53% with the top's straps.
+
+::
+
+   FAIL  drc          3 of 14 items passed, 3201 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+           fail rule/M2Fil.h: 52 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage
+                ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Lane
+     - Top
+   * - Activ
+     - 36.92%
+     - 34.76%
+   * - GatPoly
+     - 22.40%
+     - 21.46%
+   * - Metal1
+     - 30.29%
+     - 28.41%
+   * - Metal2
+     - 13.14%
+     - 12.78%
+   * - Metal3
+     - 15.37%
+     - 14.82%
+   * - Metal4
+     - 14.75%
+     - 14.77%
+   * - Metal5
+     - 13.03%
+     - 11.81%
+   * - TopMetal1
+     - 8.78%
+     - 9.87%
+   * - TopMetal2
+     - 0.00%
+     - 26.53%
+
+Fill is the fix for every marker.
