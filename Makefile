@@ -77,6 +77,12 @@ BALANCE_INPUTS_emi_scan = $(LANE_INSERTION_TABLE)
 ECO_INPUTS_emi_scan = $(LANE_INSERTION_TABLE) flow/emi_scan/clock_arrival.tcl
 ECO_ENV_emi_scan = LANE_INSERTION=$(LANE_INSERTION_TABLE) VIA_RESISTANCE="$(KIT_VIA_RESISTANCE)" CAP_SCALE=$(SLOW_CAP_SCALE)
 
+# metal fill, drawn into each level's GDS: the memories and the lanes are kept free of the top's fill, and the
+# lane leaves TopMetal2 to the top, whose supply straps cross it; the top merges the filled lane
+FILL_emi_lane = --macros "$(SRAMS_emi_lane)" --skip TopMetal2
+FILL_emi_scan = --macros "$(SRAMS_emi_scan) emi_lane"
+FILL_INPUTS_emi_scan = $(LANE_VIEWS)/6_final.gds
+
 # a stage check in one mode: the flow reads the functional constraints without SIGNOFF_MODE, sign-off
 # with it; the run fails on a fault of the script, an SDC name that matches nothing or an unconstrained
 # endpoint
@@ -196,15 +202,17 @@ $(call RESULTS,$(1))/5_2_route.odb: $(BUILD)/$(1)/stamps/eco
 $(call RESULTS,$(1))/5_route.odb: $(call RESULTS,$(1))/5_2_route.odb
 	$$(call ORFS,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# final database, DEF, netlist and parasitics, then the GDS with the macros' layouts
+# final database, DEF, netlist and parasitics, then the GDS with the macros' layouts and the metal fill; the
+# flow's own GDS stays beside it unfilled as 6_1_merged.gds
 $(BUILD)/$(1)/stamps/final: $(call RESULTS,$(1))/5_route.odb $$(call BACK_FILES,$(1)) FORCE
 	$$(stamp)
 
 $(call RESULTS,$(1))/6_final.odb $(call RESULTS,$(1))/6_final.def &: $(BUILD)/$(1)/stamps/final
 	$$(call ORFS,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(call RESULTS,$(1))/6_final.gds: $(call RESULTS,$(1))/6_final.def
+$(call RESULTS,$(1))/6_final.gds: $(call RESULTS,$(1))/6_final.def scripts/metal_fill.py $(FILL_INPUTS_$(1))
 	$$(call ORFS,$(1)) do-gds
+	python3 scripts/metal_fill.py $(call RESULTS,$(1))/6_1_merged.gds $$@ --top $(1) $(FILL_$(1)) | tee $(BUILD)/$(1)/metal_fill.log
 
 # DEF and netlist of a saved stage, for the tools that cannot read the database
 $(call RESULTS,$(1))/%.def: $(call RESULTS,$(1))/%.odb
@@ -387,7 +395,7 @@ signoff-source:
 # sign-off's parasitics) and the project's own checks on the finished layouts; every part runs, and the target
 # fails if any part failed
 OWN_CHECKS := check-flat_timing check-clock_domain check-hold_buffers check-utilization check-ir_drop_sum \
-  check-bus_table check-scan_flush check-align_netlist check-reset_states
+  check-bus_table check-scan_flush check-align_netlist check-reset_states correlate-views
 SIGNOFF_JOBS := 8
 SIGNOFF_RELEASE ?= --release
 .PHONY: signoff decks
