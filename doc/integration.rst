@@ -36,9 +36,10 @@ between two lanes. In die coordinates the lanes lie at:
      - 4,102.08 to 5,259.36
      - 60.48 to 1,776.60
 
-The layout described here is the top of run signoff-top-5 on the lane of run
-signoff-lane-5, whose layout has not changed since the outline was frozen. Its
-sign-off is not yet complete (see `Open items`_). The ports, registers and word
+The layout described here is that of release 1.0 (run release-1.0, commit
+e46b8b2, tag ``v1.0``): the top of route-top-5 on the lane whose layout has not
+changed since the outline was frozen, both with metal fill. Both levels gave
+SIGNOFF PASS with ``--release`` in that run. The ports, registers and word
 formats are given in the Interface document, and the block's function and
 floorplan in the Annecy-TDS specification.
 
@@ -432,27 +433,27 @@ south and north sides and the straps, so the chip's grid is best joined there.
 
 The static IR drop limit is 3% per rail (36 mV) over the block, shared out as
 2.0% in the lane and 1.0% in the top, each counted from its own supply pins. On
-the testbench's ``workload`` run at the typical corner the block draws 277.5 mW,
-65.2 mW in each lane (runs signoff-top-5 and signoff-lane-5). Its own static
-drops add up as follows (run flat-2):
+the testbench's ``workload`` run at the typical corner the block draws 277.2 mW,
+65.2 mW in each lane. Its own static drops add up as follows (run
+release-1.0):
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Lane (signoff-lane-5)
-     - Top (signoff-top-5)
+     - Lane
+     - Top
      - Block
      - Left of 36 mV
    * - ``VDD``
      - 1.080 mV, 0.090%
-     - 0.947 mV, 0.079%
-     - 2.027 mV, 0.169%
-     - 33.97 mV, 2.83%
+     - 0.945 mV, 0.079%
+     - 2.025 mV, 0.169%
+     - 33.98 mV, 2.83%
    * - ``VSS``
      - 1.140 mV, 0.095%
-     - 0.890 mV, 0.074%
-     - 2.030 mV, 0.169%
+     - 0.889 mV, 0.074%
+     - 2.029 mV, 0.169%
      - 33.97 mV, 2.83%
 
 Where the chip counts the 3% from its own supply, its grid may drop the rest,
@@ -549,8 +550,9 @@ block and compares its port timing with the flat timing of both netlists at
 slow and fast, in both modes. A figure passes within 2% or 20 ps. On the frozen
 layout (run views-1) every figure passed but the hold of ``reg_wdata[13]`` at
 slow, which the view asked 23 ps short because the port's input buffer stood
-0.79 mm from its pin. The top's port buffers now stand at their pins. The views
-of this layout have not been compared yet.
+0.79 mm from its pin. With the top's port buffers at their pins every figure
+passes (run views-2): the largest difference is 12.5 ps, at the slow
+clock-to-output of ``reg_rdata[5]``. The check is part of ``make signoff``.
 
 Estimates and checks not run
 ----------------------------
@@ -581,30 +583,54 @@ These were not run:
   dynamic IR drop;
 * flat timing at the typical corner, so the typical views are not compared;
 * routing against the top's LEF at a chip level. The LEF was only read back;
-* the kit's extra DRC rules on the top, which sign-off leaves out above 10,000
-  cells, and the density rules. Run decks-1 found the lane clean in the main and
-  extra rules and short of density on Metal1 to Metal5, TopMetal1 and TopMetal2,
-  globally and in the 800 um windows, because the GDS holds no metal fill. Metal
-  fill and the density result of the whole block are added here once they are
-  done.
+* the kit's extra DRC rules and density rules in the sign-off runs, which leave
+  the extra rules out above 10,000 cells and density out unless asked. They
+  ran apart, on each level's final GDS (``make decks``, run decks-1 before
+  fill and fill-1 after), as given in `Metal fill and density`_.
+
+Metal fill and density
+----------------------
+
+Each level's GDS carries metal fill, drawn by ``scripts/metal_fill.py`` into
+the level's own top cell after the GDS merge, on the filler datatypes of
+Metal1 to TopMetal2. Fill keeps at least 0.6 um from every drawn shape on
+Metal2 and Metal3, 1 um on Metal1, Metal4 and Metal5 and 4 um on the top
+metals, and stays out of the SRAMs and, in the top, out of the lanes. The lane
+leaves TopMetal2 to the top, whose supply straps cross it. Fill is not in the
+layout database, so the extraction that timing and power read does not see it,
+and its coupling to the signal wires is not in any figure of this document.
+
+Without fill the kit's density rules failed on both levels, globally on
+Activ (top only), Metal1 to Metal5 and TopMetal1, and in the 800 um windows of
+Metal2 to Metal5 (run decks-1). The main and extra rules were clean on both.
+With fill (run fill-1) the main and extra rules stay clean, and one marker of
+global density remains on each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rule
+     - Count
+     - Reason
+   * - ``emi_lane``
+     - TM2.c, TopMetal2 global density at least 25%
+     - 1 (0%)
+     - the lane leaves TopMetal2 to the top, whose straps and fill give 27.62%
+       over the whole block
+   * - ``emi_scan``
+     - AFil.g, Activ global density at least 35%
+     - 1 (34.77%)
+     - the channels and the corridor hold no cells, and the fill draws no
+       Activ
+
+The chip's own fill must stay outside the block's outline.
 
 Open items
 ----------
 
-* The top's whole sign-off run on this layout, signoff-top-5, passed every
-  check but two and ended SIGNOFF FAIL. ``levels`` failed because the lane's
-  passing run, signoff-lane-5, was made before the top's RTL changed, and the
-  top's sources are among its inputs. The lane needs a whole run on the current
-  sources, although its layout is the same. ``record`` failed because four
-  figures moved by more than 2% from the row of signoff-top-4: 10,093 cells
-  after synthesis against 11,459, 18,270 timed endpoints against 17,711, 392
-  excepted endpoints against 428 and 1.526 m of wire against 1.596 m. They
-  follow the change of the RTL and the layout, and a run with ``--record``
-  writes the new row. The run was not made with ``--release``.
-* The hand-off views of this layout and their correlation with the flat timing
-  (run views-2) are not yet made.
-* Of the project's own checks on this layout, the bus table, the scan flush,
-  the alignment on the netlist and the four-state reset simulation are not
-  yet recorded.
-* Metal fill and the density rules, as given in `Estimates and checks not
-  run`_.
+* Three mutants survive on argument alone: lane mutant 6 and top mutants 18
+  and 23 (Verification document, section Mutants).
+* The top's global Activ density is 34.77% against the kit's 35% (AFil.g), as
+  given in `Metal fill and density`_.
+* The checks listed in `Estimates and checks not run`_.

@@ -795,7 +795,7 @@ project's own scripts on the final layouts of ``make final``. Each check is a
 make target that writes ``build/checks/NAME.rpt`` with ``FIGURE``, ``PASS`` and
 ``FAIL`` lines, and fails on a miss or when it cannot run (for example on a
 missing input or a crash). ``make signoff`` runs sign-off on the lane, then on the
-top, then every check below. Each check also has a target ``check-NAME-bad``
+top, writes the hand-off views, then runs every check below. Each check also has a target ``check-NAME-bad``
 that runs it on a bad input and passes only if the check fails there. The
 requirement column follows the requirements, section Targets, unless another
 section is named.
@@ -892,6 +892,16 @@ section is named.
        must be acknowledged
      - the resets never asserted, and the RTL with the reset of a link
        receiver's fill count removed
+   * - ``correlate-views``
+     - the block's hand-off Liberty gives the port timing of the flat run
+       (within 2% or 20 ps)
+     - The top's Liberty view of each corner is read in place of the block,
+       under the same constraints, and its setup and hold at every input and
+       clock-to-output at every output are compared with the flat timing of
+       both netlists with sign-off's parasitics, at slow and fast, in both
+       modes. Report ``build/checks/view_correlation.rpt``
+     - the fast view read at the slow corner, and a missing view
+       (``correlate-views-bad``)
 
 The results on the final layouts stand in the README's table of targets, the
 summed IR drop among them.

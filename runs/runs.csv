@@ -37,3 +37,7 @@ signoff-top-5,2026-12-21,emi_scan,5aef8eb,sign-off,0.969,0.00,0.138,as route-top
 flat-2,2026-12-21,both,5aef8eb,own checks,0.148,0.00,0.138,,,,,"flat timing func and shift on signoff-lane-5 and signoff-top-5, lanes within budgets; insertion 3.011 ns, skew 0.483 ns derated and 0.207 ns nominal; top 0.003 ns before the lanes' mean, lane clk pins within 0.035 ns; hold buffers 3.32%; utilization 51.96%; IR sum 0.169% on each rail; chains 16 and 17 hold 2822 and 595"
 mutants-2,2026-12-21,emi_lane,720764f,"sign-off design, bench, coverage, mutants",,,,,,,,"27 of 30 over all modules and 20 of 20 in control logic; lane 29 caught by detector_bands (a dwell whose average coefficient the model found), 101 by SKIPPED; 13 and 21 proved equal at their module's ports (make proofs); 6 survives on argument; coverage 99.6% lines, 97.5% branches; bench 11.4 s"
 mutants-2,2026-12-21,emi_scan,720764f,"sign-off design, bench, coverage, mutants",,,,,,,,"27 of 30 over all modules and 20 of 20 in control logic; 105 caught by lane_disable through SKIPPED, 17 proved equal at its module's ports; 18 and 23 survive on argument (configuration order); coverage 99.2% lines, 97.8% branches; bench 19.1 s"
+signoff-lane-6,2026-12-21,emi_lane,61ffc35,sign-off,0.149,0.00,0.138,as route-lane-4,0,990407,58108,"SIGNOFF PASS with --record on the top's new RTL in the bench; 65.2 mW, IR drop 0.095%; mutants 27 of 30 and 20 of 20"
+signoff-top-6,2026-12-21,emi_scan,61ffc35,sign-off,0.969,0.00,0.138,as route-top-5,0,340877,15957,"SIGNOFF PASS with --record on signoff-lane-6; 277.2 mW with the lanes, IR drop 0.079%; mutants 27 of 30 and 20 of 20"
+views-2,2026-12-21,emi_scan,21df508,hand-off views,,,,,,,,"views of route-top-5 on signoff-lane-6 and signoff-top-6: every port within 2% or 20 ps of the flat run in func and shift at slow and fast, worst 12.5 ps (slow clock-to-output of reg_rdata[5])"
+release-1.0,2026-12-21,both,e46b8b2,make signoff from a clean checkout,0.969,0.00,0.138,,0,,,"release 1.0, tag v1.0: lane SIGNOFF PASS and top SIGNOFF PASS with --release, metal fill in both GDS, hand-off views, every own check passed; flat setup +0.148 ns, hold +0.138 ns; skew 0.483 ns derated; 57 min"

@@ -18,56 +18,72 @@ SRAMs, the four lanes as hardened blocks from west to east, and the clock trunk
 along the south corridor. `doc/images/emi_lane.png` shows the routed lane.
 Both pictures are made by `make images`.
 
-## Status
+## Release 1.0
 
-Both levels are signed off on the layout of commit 536a7e3: the lane's whole
-sign-off run gave SIGNOFF PASS (run signoff-lane-5) and the top's, on that
-lane run, SIGNOFF PASS (run signoff-top-4). The extra DRC rules are left out
-at both levels, as sign-off does at a release of over 10,000 cells, and
-density was not checked. The project's own checks on the same layouts (run
-flat-1, with the IR sum of signoff-top-4) all pass. The lane's run was made at
-commit 6ec7311, whose lane layout is the same. `make signoff` then ran as one
-piece from a clean checkout of commit 0de376c (run release-1, 57 minutes on 8
-cores): both levels again gave SIGNOFF PASS, with the same figures, and every
-own check passed. One item stays open in
-`signoff/pending`: 911 enable bits of the top and 66 of the lane are not
-behind a clock gate.
+Release 1.0 is the commit tagged `v1.0` (e46b8b2). `make signoff` ran once
+from a clean checkout of it, with a build folder that started empty (run
+release-1.0, 57 minutes on 8 cores). It built both levels to GDS and
+ran sign-off with `--release` on the lane and then on the top: both gave
+SIGNOFF PASS. The hand-off views were written, and every own check passed,
+the bus table's comparison with the routed database among them. Every figure
+below comes from that run.
 
-**RTL freeze.** The RTL is frozen at commit 536a7e3 (`rtl/` and the design
-files are unchanged since commit 35316c0). The outline was derived from the
-synthesized areas of that RTL at 52% starting utilization and 3:1, and is
-fixed with it:
+| Target (requirements) | Limit | Measured (release-1.0) |
+|---|---|---|
+| setup, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | lane +0.149 ns, top +0.969 ns (sign-off); flat across both levels +0.148 ns |
+| hold, slow and fast corners | >= 0 | lane +0.138 ns, top +0.138 ns (sign-off); flat +0.138 ns at fast |
+| each lane against its own budgets, flat | >= 0 | every lane's ports within their budgets at slow and fast |
+| sample path, port to first window register | same for all lanes, at most 5 | 5 cycles in every lane, RTL and final netlist |
+| transform interval / N | 1.0 | 1.000 (bench `workload`) |
+| merge cycles per result | 1.0 to 2.0 | 2.000 (bench `workload`) |
+| clock insertion from the corner port | 5.1 ns | 3.011 ns at slow with derates (2.868 ns without) |
+| clock skew across the domain, lanes included | 0.7 ns | 0.483 ns at slow with 5% derates, 0.207 ns without; the top's registers within 0.003 ns of the lanes' mean, lane `clk` pins within 0.035 ns |
+| clock gating throughout | | 330 gates on 2,492 bits in the top, 961 on 7,403 in the lane; no enable late or untimed; what stays ungated follows the rule of the specification, section Clock gating |
+| hold buffers | under 10% of cell area | 3.32% over the top and four lanes (lane 3.17%, top 4.98%) |
+| static IR drop | 3% per rail (2.0% lane, 1.0% top) | VDD 0.090% + 0.079% = 0.169%, VSS 0.095% + 0.074% = 0.169% |
+| starting utilization | 52% | 51.96% over the whole core (placed 62.73%) |
+| plain channels between lanes | at most 40 um | 20.16 um, 996 of 996 hop wires straight on Metal3 |
+| lane cells (estimate 19,000) | | 46,946 after synthesis, 58,108 routed |
+| top cells (estimate 13,000) | | 10,093 after synthesis, 15,957 routed |
+| power, workload at the typical corner | | 277.2 mW with the four lanes (65.2 mW a lane) |
+| coverage (90% lines and branches) | | top 99.2% and 97.8%, lane 99.6% and 97.5% |
+| mutants caught (sign-off bars 26 of 30, 14 of 20) | | top 27 of 30 and 20 of 20; lane 27 of 30 and 20 of 20 |
+| block views against flat timing | 2% or 20 ps | every port at slow and fast in both modes, worst 12.5 ps |
+
+Figures name the run in `runs/runs.csv`, with its record in `runs/`. The SRAM
+timing comes from the PDK's Liberty views. `doc/bus_table.rst` lists every
+top-level bus hop by hop from the routed database, and `doc/integration.rst` is
+the chip team's reference.
+
+**Closed in this release.** Clock gates now take their enables from registers
+alone (run gating-1). The top's clock branch is balanced against the routed
+lane's extracted insertion and the trunk's halves are evened out on extracted
+wires (balance-1, route-top-5). The flat run has a record with its worst paths
+(flat-1). The surviving mutants have tests or proofs, but for three listed in
+`doc/verification.rst` (mutants-2), and the lanes' dwells-skipped count reaches
+the host as `SKIPPED`. The kit's whole DRC deck ran on both levels, and each
+level's GDS carries metal fill (decks-1, fill-1). The block has its own LEF and
+Liberty, which match its flat port timing (views-2).
+
+**Open.** Three mutants survive on argument alone: lane mutant 6 and top
+mutants 18 and 23 (`doc/verification.rst`, section Mutants). With fill, the
+kit's whole deck leaves one marker on each level, both of global density:
+TopMetal2 in the lane alone (0%, which the top's straps provide over it), and
+Activ in the top (34.77% against 35%, AFil.g), because the channels and the
+corridor hold no cells and the fill draws no Activ (run fill-1). What was not
+run, gate-level simulation with timing and crosstalk among it, is listed in
+`doc/integration.rst`, section Estimates and checks not run.
+
+**RTL freeze.** The RTL was frozen at commit 536a7e3. It changed after the
+freeze only in the top, for clock gating and `SKIPPED` (commit 96bff60), as the
+design review and the pending clock-gating item asked. The outline was derived
+from the synthesized areas at the freeze, at 52% starting utilization and 3:1,
+and is fixed with it:
 
 | Level | Die (um) | Die area (um2) | Core (um) |
 |---|---|---|---|
 | `emi_scan` | 5,279.52 x 1,806.84 | 9,539,248 | 5,239.20 x 1,746.36 |
 | `emi_lane` | 1,157.28 x 1,716.12 | 1,986,031 | 1,155.36 x 1,716.12 |
-
-Later RTL changes need a reason from a report, a review row or a failing test.
-
-| Target (requirements) | Limit | Measured | Run |
-|---|---|---|---|
-| setup, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | lane +0.149 ns, top +1.035 ns (sign-off); flat across both levels +0.148 ns | signoff-lane-5, signoff-top-4, flat-1 |
-| hold, slow and fast corners | >= 0 | lane +0.138 ns, top +0.157 ns (sign-off); flat +0.049 ns at fast | signoff-lane-5, signoff-top-4, flat-1 |
-| each lane against its own budgets, flat | >= 0 | every lane's ports within their budgets at slow and fast | flat-1 |
-| sample path, port to first window register | same for all lanes, at most 5 | 5 cycles in every lane, RTL and final netlist | alignment simulation, flat-1 |
-| transform interval / N | 1.0 | 1.000 | bench `workload` |
-| merge cycles per result | 1.0 to 2.0 | 2.000 | bench `workload` |
-| clock insertion from the corner port | 5.1 ns | 2.909 ns at slow with derates (2.770 ns without) | flat-1 |
-| clock skew across the domain, lanes included | 0.7 ns | 0.600 ns at slow with 5% derates, 0.340 ns without; lane `clk` pins within 0.029 ns | flat-1 |
-| hold buffers | under 10% of cell area | 3.29% over the top and four lanes (lane 3.17%, top 4.68%) | flat-1 |
-| static IR drop | 3% per rail (2.0% lane, 1.0% top) | VDD 0.090% + 0.079% = 0.169%, VSS 0.095% + 0.074% = 0.169% | signoff-lane-5, signoff-top-4 |
-| starting utilization | 52% | 52.03% over the whole core (placed 62.78%) | flat-1 |
-| plain channels between lanes | at most 40 um | 20.16 um, 996 of 996 hop wires straight on Metal3 | floorplan check, bus table |
-| lane cells (estimate 19,000) | | 46,946 after synthesis, 58,108 routed | signoff-lane-5 |
-| top cells (estimate 13,000) | | 11,459 after synthesis, 17,360 routed | signoff-top-4 |
-| power, workload at slow | | 281.9 mW with the four lanes (65.2 mW a lane) | signoff-top-4, signoff-lane-5 |
-| coverage (90% lines and branches) | | top 99.3% and 97.8%, lane 99.6% and 97.5% | signoff-top-4, signoff-lane-5 |
-| mutants caught (sign-off bars 26 of 30, 14 of 20) | | top 27 of 30 and 19 of 20; lane 26 of 30 and 19 of 20 | signoff-top-4, signoff-lane-5 |
-
-Figures name the run in `runs/runs.csv` (and its record in `runs/`). The SRAM
-timing comes from the PDK's Liberty views. `doc/bus_table.rst` lists every
-top-level bus hop by hop from the routed database.
 
 ## Layout of the repository
 
@@ -89,8 +105,9 @@ top-level bus hop by hop from the routed database.
 
 The project needs the installed `signoff` command, which is its sign-off; only
 SIGNOFF PASS is signed off. It also needs OpenROAD-flow-scripts in
-`$FLOW_HOME`, OpenROAD, Verilator, Python 3 with NumPy, and the IHP SG13G2 PDK
-(`ihp-sg13g2`) in `$PDK_ROOT`. Synthesis, the router, the simulator and the
+`$FLOW_HOME`, OpenROAD, Verilator, Python 3 with NumPy and the KLayout module,
+Yosys with sby and Yices for the proofs, and the IHP SG13G2 PDK (`ihp-sg13g2`)
+in `$PDK_ROOT`. Synthesis, the router, the simulator and the
 equivalence check are the team's tools, named in `tools/README.rst`.
 
 ## Use
@@ -100,21 +117,22 @@ The landing checks run with:
     make test
 
 They run sign-off's source checks (lock, design, bench, coverage, mutants), the
-alignment simulation, and the flow with its stage checks, the equivalence proof
+alignment simulation, the proofs of surviving mutants, and the flow with its stage checks, the equivalence proof
 of the lane after global placement, sign-off's early checks on both levels and
 the floorplan and scan check.
 
     make signoff
 
-builds both levels to GDS from a clean checkout, ECO stage included, writes the
-hand-off views, runs sign-off on the lane and then on the top, and then the
-project's own checks (flat timing, clock domain, hold buffers, utilization,
-summed IR drop, bus table, scan flush, alignment on the netlist, four-state
-reset simulation). It runs outside CI and takes about an hour on 8 cores.
-`make final` builds both levels to GDS, `make handoff` writes the hand-off
-views to `build/handoff/` (GDS, netlists, SPEF of the flow's extraction, the
-constraints of each mode written out plain, the lane's LEF and its Liberty at
-each corner, with checksums), and `make images` draws the pictures. Each own
-check is a target `check-NAME` with a `check-NAME-bad` that shows it failing
-on a bad input (`doc/verification.rst`). `build/` may be a link to a cache
-folder.
+builds both levels to GDS from a clean checkout, ECO stage and metal fill
+included, runs sign-off with `--release` on the lane and then on the top,
+writes the hand-off views, and then runs the project's own checks (flat
+timing, clock domain, hold buffers, utilization, summed IR drop, bus table,
+scan flush, alignment on the netlist, four-state reset simulation, and the
+block's views against flat timing). It runs outside CI and takes about an hour
+on 8 cores. `make decks` then runs the kit's whole DRC deck, extra and density
+rules included, on each level (about 1.5 hours). `make final` builds both
+levels to GDS, `make handoff` writes the hand-off views to `build/handoff/`
+(listed in `doc/integration.rst`, with checksums), and `make images` draws the
+pictures. Each own check is a target `check-NAME` with a `check-NAME-bad` that
+shows it failing on a bad input (`doc/verification.rst`). `build/` may be a
+link to a cache folder.
