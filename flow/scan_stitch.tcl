@@ -99,6 +99,7 @@ foreach inst [$block getInsts] {
 # a flop whose D comes from a constant or from a flop of another clock, and whose Q feeds one flop alone,
 # stays right in front of that flop, so that no chain ends on it or takes its output elsewhere
 set follows {}
+set ::first_stages {}
 foreach root [dict keys $flops] {
   foreach entry [dict get $flops $root] {
     set inst [$block findInst [lindex $entry 0]]
@@ -120,6 +121,7 @@ foreach root [dict keys $flops] {
     if {!$foreign} {
       continue
     }
+    dict set ::first_stages [$inst getName] 1
     set loads {}
     foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
       if {[$iterm isInputSignal]} {
@@ -155,6 +157,13 @@ proc stitch {chain_names scan_in scan_out follows} {
     if {[lsearch -exact [dict values $follows] $name] < 0} {
       lappend names $name
     }
+  }
+  # a first stage that would end the chain, such as a flop that loads a constant for another clock's
+  # synchronizer, goes to the chain's start instead
+  set moved 0
+  while {$moved < [llength $names] && [dict exists $::first_stages [lindex $names end]]} {
+    set names [linsert [lrange $names 0 end-1] 0 [lindex $names end]]
+    incr moved
   }
   set net [port_net $scan_in]
   foreach name $names {
