@@ -37,7 +37,7 @@ between two lanes. In die coordinates the lanes lie at:
      - 60.48 to 1,776.60
 
 The layout described here is that of release 1.0 (run release-1.0, commit
-e46b8b2, tag ``v1.0``): the top of route-top-5 on the lane whose layout has not
+0de2645, tag ``v1.0``): the top of route-top-6 on the lane whose layout has not
 changed since the outline was frozen, both with metal fill. Both levels gave
 SIGNOFF PASS with ``--release`` in that run. The ports, registers and word
 formats are given in the Interface document, and the block's function and
@@ -227,7 +227,7 @@ lane's ``clk`` pin at the lane's south-west corner, and feeds the top's own
 registers through a branch balanced to the lanes' mean register arrival. The
 chip's tree must balance against the mean arrival over the block's registers,
 which is what every port budget counts from. Measured from the ``clk`` pin with
-sign-off's parasitics of both levels (run flat-2), the arrivals are:
+sign-off's parasitics of both levels (run release-1.0), the arrivals are:
 
 .. list-table:: arrival of ``clk`` from its pin (ns)
    :header-rows: 1
@@ -239,28 +239,28 @@ sign-off's parasitics of both levels (run flat-2), the arrivals are:
      - Lane ``clk`` pins
      - Latest register, derated
    * - slow_1p08V_125C
-     - 2.752
-     - 2.749
-     - 2.736 to 2.768
-     - 1.299 to 1.334
-     - 3.011
+     - 2.616
+     - 2.610
+     - 2.613 to 2.623
+     - 1.177 to 1.187
+     - 2.859
    * - fast_1p32V_m40C
-     - 1.233
-     - 1.212
-     - 1.232 to 1.239
-     - 0.564 to 0.571
-     - 1.350
+     - 1.159
+     - 1.151
+     - 1.157 to 1.164
+     - 0.488 to 0.496
+     - 1.272
 
 The means are taken over the clock pins of the 33,003 registers and SRAMs that
 ``clk`` reaches, 2,827 of them in the top, each at the middle of its early and
 late arrival. They leave out 576 registers of lane 3 behind clock gates whose
 enables are tied off. The 5% derates leave the means as they are. The skew across the
-domain is 0.483 ns with derates at slow (limit 0.7 ns) and 0.207 ns without,
-and 0.236 ns and 0.113 ns at fast.
+domain is 0.448 ns with derates at slow (limit 0.7 ns) and 0.185 ns without,
+and 0.221 ns and 0.105 ns at fast.
 
 ``reg_clk`` enters on Metal2 on the north edge and reaches the 595 registers of
-the register domain at a mean of 1.156 ns at slow and 0.499 ns at fast, within
-0.060 ns and 0.043 ns of each other without derates.
+the register domain at a mean of 1.262 ns at slow and 0.541 ns at fast, within
+0.081 ns and 0.059 ns of each other without derates (run release-1.0).
 
 Resets
 ------
@@ -373,7 +373,7 @@ edge after the capture. For chain 17 the same holds in ``reg_clk`` cycles.
 There are 18 chains, stitched by the flow after the first global placement.
 Chains 4k to 4k + 3 lie in lane k, chain 16 holds the top's core registers and
 chain 17 the register domain. Their lengths, counted on the final netlists
-(run flat-2), are:
+(run release-1.0), are:
 
 .. list-table::
    :header-rows: 1

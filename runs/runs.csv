@@ -40,4 +40,7 @@ mutants-2,2026-12-21,emi_scan,720764f,"sign-off design, bench, coverage, mutants
 signoff-lane-6,2026-12-21,emi_lane,61ffc35,sign-off,0.149,0.00,0.138,as route-lane-4,0,990407,58108,"SIGNOFF PASS with --record on the top's new RTL in the bench; 65.2 mW, IR drop 0.095%; mutants 27 of 30 and 20 of 20"
 signoff-top-6,2026-12-21,emi_scan,61ffc35,sign-off,0.969,0.00,0.138,as route-top-5,0,340877,15957,"SIGNOFF PASS with --record on signoff-lane-6; 277.2 mW with the lanes, IR drop 0.079%; mutants 27 of 30 and 20 of 20"
 views-2,2026-12-21,emi_scan,21df508,hand-off views,,,,,,,,"views of route-top-5 on signoff-lane-6 and signoff-top-6: every port within 2% or 20 ps of the flat run in func and shift at slow and fast, worst 12.5 ps (slow clock-to-output of reg_rdata[5])"
-release-1.0,2026-12-21,both,e46b8b2,make signoff from a clean checkout,0.969,0.00,0.138,,0,,,"release 1.0, tag v1.0: lane SIGNOFF PASS and top SIGNOFF PASS with --release, metal fill in both GDS, hand-off views, every own check passed; flat setup +0.148 ns, hold +0.138 ns; skew 0.483 ns derated; 57 min"
+release-rc1,2026-12-21,both,e46b8b2,make signoff from a clean checkout,0.969,0.00,0.138,,0,,,"lane SIGNOFF PASS and top SIGNOFF PASS with --release, metal fill in both GDS, every own check passed, 57 min; but the landing checks of the commit failed: scan chain 17 ended on a synchronizer's first stage (floorplan and scan check), so the release was made again from 0de2645"
+fill-1,2026-12-21,emi_lane,21df508,GDS with metal fill and the kit's whole deck,0.149,0.00,0.138,,0 main and extra; 1 density,990407,58108,"metal fill in the lane's GDS (scripts/metal_fill.py): Metal1 to Metal5 36.39% to 38.05%, TopMetal1 39.81%, no TopMetal2 under the top's straps; only TM2.c left (was 39 density markers); whole sign-off SIGNOFF PASS with the figures of signoff-lane-5; deck 41 min"
+fill-1,2026-12-21,emi_scan,0de2645,GDS with metal fill and the kit's whole deck,,,,,0 main and extra; 1 density,,,"route-top-4 and then route-top-6 with the filled lanes and the top's own fill: Metal1 to Metal5 38.59% to 40.74%, TopMetal1 39.11%, TopMetal2 27.62%; only AFil.g left (Activ 34.76%, not filled; was 214 density markers); deck 30 min"
+route-top-6,2026-12-21,emi_scan,0de2645,GDS,,,,,0,,,"route-top-5 with no scan chain ending on a synchronizer's first stage; trunk halves even without tap buffers (lane clk pins 1.246 to 1.254 ns by the router's extraction), no trim buffer"

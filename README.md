@@ -20,7 +20,7 @@ Both pictures are made by `make images`.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0` (e46b8b2). `make signoff` ran once
+Release 1.0 is the commit tagged `v1.0` (0de2645). `make signoff` ran once
 from a clean checkout of it, with a build folder that started empty (run
 release-1.0, 57 minutes on 8 cores). It built both levels to GDS and
 ran sign-off with `--release` on the lane and then on the top: both gave
@@ -30,22 +30,22 @@ below comes from that run.
 
 | Target (requirements) | Limit | Measured (release-1.0) |
 |---|---|---|
-| setup, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | lane +0.149 ns, top +0.969 ns (sign-off); flat across both levels +0.148 ns |
-| hold, slow and fast corners | >= 0 | lane +0.138 ns, top +0.138 ns (sign-off); flat +0.138 ns at fast |
+| setup, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | lane +0.149 ns, top +0.960 ns (sign-off); flat across both levels +0.148 ns |
+| hold, slow and fast corners | >= 0 | lane +0.138 ns, top +0.159 ns (sign-off); flat +0.138 ns at fast |
 | each lane against its own budgets, flat | >= 0 | every lane's ports within their budgets at slow and fast |
 | sample path, port to first window register | same for all lanes, at most 5 | 5 cycles in every lane, RTL and final netlist |
 | transform interval / N | 1.0 | 1.000 (bench `workload`) |
 | merge cycles per result | 1.0 to 2.0 | 2.000 (bench `workload`) |
-| clock insertion from the corner port | 5.1 ns | 3.011 ns at slow with derates (2.868 ns without) |
-| clock skew across the domain, lanes included | 0.7 ns | 0.483 ns at slow with 5% derates, 0.207 ns without; the top's registers within 0.003 ns of the lanes' mean, lane `clk` pins within 0.035 ns |
+| clock insertion from the corner port | 5.1 ns | 2.859 ns at slow with derates (2.723 ns without) |
+| clock skew across the domain, lanes included | 0.7 ns | 0.448 ns at slow with 5% derates, 0.185 ns without; the top's registers 0.007 ns before the lanes' mean, lane `clk` pins within 0.010 ns |
 | clock gating throughout | | 330 gates on 2,492 bits in the top, 961 on 7,403 in the lane; no enable late or untimed; what stays ungated follows the rule of the specification, section Clock gating |
-| hold buffers | under 10% of cell area | 3.32% over the top and four lanes (lane 3.17%, top 4.98%) |
+| hold buffers | under 10% of cell area | 3.39% over the top and four lanes (lane 3.17%, top 5.93%) |
 | static IR drop | 3% per rail (2.0% lane, 1.0% top) | VDD 0.090% + 0.079% = 0.169%, VSS 0.095% + 0.074% = 0.169% |
-| starting utilization | 52% | 51.96% over the whole core (placed 62.73%) |
+| starting utilization | 52% | 51.96% over the whole core (placed 62.75%) |
 | plain channels between lanes | at most 40 um | 20.16 um, 996 of 996 hop wires straight on Metal3 |
 | lane cells (estimate 19,000) | | 46,946 after synthesis, 58,108 routed |
-| top cells (estimate 13,000) | | 10,093 after synthesis, 15,957 routed |
-| power, workload at the typical corner | | 277.2 mW with the four lanes (65.2 mW a lane) |
+| top cells (estimate 13,000) | | 10,093 after synthesis, 16,340 routed |
+| power, workload at the typical corner | | 277.0 mW with the four lanes (65.2 mW a lane) |
 | coverage (90% lines and branches) | | top 99.2% and 97.8%, lane 99.6% and 97.5% |
 | mutants caught (sign-off bars 26 of 30, 14 of 20) | | top 27 of 30 and 20 of 20; lane 27 of 30 and 20 of 20 |
 | block views against flat timing | 2% or 20 ps | every port at slow and fast in both modes, worst 12.5 ps |
@@ -58,7 +58,7 @@ the chip team's reference.
 **Closed in this release.** Clock gates now take their enables from registers
 alone (run gating-1). The top's clock branch is balanced against the routed
 lane's extracted insertion and the trunk's halves are evened out on extracted
-wires (balance-1, route-top-5). The flat run has a record with its worst paths
+wires (balance-1, route-top-5, route-top-6). The flat run has a record with its worst paths
 (flat-1). The surviving mutants have tests or proofs, but for three listed in
 `doc/verification.rst` (mutants-2), and the lanes' dwells-skipped count reaches
 the host as `SKIPPED`. The kit's whole DRC deck ran on both levels, and each
