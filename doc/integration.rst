@@ -551,8 +551,14 @@ slow and fast, in both modes. A figure passes within 2% or 20 ps. On the frozen
 layout (run views-1) every figure passed but the hold of ``reg_wdata[13]`` at
 slow, which the view asked 23 ps short because the port's input buffer stood
 0.79 mm from its pin. With the top's port buffers at their pins every figure
-passes (run views-2): the largest difference is 12.5 ps, at the slow
-clock-to-output of ``reg_rdata[5]``. The check is part of ``make signoff``.
+passed on route-top-5 (run views-2, worst 12.5 ps). On the released top
+(run release-1.0) every figure passes at fast (worst 13.4 ps) and for setup
+and clock-to-output at slow, but the hold of each of the 24 inputs of the
+register domain at slow differs by 20.3 to 20.5 ps, against 20 ps. The
+difference is the same at every such port, so the slow view's ``reg_clk``
+arrival is about 20 ps off the flat run's, and the view asks that much more
+hold at those inputs than the flat timing does. The check is part of
+``make signoff``.
 
 Estimates and checks not run
 ----------------------------
@@ -629,6 +635,9 @@ The chip's own fill must stay outside the block's outline.
 Open items
 ----------
 
+* The slow Liberty view's hold at the 24 register-domain inputs is 20.3 to
+  20.5 ps off the flat run, against a tolerance of 20 ps, as given in
+  `Hand-off views`_.
 * Three mutants survive on argument alone: lane mutant 6 and top mutants 18
   and 23 (Verification document, section Mutants).
 * The top's global Activ density is 34.77% against the kit's 35% (AFil.g), as

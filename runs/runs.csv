@@ -44,3 +44,4 @@ release-rc1,2026-12-21,both,e46b8b2,make signoff from a clean checkout,0.969,0.0
 fill-1,2026-12-21,emi_lane,21df508,GDS with metal fill and the kit's whole deck,0.149,0.00,0.138,,0 main and extra; 1 density,990407,58108,"metal fill in the lane's GDS (scripts/metal_fill.py): Metal1 to Metal5 36.39% to 38.05%, TopMetal1 39.81%, no TopMetal2 under the top's straps; only TM2.c left (was 39 density markers); whole sign-off SIGNOFF PASS with the figures of signoff-lane-5; deck 41 min"
 fill-1,2026-12-21,emi_scan,0de2645,GDS with metal fill and the kit's whole deck,,,,,0 main and extra; 1 density,,,"route-top-4 and then route-top-6 with the filled lanes and the top's own fill: Metal1 to Metal5 38.59% to 40.74%, TopMetal1 39.11%, TopMetal2 27.62%; only AFil.g left (Activ 34.76%, not filled; was 214 density markers); deck 30 min"
 route-top-6,2026-12-21,emi_scan,0de2645,GDS,,,,,0,,,"route-top-5 with no scan chain ending on a synchronizer's first stage; trunk halves even without tap buffers (lane clk pins 1.246 to 1.254 ns by the router's extraction), no trim buffer"
+release-1.0,2026-12-21,both,5186d70,make signoff from a clean checkout,0.960,0.00,0.159,,0,342219,16340,"release 1.0, tag v1.0: lane SIGNOFF PASS and top SIGNOFF PASS with --release, metal fill in both GDS, hand-off views, bus table equal to the database, every own check passed but correlate-views (24 hold figures of the register domain's inputs at slow 20.3 to 20.5 ps against 20 ps); flat setup +0.148, hold +0.138 ns; skew 0.448 ns derated; 56 min"

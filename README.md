@@ -22,11 +22,13 @@ Both pictures are made by `make images`.
 
 Release 1.0 is the commit tagged `v1.0` (0de2645). `make signoff` ran once
 from a clean checkout of it, with a build folder that started empty (run
-release-1.0, 57 minutes on 8 cores). It built both levels to GDS and
+release-1.0, 56 minutes with 14 sign-off jobs). It built both levels to GDS and
 ran sign-off with `--release` on the lane and then on the top: both gave
 SIGNOFF PASS. The hand-off views were written, and every own check passed,
-the bus table's comparison with the routed database among them. Every figure
-below comes from that run.
+the bus table's comparison with the routed database among them, but one: the
+block's Liberty views miss the flat port timing by 0.3 to 0.5 ps beyond the
+20 ps tolerance on 24 hold figures at slow (see Open). The run therefore ended
+with exit status 2. Every figure below comes from that run.
 
 | Target (requirements) | Limit | Measured (release-1.0) |
 |---|---|---|
@@ -48,7 +50,7 @@ below comes from that run.
 | power, workload at the typical corner | | 277.0 mW with the four lanes (65.2 mW a lane) |
 | coverage (90% lines and branches) | | top 99.2% and 97.8%, lane 99.6% and 97.5% |
 | mutants caught (sign-off bars 26 of 30, 14 of 20) | | top 27 of 30 and 20 of 20; lane 27 of 30 and 20 of 20 |
-| block views against flat timing | 2% or 20 ps | every port at slow and fast in both modes, worst 12.5 ps |
+| block views against flat timing | 2% or 20 ps | every port at fast, and setup and clock-to-output at slow; missed by the hold of the 24 register-domain inputs at slow, 20.3 to 20.5 ps |
 
 Figures name the run in `runs/runs.csv`, with its record in `runs/`. The SRAM
 timing comes from the PDK's Liberty views. `doc/bus_table.rst` lists every
@@ -63,9 +65,13 @@ wires (balance-1, route-top-5, route-top-6). The flat run has a record with its 
 `doc/verification.rst` (mutants-2), and the lanes' dwells-skipped count reaches
 the host as `SKIPPED`. The kit's whole DRC deck ran on both levels, and each
 level's GDS carries metal fill (decks-1, fill-1). The block has its own LEF and
-Liberty, which match its flat port timing (views-2).
+Liberty.
 
-**Open.** Three mutants survive on argument alone: lane mutant 6 and top
+**Open.** The block's Liberty views miss the flat port timing on the hold of
+every register-domain input at slow, by the same 20.3 to 20.5 ps against a
+20 ps tolerance, so the offset lies in the `reg_clk` arrival that the slow
+view carries (run release-1.0; on the layout before the scan fix every figure
+passed, views-2). Three mutants survive on argument alone: lane mutant 6 and top
 mutants 18 and 23 (`doc/verification.rst`, section Mutants). With fill, the
 kit's whole deck leaves one marker on each level, both of global density:
 TopMetal2 in the lane alone (0%, which the top's straps provide over it), and
