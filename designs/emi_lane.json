@@ -57,6 +57,7 @@
       "rtl/top/top_register_port.sv",
       "rtl/top/top_reset.sv",
       "rtl/top/top_result_buffer.sv",
+      "rtl/top/top_revision.sv",
       "rtl/top/top_sequencer.sv",
       "rtl/top/top_step_queue.sv",
       "rtl/top/top_stream_input.sv",

@@ -287,7 +287,7 @@ Word addresses.
      - ``ID``
      - RO
      - 0x454D5301
-     - identification
+     - [31:8] 0x454D53 (``EMS``), [7:0] revision
    * - 0x0001
      - ``CONTROL``
      - RW

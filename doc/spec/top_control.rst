@@ -147,6 +147,13 @@ Requests are served one at a time.
 The crossing figures hold for the nominal clocks. A synchronizer that resolves
 late adds one ``reg_clk`` cycle.
 
+``ID`` is a constant. Bits [31:8] hold 0x454D53 (``EMS`` in ASCII) and bits
+[7:0] the revision, 0x01 in this release. Each revision bit is driven by one of
+two tie cells that stand side by side, a ``sg13g2_tiehi`` and a ``sg13g2_tielo``
+(``u_revision.g_bit[N].u_tie_high`` and ``u_tie_low``). Both are kept through
+synthesis and layout, so a metal-only change can move the revision by moving
+each changed bit's wire to the other tie, without new base layers.
+
 A write is stored in the copy at the edge that sees it, and the same value is
 sent to the core. ``reg_ack`` follows only after the core has taken the
 transfer. The stored value is the value the lane will hold:

@@ -28,7 +28,7 @@ module top_register_port #(
   input  logic        core_configured
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h454D5301;
+  localparam logic [23:0] ID_NAME = 24'h454D53;
   localparam logic [1:0]  LARGEST_CODE = (MAX_POINTS >= 256) ? 2'd2 : ((MAX_POINTS >= 128) ? 2'd1 : 2'd0);
   localparam logic [1:0]  POINTS_RESET = LARGEST_CODE;
   localparam logic [15:0] WORD_RESET [7] = '{16'h6B85, 16'h8000, 16'h147B, QP_CHARGE_RESET,
@@ -43,6 +43,13 @@ module top_register_port #(
   } state_t;
 
   state_t state;
+
+  // revision field of ID, from tie cells
+  logic [7:0]  revision;
+
+  top_revision u_revision (
+    .revision (revision)
+  );
 
   // register copy
   logic [3:0]  lane_enable;
@@ -141,7 +148,7 @@ module top_register_port #(
     if (reg_we) begin
       local_value = 32'd0;
     end else if (is_id) begin
-      local_value = ID_VALUE;
+      local_value = {ID_NAME, revision};
     end else if (is_control || is_lane) begin
       local_value = {16'd0, copy_value};
     end else begin

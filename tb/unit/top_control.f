@@ -3,6 +3,9 @@ rtl/common/reset_sync.sv
 rtl/common/sync_2ff.sv
 rtl/top/top_reset.sv
 rtl/top/top_register_port.sv
+rtl/top/top_revision.sv
+tb/models/sg13g2_tiehi.sv
+tb/models/sg13g2_tielo.sv
 rtl/top/top_register_crossing_send.sv
 rtl/top/top_register_crossing_receive.sv
 rtl/top/top_config.sv
