@@ -29,7 +29,7 @@ $(RESET_STATES_BUILD)/design.f: $(RESET_STATES_DESIGN) tools/reset_states.mk
 
 $(RESET_STATES_BUILD)/rtl.f: $(RESET_STATES_BUILD)/design.f
 	{ echo +define+FUNCTIONAL; printf '%s\n' $(RESET_STATES_SRAM_CORES); cat $<; \
-	  printf '%s\n' tb/models/sg13g2_slgcp_1.sv $(RESET_STATES_BENCH); } > $@
+	  printf '%s\n' $(wildcard tb/models/*.sv) $(RESET_STATES_BENCH); } > $@
 
 # the netlists come from the flow's final stage (make final) and are not rebuilt here
 $(RESET_STATES_BUILD)/netlist.f: $(RESET_STATES_BUILD)/design.f FORCE

@@ -17,7 +17,7 @@ BENCH_SRAM_MODELS := \
 
 # packages ahead of the modules that import them
 BENCH_RTL := $(wildcard rtl/*/*_pkg.sv) \
-  $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv)) tb/models/sg13g2_slgcp_1.sv
+  $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv)) $(wildcard tb/models/*.sv)
 
 BENCH_TESTS ?= workload detector_bands detector_pulses overlap_tone resolution_change short_dwells host_stall \
   lane_disable resets

@@ -8,7 +8,7 @@ POPPY ?= poppy
 VERILATOR ?= verilator
 
 TOPCTL_FILES := tb/unit/top_control.f
-TOPCTL_RTL := $(filter rtl/%,$(shell cat $(TOPCTL_FILES)))
+TOPCTL_RTL := $(filter rtl/% tb/models/%,$(shell cat $(TOPCTL_FILES)))
 
 # the nominal clocks, and clk slowed to 33 MHz to catch a handshake that leans on the clock ratio
 TOPCTL_RUNS := nominal slow

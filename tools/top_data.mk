@@ -82,7 +82,7 @@ topdata-top-lint:
 	  $(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
 	  $(SRAM_VERILOG)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	  $(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-	  tb/models/sg13g2_slgcp_1.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv) \
+	  $(wildcard tb/models/*.sv) $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv) \
 	  $(wildcard rtl/top/*.sv) --top-module emi_scan > $(TOPDATA_BUILD)/top_lint.log 2>&1 \
 	  || { cat $(TOPDATA_BUILD)/top_lint.log; exit 1; }
 	@! grep -E '^%(Warning|Error)[^:]*: rtl/top/($(subst $(eval) ,|,$(TOPDATA_OWN)))' $(TOPDATA_BUILD)/top_lint.log
@@ -93,5 +93,5 @@ topdata-top-lint:
 	  $(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
 	  $(SRAM_VERILOG)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	  $(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-	  tb/models/sg13g2_slgcp_1.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv) \
+	  $(wildcard tb/models/*.sv) $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv) \
 	  $(wildcard rtl/top/*.sv) --top emi_scan
