@@ -146,7 +146,7 @@ $(call RESULTS,$(1))/1_synth.odb: $(BUILD)/$(1)/stamps/orfs_synth
 	$$(call ORFS,$(1)) do-yosys do-1_synth
 
 $(BUILD)/$(1)/stamps/floorplan: $(call RESULTS,$(1))/1_synth.odb $$(call FLOW_FILES,$(1)) flow/scan_swap.tcl \
-    flow/$(1)/macros.tcl flow/$(1)/pdn.tcl FORCE
+    flow/revision_ties.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl FORCE
 	$$(stamp)
 
 $(call RESULTS,$(1))/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
@@ -154,7 +154,8 @@ $(call RESULTS,$(1))/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 	  do-2_floorplan do-2_floorplan.sdc
 
 $(BUILD)/$(1)/stamps/global_place: $(call RESULTS,$(1))/2_floorplan.odb $$(call FLOW_FILES,$(1)) flow/scan_stitch.tcl \
-    flow/port_buffers.tcl $$(wildcard flow/$(1)/pins.tcl flow/$(1)/stations.tcl) FORCE
+    flow/port_buffers.tcl flow/spare_cells.tcl flow/post_global_place.tcl \
+    $$(wildcard flow/$(1)/pins.tcl flow/$(1)/stations.tcl flow/$(1)/post_global_place.tcl flow/$(1)/clock_pins.tcl) FORCE
 	$$(stamp)
 
 $(call RESULTS,$(1))/3_3_place_gp.odb: $(BUILD)/$(1)/stamps/global_place
@@ -306,15 +307,17 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS)
 
 # pictures of the finished layouts for the documents
-IMAGE_WIDTH_emi_lane := 400
-IMAGE_WIDTH_emi_scan := 800
+IMAGE_WIDTH_emi_lane := 600
+IMAGE_WIDTH_emi_scan := 1600
 LEVEL_LEFS_emi_lane = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_emi_lane)
 LEVEL_LEFS_emi_scan = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_emi_scan) $(VIEW_LEFS_emi_scan)
 define image_rule
-doc/images/$(1).png: $(call RESULTS,$(1))/6_final.def scripts/layout_image.tcl
+doc/images/$(1).png: $(call RESULTS,$(1))/6_final.def scripts/layout_image.tcl scripts/mark_image.py
 	@mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen LEFS="$$(LEVEL_LEFS_$(1))" DEF=$$< IMAGE=$$@ WIDTH=$(IMAGE_WIDTH_$(1)) \
+	  MARKS=$(BUILD)/$(1)/spare_clusters.txt \
 	  $(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(BUILD)/$(1)/image.log 2>&1 || { tail $(BUILD)/$(1)/image.log; exit 1; }
+	python3 scripts/mark_image.py $$@ $(BUILD)/$(1)/spare_clusters.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call image_rule,$(level))))
 

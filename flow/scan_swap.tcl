@@ -95,9 +95,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# tie cells left with nothing to drive
+# tie cells left with nothing to drive, but for those kept on purpose
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
     continue
   }
   set output [lindex [$inst getITerms] 0]

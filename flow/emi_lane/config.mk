@@ -18,8 +18,11 @@ export PDN_TCL = $(FLOW_DIR)/emi_lane/pdn.tcl
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/emi_lane/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PLACE_DENSITY = 0.60
+
+# spare cells: 2% of the placed cells, over the whole core
+export SPARE_SHARE = 0.02
 
 # scan: four chains on clk, numbered 0 to 3
 export SCAN_CHAINS = clk 0 4

@@ -18,11 +18,16 @@ export TOP_COLUMN_WIDTH = 549.60
 export MACRO_PLACE_HALO = 2 2
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/emi_scan/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/emi_scan/pdn.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/revision_ties.tcl
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/emi_scan/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/emi_scan/stations.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/emi_scan/post_global_place.tcl
+
+# spare cells: 2% of the placed cells, in the top's column
+export SPARE_SHARE = 0.02
+export SPARE_REGION_WIDTH = $(TOP_COLUMN_WIDTH)
 export PLACE_DENSITY = 0.60
 
 # scan: the lanes hold chains 0 to 15; the top's core flops form chain 16 and the register domain chain 17
