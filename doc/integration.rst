@@ -459,6 +459,68 @@ release-1.0):
 Where the chip counts the 3% from its own supply, its grid may drop the rest,
 about 34 mV on each rail, up to the block's pins.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare gates and flip-flops, so that a late logic fix can be
+made in metal alone. The pool is 2% of the placed standard cells in the lane
+and 4% in the top, whose control logic and counters are the likelier place of
+a late fix, counted after the first global placement. It comes in clusters of
+22: two each of ``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``inv_1`` and
+``nand4_1``, one each of ``xor2_1``, ``xnor2_1``, ``buf_1``, ``mux2_1``,
+``a21oi_1``, ``o21ai_1``, ``nor4_1`` and ``and4_1``, one ``dfrbpq_1`` and one
+``sdfrbpq_1``. The clusters stand on a grid over the placed logic, so the lane
+has them over its whole core and the top in its column, along the control and
+data path. The lane holds 54 clusters (1,188 spare cells in each of the four
+lanes) and the top 28 (616), each within 60 x 31 um. The layout pictures mark
+every cluster in magenta, and the Spare cells document lists each cluster
+with its place and the counts by type (run spares-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed cells
+     - Clusters
+     - Spare gates
+     - Spare flip-flops
+     - Tie cells
+   * - ``emi_lane`` (each of four)
+     - 58,386
+     - 54
+     - 1,080
+     - 108
+     - 432
+   * - ``emi_scan``
+     - 15,086
+     - 28
+     - 560
+     - 56
+     - 224
+
+Every gate input of a cluster is tied low by one of the cluster's
+``sg13g2_tielo`` cells, at most eight pins a tie cell, and every output is
+open. The flip-flops take ``clk`` and are clocked by the tree like any
+register, with ``D``, ``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high
+by the cluster's ``sg13g2_tiehi``. They are on no scan chain. The gates and
+the tie cells, with their nets, are marked ``dont_touch`` and keep their size
+and place through every repair. All instance names start with
+``spare_NN_``.
+
+A metal-only change takes the nearest cluster's cells. Each input that the
+change uses is cut from its tie net and joined to the logic's net, and the
+output is routed to its loads; a spare flip-flop that holds state takes the
+core reset on ``RESET_B`` in place of its tie. Only wires and vias change,
+from Metal1 up, since every cell pin is on Metal1. Inputs that stay unused
+keep their tie.
+
+``ID`` carries a revision field in bits [7:0] for the same purpose. Each bit
+is driven by one of a pair of tie cells in the top's register port,
+``u_control.u_port.u_revision.g_bit[N].u_tie_high`` and ``u_tie_low``, both
+kept through synthesis and layout. A metal change that moves a bit's wire to
+the other tie of its pair changes the revision that software reads, without
+new base layers.
+
 Hand-off views
 --------------
 

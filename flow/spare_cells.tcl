@@ -9,8 +9,8 @@ set core [$block getCoreArea]
 set row_height [expr {round(3.78 * $dbu)}]
 
 set spare_gates {
-  nand2_1 nand2_1 nor2_1 nor2_1 and2_1 and2_1 or2_1 xor2_1 xnor2_1 inv_1 inv_1 buf_1
-  mux2_1 a21oi_1 o21ai_1 nand4_1 nor4_1 and4_1
+  nand2_1 nand2_1 nor2_1 nor2_1 and2_1 and2_1 or2_1 or2_1 xor2_1 xnor2_1 inv_1 inv_1 buf_1
+  mux2_1 a21oi_1 o21ai_1 nand4_1 nand4_1 nor4_1 and4_1
 }
 set spare_flops {dfrbpq_1 sdfrbpq_1}
 set cluster_size [expr {[llength $spare_gates] + [llength $spare_flops]}]

@@ -25,8 +25,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/emi_scan/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/emi_scan/stations.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/emi_scan/post_global_place.tcl
 
-# spare cells: 2% of the placed cells, in the top's column
-export SPARE_SHARE = 0.02
+# spare cells: 4% of the placed cells, in the top's column, whose control logic and counters are the likelier
+# place of a late fix
+export SPARE_SHARE = 0.04
 export SPARE_REGION_WIDTH = $(TOP_COLUMN_WIDTH)
 export PLACE_DENSITY = 0.60
 

@@ -1,0 +1,40 @@
+# spare clusters of a routed level: place, size and cell types, as rows for the spare-cell table
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+array set box {}
+array set cells {}
+array set types {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  incr types($master)
+  incr cells($cluster)
+  set bbox [$inst getBBox]
+  if {[info exists box($cluster)]} {
+    lassign $box($cluster) x0 y0 x1 y1
+    set box($cluster) [list [expr {min($x0, [$bbox xMin])}] [expr {min($y0, [$bbox yMin])}] \
+      [expr {max($x1, [$bbox xMax])}] [expr {max($y1, [$bbox yMax])}]]
+  } else {
+    set box($cluster) [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+  }
+}
+if {[array size box] == 0} {
+  puts "FAIL no spare cells in $::env(ODB)"
+  exit 1
+}
+
+set out [open $::env(OUT) w]
+foreach master [lsort [array names types]] {
+  puts $out "TYPE $master $types($master)"
+}
+foreach cluster [lsort [array names box]] {
+  lassign $box($cluster) x0 y0 x1 y1
+  puts $out [format "CLUSTER %s %.1f %.1f %.1f %.1f %d" $cluster [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] $cells($cluster)]
+}
+close $out
+puts "PASS [array size box] spare clusters"
