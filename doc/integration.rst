@@ -472,7 +472,7 @@ a late fix, counted after the first global placement. It comes in clusters of
 ``sdfrbpq_1``. The clusters stand on a grid over the placed logic, so the lane
 has them over its whole core and the top in its column, along the control and
 data path. The lane holds 54 clusters (1,188 spare cells in each of the four
-lanes) and the top 28 (616), each within 60 x 31 um. The layout pictures mark
+lanes) and the top 28 (616), each within 60 x 27 um. The layout pictures mark
 every cluster in magenta, and the Spare cells document lists each cluster
 with its place and the counts by type (run spares-1).
 
@@ -492,7 +492,7 @@ with its place and the counts by type (run spares-1).
      - 108
      - 432
    * - ``emi_scan``
-     - 15,086
+     - 15,127
      - 28
      - 560
      - 56

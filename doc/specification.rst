@@ -852,6 +852,18 @@ each other at slow, between 1.299 and 1.334 ns, and the top's registers arrive
 0.003 ns before the lanes' mean. The insertion is 3.011 ns with derates and
 2.868 ns without, and the skew 0.483 ns with derates and 0.207 ns without.
 
+Spare cells
+~~~~~~~~~~~
+
+Each level carries spare gates and flip-flops for metal-only changes, 2% of
+its placed standard cells in the lane and 4% in the top, where the control
+logic and the counters are. They come in clusters of 20 gates and two
+flip-flops on a grid over the placed logic, the lane's whole core and the top's
+column, with their inputs tied and their outputs open. The flip-flops are
+clocked by ``clk``. The bits [7:0] of ``ID`` come from pairs of kept tie cells,
+so that the revision can change in metal too. The Integration notes, section
+Spare cells and metal-only changes, give the pools and their use.
+
 Hold
 ~~~~
 
