@@ -61,6 +61,7 @@ EXTRA_emi_scan = LANE_LEF=$(abspath $(LANE_VIEWS)/emi_lane.lef) LANE_SLOW_LIB=$(
 KIT_VIA_RESISTANCE := $(shell awk '/^LAYER/ {layer = $$2; cut = 0} /TYPE[ \t]+CUT/ {cut = 1} \
   cut && /^[ \t]*RESISTANCE/ {print layer, $$2; cut = 0}' $(TECH_LEF))
 SLOW_CAP_SCALE := 1.12
+FAST_CAP_SCALE := 0.88
 LANE_INSERTION_TABLE := $(BUILD)/emi_scan/lane_insertion.txt
 $(LANE_INSERTION_TABLE): $(LANE_VIEWS)/6_final.odb scripts/lane_insertion.tcl constraints/emi_lane_func.sdc
 	@mkdir -p $(@D)
@@ -76,6 +77,7 @@ $(LANE_INSERTION_TABLE): $(LANE_VIEWS)/6_final.odb scripts/lane_insertion.tcl co
 BALANCE_INPUTS_emi_scan = $(LANE_INSERTION_TABLE)
 ECO_INPUTS_emi_scan = $(LANE_INSERTION_TABLE) flow/emi_scan/clock_arrival.tcl
 ECO_ENV_emi_scan = LANE_INSERTION=$(LANE_INSERTION_TABLE) VIA_RESISTANCE="$(KIT_VIA_RESISTANCE)" CAP_SCALE=$(SLOW_CAP_SCALE)
+ECO_ENV_emi_lane = VIA_RESISTANCE="$(KIT_VIA_RESISTANCE)" CAP_SCALE=$(SLOW_CAP_SCALE) FAST_CAP_SCALE=$(FAST_CAP_SCALE)
 
 # metal fill, drawn into each level's GDS: the memories and the lanes are kept free of the top's fill, and the
 # lane leaves TopMetal2 to the top, whose supply straps cross it; the top merges the filled lane
@@ -398,7 +400,7 @@ signoff-source:
 # sign-off's parasitics) and the project's own checks on the finished layouts; every part runs, and the target
 # fails if any part failed
 OWN_CHECKS := check-flat_timing check-clock_domain check-hold_buffers check-utilization check-ir_drop_sum \
-  check-bus_table check-scan_flush check-align_netlist check-reset_states correlate-views
+  check-bus_table check-scan_flush check-align_netlist check-reset_states correlate-views fill-timing gate-sdf
 SIGNOFF_JOBS := 8
 SIGNOFF_RELEASE ?= --release
 .PHONY: signoff decks
