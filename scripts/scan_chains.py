@@ -245,13 +245,19 @@ class Design:
 
     def scan_flops(self, module_name):
         module = self.modules[module_name]
-        count = 0
+        count = spares = 0
         for instance in module.instances:
             if instance.kind.startswith("sg13g2_sdf"):
-                count += 1
+                # spare flops wait for a metal change and stand on no chain
+                if net_name(instance.name).startswith("spare_"):
+                    spares += 1
+                else:
+                    count += 1
             elif instance.kind in self.modules:
-                count += self.scan_flops(instance.kind)
-        return count
+                inner = self.scan_flops(instance.kind)
+                count += inner[0]
+                spares += inner[1]
+        return count, spares
 
 
 def main():
@@ -282,8 +288,9 @@ def main():
             lengths.append(length)
             print(f"FIGURE scan_chain{chain}_flops {length}")
             lines.append(f"{chain} {length} {int(inverted)}")
-        flops = design.scan_flops(arguments.top)
+        flops, spares = design.scan_flops(arguments.top)
         print(f"FIGURE scan_flops {flops}")
+        print(f"FIGURE spare_scan_flops {spares}")
         if sum(lengths) != flops:
             raise Failure(f"the chains hold {sum(lengths)} flops of {flops}")
         if min(lengths) == 0:
