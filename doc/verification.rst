@@ -902,14 +902,35 @@ section is named.
        modes. Report ``build/checks/view_correlation.rpt``
      - the fast view read at the slow corner, and a missing view
        (``correlate-views-bad``)
+   * - ``fill-timing``
+     - slack stays positive with the metal fill in the extraction
+     - Each level is extracted again from sign-off's database, once as sign-off
+       does and once with every fill rectangle of the level's own top cell added
+       as grounded metal of ``VSS``, and both are timed in each mode at slow and
+       fast: each level alone and both levels flat. The extraction without fill
+       must equal sign-off's parasitics but for the date. Report
+       ``build/checks/fill_timing.rpt``
+     - a missing fill list, empty parasitics, and a slack table with 1 ns of
+       setup taken off every endpoint (``fill-timing-bad``)
+   * - ``gate-sdf``
+     - gate-level simulation of the final netlists with timing (section
+       Verification and sign-off)
+     - As given in `Gate-level simulation with delays`_. Report
+       ``build/checks/gate_sdf.rpt``
+     - every delay of the lane's slow SDF doubled, and the delays of its last
+       200 cells left out (``gate-sdf-bad``)
 
 The results on the final layouts stand in the README's table of targets, the
 summed IR drop among them.
 
 The checks leave these gaps:
 
-* The netlist simulations run without delays. They show function and chain
-  order, and timing rests on the flat timing.
+* The scan flush, the alignment and the reset simulations run without delays.
+  The simulations with delays cover one dwell at each transform size in the
+  lane, one dwell through the block, both reset orders and one shift and
+  capture, and timing beyond them rests on the flat timing.
+* Fill is modelled as grounded metal, which overstates its load for setup.
+  Hold is bounded by sign-off's own extraction without fill.
 * Verilator is two-state, so an unknown bit in a chain shows only in the
   four-state run of the scan flush.
 * The reset testbench does not judge ``scan_out`` in functional mode, because
