@@ -949,3 +949,64 @@ The checks leave these gaps:
   buffer, which overstates the repair.
 * The bus table counts the nets that the clock trunk, the reset run and
   ``scan_en`` share between lanes in the row of every lane.
+
+Gate-level simulation with delays
+---------------------------------
+
+The final netlists are simulated with the delays of sign-off's parasitics at the
+slow and the fast corner (``make gate-sdf``, report ``build/checks/gate_sdf.rpt``).
+One timing session for each level and corner reads the netlists, the corner's cell
+and SRAM libraries and sign-off's SPEF, the lane's once for every instance in the
+block, and writes an SDF file with nominal delays and the mean register arrival of
+each clock. Arcs that the functional constraints hold constant are written with
+their delays too, so the same file serves the shift. The simulator reads the kit's
+cell models and the SRAM models in place. Negative limits act, each SRAM is timed at
+its pins, and a timing-check message only adds a row to a report.
+
+Each input of the testbenches is unknown over its window of the port budgets, from
+its minimum to its maximum delay after its clock's mean arrival, and takes its value
+at the end of the window. Each output must hold from the next mean arrival less its
+maximum delay to that arrival plus its minimum delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Testbench
+     - Stimulus and checks
+   * - ``lane``
+     - ``gate_lane_tb``
+     - The lane alone at 7.5 ns. A reset released at the latest point of its
+       budget at slow and the earliest at fast, then one dwell of two frames at
+       each of 64, 128 and 256 points, with the settings written over the
+       configuration bus. All 451 result words are compared with the model
+       (``tests/cases/gate_sdf/gen_gate.py``), and the stations must pass the
+       stream slots and the writes for lanes further east one cycle later
+   * - ``block``
+     - ``gate_block_tb``
+     - The top with the lane's netlist in every instance, ``clk`` at 7.5 ns and
+       ``reg_clk`` at 50 ns. Both resets released in each order, one run each.
+       ``ID`` read after the replay, 25 writes with 13 read back, one dwell of
+       128 samples at N = 64 through the merge, its 245 trace words taken by a
+       host ready three cycles in four and compared with the model, six
+       counters read
+   * - ``shift``
+     - ``gate_shift_tb``
+     - The block in shift at 25 MHz, ``reg_clk`` half a period after ``clk``.
+       The longest chain is filled, one cycle with ``scan_en`` low captures, and
+       the unload shifts every chain out. Every bit that passes a whole chain
+       must leave it as it came in, and the captured bits must equal those of
+       the same run without delays
+
+A run fails on a mismatch or an unknown value at a checked output, a crash, a
+time-out, an instance other than fill, decap, tie and antenna cells without delays,
+or a timing-check message anywhere but at a synchronizer's first stage (``stage1``
+of an instance of ``sync_2ff`` or ``reset_sync``, found by name in the netlist).
+Messages at first stages are listed. ``make gate-sdf-bad`` doubles every delay of
+the lane's slow file, which trips setup checks at ordinary flops, and leaves out the
+delays of its last 200 cells, which fails the annotation.
+
+With both shift clocks in phase, the paths between the domains change the D pins of
+six flops of the crossing just before the other domain's edge, which gave 1,628
+setup messages. The shift does not use D, and a capture would race across the
+crossing, so the register domain's shift clock runs half a period later.
