@@ -80,9 +80,10 @@ ECO_ENV_emi_scan = LANE_INSERTION=$(LANE_INSERTION_TABLE) VIA_RESISTANCE="$(KIT_
 ECO_ENV_emi_lane = VIA_RESISTANCE="$(KIT_VIA_RESISTANCE)" CAP_SCALE=$(SLOW_CAP_SCALE) FAST_CAP_SCALE=$(FAST_CAP_SCALE)
 
 # metal fill, drawn into each level's GDS: the memories and the lanes are kept free of the top's fill, and the
-# lane leaves TopMetal2 to the top, whose supply straps cross it; the top merges the filled lane
+# lane leaves TopMetal2 to the top, whose supply straps cross it; the top merges the filled lane, and fills
+# Activ and GatPoly outside its cells too, for the kit's global Activ density
 FILL_emi_lane = --macros "$(SRAMS_emi_lane)" --skip TopMetal2
-FILL_emi_scan = --macros "$(SRAMS_emi_scan) emi_lane"
+FILL_emi_scan = --macros "$(SRAMS_emi_scan) emi_lane" --feol
 FILL_INPUTS_emi_scan = $(LANE_VIEWS)/6_final.gds
 
 # a stage check in one mode: the flow reads the functional constraints without SIGNOFF_MODE, sign-off

@@ -23,6 +23,18 @@ METALS = {
 }
 ORDER = list(METALS)
 
+# Activ fill is the kit's square of 3.4 um on a 5 um pitch, and GatPoly fill a 0.7 um strip centred in the gap
+# above each square. The two never overlap, since GatPoly fill across Activ fill would be extracted as a
+# transistor. spaces: keep-out from the drawn shapes of each layer (number: um); the largest is also kept from
+# the outline and from the bounding box of every cell with front-end layers, whose own shapes are not read
+Front = collections.namedtuple("Front", "number tile spaces")
+FRONTS = {
+    "Activ": Front(1, (0.8, 0.8, 4.2, 4.2), {1: 0.42, 5: 1.1, 6: 1.1, 26: 1.0, 31: 1.0, 32: 1.0, 46: 1.5}),
+    "GatPoly": Front(5, (0.8, 4.65, 4.2, 5.35),
+                     {1: 1.1, 5: 1.1, 6: 1.1, 7: 1.1, 14: 1.1, 26: 1.1, 28: 1.1, 31: 1.1, 32: 1.1}),
+}
+FRONT_PITCH = 5.0
+
 
 def arguments():
     parser = argparse.ArgumentParser()
@@ -31,6 +43,7 @@ def arguments():
     parser.add_argument("--top", required=True)
     parser.add_argument("--macros", default="", help="cells kept free of fill up to the layer above their own top metal")
     parser.add_argument("--skip", default="", help="layers left unfilled")
+    parser.add_argument("--feol", action="store_true", help="also fill Activ and GatPoly outside every cell")
     return parser.parse_args()
 
 
@@ -101,6 +114,41 @@ def fill_layer(layout, top, name, area, macros):
     return fill
 
 
+def front_cells(layout, top):
+    numbers = {number for front in FRONTS.values() for number in front.spaces}
+    indexes = [index for index in layout.layer_indexes() if layout.get_info(index).layer in numbers]
+    cells = {instance.cell_index for instance in top.each_inst()}
+    return {index for index in cells if any(not layout.cell(index).bbox(layer).empty() for layer in indexes)}
+
+
+def fill_front(layout, top, name, area, cells):
+    front, dbu = FRONTS[name], layout.dbu
+
+    def um(value):
+        return round(value / dbu)
+
+    margin = um(max(front.spaces.values()))
+    keep_out = db.Region()
+    for number, space in front.spaces.items():
+        keep_out += drawn(layout, top, number, cells).sized(um(space))
+    for instance in top.each_inst():
+        if instance.cell_index in cells:
+            keep_out.insert(instance.bbox().enlarged(margin, margin))
+    free = area.sized(-margin) - keep_out
+
+    # whole tiles only, so every piece has the same size and spaces
+    box, pitch = area.bbox(), um(FRONT_PITCH)
+    left, bottom, right, upper = (um(value) for value in front.tile)
+    tiles = db.Region()
+    for x in range(box.left, box.right, pitch):
+        for y in range(box.bottom, box.top, pitch):
+            tiles.insert(db.Box(x + left, y + bottom, x + right, y + upper))
+    fill = tiles.inside(free)
+
+    top.shapes(layout.layer(front.number, FILLER)).insert(fill)
+    return fill
+
+
 def main():
     options = arguments()
     skipped = options.skip.split()
@@ -123,6 +171,12 @@ def main():
             continue
         fill = fill_layer(layout, top, name, area, macros)
         print(f"{name:10} {fill.count():8d} pieces  {100 * fill.area() / total:6.2f}% of the outline", flush=True)
+
+    if options.feol:
+        cells = front_cells(layout, top)
+        for name in FRONTS:
+            fill = fill_front(layout, top, name, area, cells)
+            print(f"{name:10} {fill.count():8d} pieces  {100 * fill.area() / total:6.2f}% of the outline", flush=True)
 
     # without time stamps the same layout gives the same file, whose digest sign-off compares across levels
     saving = db.SaveLayoutOptions()
