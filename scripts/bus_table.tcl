@@ -183,6 +183,10 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set object [expr {[string first / $name] >= 0 ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
+  # an open output, such as a spare cell's, carries no net and no parasitics
+  if {$object ne "" && [string first / $name] >= 0 && [[sta::sta_to_db_pin $object] getNet] eq "NULL"} {
+    continue
+  }
   set net [expr {$object eq "" ? "" : [get_nets -quiet -of_objects $object]}]
   if {$net eq "" || [[sta::sta_to_db_net $net] getWire] ne "NULL"} {
     lappend stale $name
