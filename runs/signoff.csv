@@ -1,30 +1,30 @@
 name,figure,value
 emi_lane,bench_merge_cycles_per_result,2
 emi_lane,bench_transform_interval_ratio,1
-emi_lane,cell_area_um2,990407
+emi_lane,cell_area_um2,1.00652e+06
 emi_lane,core_area_um2,1.98274e+06
 emi_lane,die_area_um2,1.98603e+06
 emi_lane,excepted_endpoints,0
 emi_lane,exceptions,2
-emi_lane,hold_slack_ns,0.137622
+emi_lane,hold_slack_ns,0.139788
 emi_lane,period_ns,7.5
-emi_lane,power_mw,65.1518
-emi_lane,setup_slack_ns,0.148961
+emi_lane,power_mw,65.5814
+emi_lane,setup_slack_ns,0.576254
 emi_lane,synth_cells,46946
 emi_lane,timed_endpoints,35212
-emi_lane,wire_length_um,2.9826e+06
+emi_lane,wire_length_um,3.04091e+06
 emi_scan,bench_merge_cycles_per_result,2
 emi_scan,bench_transform_interval_ratio,1
-emi_scan,cell_area_um2,340877
+emi_scan,cell_area_um2,351021
 emi_scan,core_area_um2,9.14953e+06
 emi_scan,die_area_um2,9.53925e+06
 emi_scan,excepted_endpoints,392
 emi_scan,exceptions,23
-emi_scan,hold_slack_ns,0.137767
+emi_scan,hold_slack_ns,0.124422
 emi_scan,max_delays_ns,7.5
 emi_scan,period_ns,7.5
-emi_scan,power_mw,277.175
-emi_scan,setup_slack_ns,0.969361
-emi_scan,synth_cells,10093
-emi_scan,timed_endpoints,18270
-emi_scan,wire_length_um,1.52579e+06
+emi_scan,power_mw,279.632
+emi_scan,setup_slack_ns,1.0799
+emi_scan,synth_cells,10122
+emi_scan,timed_endpoints,18266
+emi_scan,wire_length_um,1.55561e+06
