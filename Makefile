@@ -73,6 +73,9 @@ $(LANE_INSERTION_TABLE): $(LANE_VIEWS)/6_final.odb scripts/lane_insertion.tcl co
 	mv $@.new $@
 	grep FIGURE $(@:.txt=.log)
 
+# the top's placement is timed through the lane's views, so a new lane builds the top again from its start
+VIEW_INPUTS_emi_scan = $(LANE_VIEW_FILES)
+
 # the clock step and the ECO stage balance the top's branch against the table, on extracted wires in the ECO
 BALANCE_INPUTS_emi_scan = $(LANE_INSERTION_TABLE)
 ECO_INPUTS_emi_scan = $(LANE_INSERTION_TABLE) flow/emi_scan/clock_arrival.tcl
@@ -142,7 +145,8 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth
 	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log || true
 
 # layout, one stage at a time; each stage saves its database
-$(BUILD)/$(1)/stamps/orfs_synth: $(BUILD)/$(1)/synth/$(1).v $(SDC_FLOW_$(1)) $$(call FLOW_FILES,$(1)) FORCE
+$(BUILD)/$(1)/stamps/orfs_synth: $(BUILD)/$(1)/synth/$(1).v $(SDC_FLOW_$(1)) $$(call FLOW_FILES,$(1)) \
+    $$(VIEW_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 $(call RESULTS,$(1))/1_synth.odb: $(BUILD)/$(1)/stamps/orfs_synth

@@ -474,7 +474,7 @@ has them over its whole core and the top in its column, along the control and
 data path. The lane holds 54 clusters (1,188 spare cells in each of the four
 lanes) and the top 28 (616), each within 60 x 27 um. The layout pictures mark
 every cluster in magenta, and the Spare cells document lists each cluster
-with its place and the counts by type (run spares-1).
+with its place and the counts by type (run release-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +492,7 @@ with its place and the counts by type (run spares-1).
      - 108
      - 432
    * - ``emi_scan``
-     - 15,127
+     - 15,049
      - 28
      - 560
      - 56
@@ -613,14 +613,14 @@ slow and fast, in both modes. A figure passes within 2% or 20 ps. On the frozen
 layout (run views-1) every figure passed but the hold of ``reg_wdata[13]`` at
 slow, which the view asked 23 ps short because the port's input buffer stood
 0.79 mm from its pin. With the top's port buffers at their pins every figure
-passed on route-top-5 (run views-2, worst 12.5 ps). On the released top
-(run release-1.0) every figure passes at fast (worst 13.4 ps) and for setup
-and clock-to-output at slow, but the hold of each of the 24 inputs of the
-register domain at slow differs by 20.3 to 20.5 ps, against 20 ps. The
-difference is the same at every such port, so the slow view's ``reg_clk``
-arrival is about 20 ps off the flat run's, and the view asks that much more
-hold at those inputs than the flat timing does. The check is part of
-``make signoff``.
+passed on route-top-5 (run views-2, worst 12.5 ps). On release 1.0's top the
+hold of each of the 24 register-domain inputs at slow differed by 20.3 to
+20.5 ps. The tree builder had rooted the register domain's tree 0.8 mm from
+the ``reg_clk`` pin, and the view can hold that wire only as a lumped pin
+capacitance on the chip's driver. A buffer at the ``reg_clk`` pin now starts
+the tree, as the trunk's first buffer does for ``clk``, and on release 1.1
+every figure at slow and fast, in both modes, is within 4.2 ps of the flat run
+(run views-3). The check is part of ``make signoff``.
 
 Estimates and checks not run
 ----------------------------
@@ -636,11 +636,16 @@ These figures rest on estimates:
 * The kit has no fast library of the SRAMs at -40 C, so their fast_1p32V_m55C
   library stands in at the fast corner.
 * The clock-to-output arcs of the Liberty views carry no derates of their own.
+* Metal fill is timed as grounded metal by ``make fill-timing``, which
+  overstates its load for setup. Sign-off's own extraction does not read fill,
+  so its figures are those without fill, which bound hold.
+* The gate-level simulations with delays cover one dwell at each transform
+  size in the lane, one dwell through the block, both reset orders and one
+  scan shift and capture (Verification document, section Gate-level
+  simulation with delays). Beyond them, timing rests on the flat timing.
 
 These were not run:
 
-* gate-level simulation with timing. The testbench, the scan flush and the
-  alignment simulation ran on the final netlists with cells without delay;
 * a proof of the scan path. Sign-off's equivalence and RTL checks compare the
   netlists with ``scan_en`` at 0 and leave out the scan outputs, and the chains
   are checked by the scan flush simulation alone;
@@ -654,7 +659,8 @@ These were not run:
 * the kit's extra DRC rules and density rules in the sign-off runs, which leave
   the extra rules out above 10,000 cells and density out unless asked. They
   ran apart, on each level's final GDS (``make decks``, run decks-1 before
-  fill and fill-1 after), as given in `Metal fill and density`_.
+  fill, fill-1 after and decks-2 on release 1.1), as given in
+  `Metal fill and density`_.
 
 Metal fill and density
 ----------------------
@@ -664,15 +670,49 @@ the level's own top cell after the GDS merge, on the filler datatypes of
 Metal1 to TopMetal2. Fill keeps at least 0.6 um from every drawn shape on
 Metal2 and Metal3, 1 um on Metal1, Metal4 and Metal5 and 4 um on the top
 metals, and stays out of the SRAMs and, in the top, out of the lanes. The lane
-leaves TopMetal2 to the top, whose supply straps cross it. Fill is not in the
-layout database, so the extraction that timing and power read does not see it,
-and its coupling to the signal wires is not in any figure of this document.
+leaves TopMetal2 to the top, whose supply straps cross it. The top also carries
+Activ and GatPoly fill outside its cells, memories and lanes: the kit's
+3.4 um Activ squares on a 5 um pitch, each with a 3.4 x 0.7 um GatPoly strip
+beside it that never crosses it, 1.5 um and 1.1 um from every cell's box, in
+the channels and the supply ring's margin (run fill-2).
 
-Without fill the kit's density rules failed on both levels, globally on
-Activ (top only), Metal1 to Metal5 and TopMetal1, and in the 800 um windows of
-Metal2 to Metal5 (run decks-1). The main and extra rules were clean on both.
-With fill (run fill-1) the main and extra rules stay clean, and one marker of
-global density remains on each level:
+Fill is not in the layout database, and sign-off's extraction does not read it.
+``make fill-timing`` extracts each level again from sign-off's database with
+the fill as grounded metal and times both levels and the flat run with it.
+Fill adds about 11% to the nets' capacitance and 16 to 18% to the clock nets',
+and the lane's ECO stage repairs setup with 15% more capacitance for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack, func (ns)
+     - setup at slow
+     - with fill
+     - hold at fast
+     - with fill
+   * - ``emi_lane`` alone
+     - +0.576
+     - +0.349
+     - +0.140
+     - +0.142
+   * - ``emi_scan`` alone
+     - +1.080
+     - +0.966
+     - +0.124
+     - +0.150
+   * - flat, both levels
+     - +0.576
+     - +0.487
+     - +0.146
+     - +0.073
+
+The figures are those of release 1.1 (run release-1.1). In the flat run the
+fill delays the lanes' registers more than the top's, and the port budgets
+count from the mean arrival over all of them, so the hold of the top's outputs
+at fast loses up to 0.075 ns (``res_data[63]``).
+
+With fill, the kit's whole deck, main, extra and density rules, leaves one
+marker on the lane and none on the top (run decks-2):
 
 .. list-table::
    :header-rows: 1
@@ -684,24 +724,19 @@ global density remains on each level:
    * - ``emi_lane``
      - TM2.c, TopMetal2 global density at least 25%
      - 1 (0%)
-     - the lane leaves TopMetal2 to the top, whose straps and fill give 27.62%
-       over the whole block
+     - the lane leaves TopMetal2 to the top, whose straps and fill give the
+       block its TopMetal2 density
    * - ``emi_scan``
-     - AFil.g, Activ global density at least 35%
-     - 1 (34.77%)
-     - the channels and the corridor hold no cells, and the fill draws no
-       Activ
+     - none
+     -
+     - Activ at 36.53% and GatPoly at 21.71% with their fill (34.76% and
+       AFil.g in release 1.0)
 
 The chip's own fill must stay outside the block's outline.
 
 Open items
 ----------
 
-* The slow Liberty view's hold at the 24 register-domain inputs is 20.3 to
-  20.5 ps off the flat run, against a tolerance of 20 ps, as given in
-  `Hand-off views`_.
 * Three mutants survive on argument alone: lane mutant 6 and top mutants 18
   and 23 (Verification document, section Mutants).
-* The top's global Activ density is 34.77% against the kit's 35% (AFil.g), as
-  given in `Metal fill and density`_.
 * The checks listed in `Estimates and checks not run`_.

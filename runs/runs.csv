@@ -45,3 +45,11 @@ fill-1,2026-12-21,emi_lane,21df508,GDS with metal fill and the kit's whole deck,
 fill-1,2026-12-21,emi_scan,0de2645,GDS with metal fill and the kit's whole deck,,,,,0 main and extra; 1 density,,,"route-top-4 and then route-top-6 with the filled lanes and the top's own fill: Metal1 to Metal5 38.59% to 40.74%, TopMetal1 39.11%, TopMetal2 27.62%; only AFil.g left (Activ 34.76%, not filled; was 214 density markers); deck 30 min"
 route-top-6,2026-12-21,emi_scan,0de2645,GDS,,,,,0,,,"route-top-5 with no scan chain ending on a synchronizer's first stage; trunk halves even without tap buffers (lane clk pins 1.246 to 1.254 ns by the router's extraction), no trim buffer"
 release-1.0,2026-12-21,both,5186d70,make signoff from a clean checkout,0.960,0.00,0.159,,0,342219,16340,"release 1.0, tag v1.0: lane SIGNOFF PASS and top SIGNOFF PASS with --release, metal fill in both GDS, hand-off views, bus table equal to the database, every own check passed but correlate-views (24 hold figures of the register domain's inputs at slow 20.3 to 20.5 ps against 20 ps); flat setup +0.148, hold +0.138 ns; skew 0.448 ns derated; 56 min"
+gate-sdf-1,2026-12-21,both,5186d70,gate-level simulation with SDF,,,,,,,,"release-1.0's netlists with SDF from sign-off's parasitics at slow and fast: lane (one dwell at 64, 128 and 256 points), block (both reset orders, register writes and reads, one dwell through the merge) and scan shift and capture at 25 MHz all passed, no timing-check message; 798 s with four runs at a time"
+fill-2,2026-12-21,both,5186d70,timing with fill and the whole deck on the top,-0.005,,0.063,,0 on the top,,,"release-1.0's layouts: fill as grounded metal took the lane's setup from +0.149 to -0.004 ns and the flat run's to -0.005 ns (4 endpoints), hold stayed positive (+0.063 ns flat at fast); Activ and GatPoly fill at the top took Activ from 34.76% to 36.41% and the top's whole deck passed with no marker"
+spares-1,2026-12-21,emi_lane,946ac02,sign-off,0.293,0.00,0.140,,0,1006524,59277,"spare pool of 54 clusters (1,188 spare cells, 432 ties) over the lane's core; SIGNOFF PASS before fill-2's allowance in the ECO stage; 65.6 mW"
+spares-1,2026-12-21,emi_scan,946ac02,GDS,,,,,0,,,"spare pool of 28 clusters (616 spare cells, 224 ties) in the top column, the 16 revision tie cells kept, a buffer at the reg_clk pin"
+signoff-lane-8,2026-12-21,emi_lane,d4b88b6,sign-off,0.576,0.00,0.140,,0,1006524,59277,"SIGNOFF PASS with --record on spares-1 with the lane's ECO at 15% more capacitance for fill (5 cells sized); 65.6 mW, IR drop 0.202%; mutants 27 of 30 and 20 of 20"
+signoff-top-8,2026-12-21,emi_scan,a7c0778,sign-off,1.080,0.00,0.124,,0,351021,16914,"SIGNOFF PASS with --record on signoff-lane-8, top GDS with Activ and GatPoly fill; 279.6 mW with the lanes, IR drop 0.080%; mutants 27 of 30 and 20 of 20"
+views-3,2026-12-21,emi_scan,a7c0778,hand-off views,,,,,,,,"views of signoff-top-8's layout, with a buffer at the reg_clk pin: every port within 4.2 ps of the flat run in func and shift at slow and fast (release-1.0: 24 holds at slow 20.3 to 20.5 ps off)"
+decks-2,2026-12-21,both,a7c0778,the kit's whole deck with fill,,,,,"lane 1 (TM2.c), top 0",,,"make decks on the layouts of signoff-lane-8 and signoff-top-8 (the release-1.1 layouts): main, extra and density rules; the top passed with no marker (Activ 36.53%, GatPoly 21.71%, 1,898 s), the lane left TM2.c alone (TopMetal2 at 0%, the top's over the lanes; 1,962 s)"

@@ -15,16 +15,16 @@ emi_lane,timed_endpoints,35212
 emi_lane,wire_length_um,3.04091e+06
 emi_scan,bench_merge_cycles_per_result,2
 emi_scan,bench_transform_interval_ratio,1
-emi_scan,cell_area_um2,351021
+emi_scan,cell_area_um2,352233
 emi_scan,core_area_um2,9.14953e+06
 emi_scan,die_area_um2,9.53925e+06
 emi_scan,excepted_endpoints,392
 emi_scan,exceptions,23
-emi_scan,hold_slack_ns,0.124422
+emi_scan,hold_slack_ns,0.14867
 emi_scan,max_delays_ns,7.5
 emi_scan,period_ns,7.5
-emi_scan,power_mw,279.632
-emi_scan,setup_slack_ns,1.0799
+emi_scan,power_mw,279.669
+emi_scan,setup_slack_ns,0.986534
 emi_scan,synth_cells,10122
 emi_scan,timed_endpoints,18266
-emi_scan,wire_length_um,1.55561e+06
+emi_scan,wire_length_um,1.55188e+06

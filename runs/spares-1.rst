@@ -18,6 +18,9 @@ the legaliser moves the cells into free sites (largest move 25 um in a trial on
 the lane of release-1.0). The gates' inputs go to the cluster's own tie cells,
 eight pins a tie at most, and the gates, ties and tie nets are marked
 ``dont_touch``. The flip-flops take ``clk`` and were left to the tree builder.
+The release build of release-1.1 placed the top again from its start on the
+lane's final views, and counted 15,049 cells there at a pitch of 146 um, for
+the same 28 clusters.
 
 .. list-table::
    :header-rows: 1
