@@ -426,11 +426,17 @@ proc first_stage {inst} {
   return 0
 }
 
+# spare flops wait for a metal change and stand on no chain
 set scan_flops 0
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    if {[regexp {^sg13g2_s?df} $master]} {
+      incr spare_flops
+    }
+  } elseif {[string match sg13g2_sdf* $master]} {
     incr scan_flops
   } elseif {[regexp {^sg13g2_(dfrbp|dfrbpq|dllr|dlhq|dlhr)} $master]} {
     lappend plain_flops [$inst getName]
@@ -439,7 +445,7 @@ foreach inst [$block getInsts] {
 if {[llength $plain_flops] > 0} {
   fault "[llength $plain_flops] flops are no scan flops, such as [lrange $plain_flops 0 4]"
 } else {
-  pass "all $scan_flops flops are scan flops"
+  pass "all $scan_flops flops are scan flops, beside $spare_flops spare flops"
 }
 
 set chains [expr {$level eq "emi_lane" ? {0 1 2 3} : {16 17}}]
