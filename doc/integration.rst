@@ -36,10 +36,9 @@ between two lanes. In die coordinates the lanes lie at:
      - 4,102.08 to 5,259.36
      - 60.48 to 1,776.60
 
-The layout described here is that of release 1.0 (run release-1.0, commit
-0de2645, tag ``v1.0``): the top of route-top-6 on the lane whose layout has not
-changed since the outline was frozen, both with metal fill. Both levels gave
-SIGNOFF PASS with ``--release`` in that run. The ports, registers and word
+The layout described here is that of release 1.1 (run release-1.1, commit
+15a9d5d): both levels with their spare cells and fill, built from a clean
+checkout. Both levels gave SIGNOFF PASS with ``--release`` in that run. The ports, registers and word
 formats are given in the Interface document, and the block's function and
 floorplan in the Annecy-TDS specification.
 
@@ -227,7 +226,7 @@ lane's ``clk`` pin at the lane's south-west corner, and feeds the top's own
 registers through a branch balanced to the lanes' mean register arrival. The
 chip's tree must balance against the mean arrival over the block's registers,
 which is what every port budget counts from. Measured from the ``clk`` pin with
-sign-off's parasitics of both levels (run release-1.0), the arrivals are:
+sign-off's parasitics of both levels (run release-1.1), the arrivals are:
 
 .. list-table:: arrival of ``clk`` from its pin (ns)
    :header-rows: 1
@@ -239,28 +238,29 @@ sign-off's parasitics of both levels (run release-1.0), the arrivals are:
      - Lane ``clk`` pins
      - Latest register, derated
    * - slow_1p08V_125C
-     - 2.616
-     - 2.610
-     - 2.613 to 2.623
-     - 1.177 to 1.187
-     - 2.859
+     - 2.752
+     - 2.806
+     - 2.742 to 2.753
+     - 1.224 to 1.235
+     - 3.039
    * - fast_1p32V_m40C
-     - 1.159
-     - 1.151
-     - 1.157 to 1.164
-     - 0.488 to 0.496
-     - 1.272
+     - 1.193
+     - 1.217
+     - 1.188 to 1.194
+     - 0.504 to 0.510
+     - 1.335
 
-The means are taken over the clock pins of the 33,003 registers and SRAMs that
-``clk`` reaches, 2,827 of them in the top, each at the middle of its early and
-late arrival. They leave out 576 registers of lane 3 behind clock gates whose
-enables are tied off. The 5% derates leave the means as they are. The skew across the
-domain is 0.448 ns with derates at slow (limit 0.7 ns) and 0.185 ns without,
-and 0.221 ns and 0.105 ns at fast.
+The means are taken over the clock pins of the 33,491 registers and SRAMs that
+``clk`` reaches, 2,883 of them in the top, spare flip-flops included, each at
+the middle of its early and late arrival. They leave out 576 registers of
+lane 3 behind clock gates whose enables are tied off. The 5% derates leave the
+means as they are. The skew across the domain is 0.507 ns with derates at slow
+(limit 0.7 ns) and 0.229 ns without, and 0.255 ns and 0.135 ns at fast.
 
-``reg_clk`` enters on Metal2 on the north edge and reaches the 595 registers of
-the register domain at a mean of 1.262 ns at slow and 0.541 ns at fast, within
-0.081 ns and 0.059 ns of each other without derates (run release-1.0).
+``reg_clk`` enters on Metal2 on the north edge, where a buffer at the pin
+starts its tree, and reaches the 595 registers of the register domain at a
+mean of 1.217 ns at slow and 0.520 ns at fast, within 0.097 ns and 0.081 ns of
+each other without derates (run release-1.1).
 
 Resets
 ------
@@ -373,7 +373,7 @@ edge after the capture. For chain 17 the same holds in ``reg_clk`` cycles.
 There are 18 chains, stitched by the flow after the first global placement.
 Chains 4k to 4k + 3 lie in lane k, chain 16 holds the top's core registers and
 chain 17 the register domain. Their lengths, counted on the final netlists
-(run release-1.0), are:
+(run release-1.1), are:
 
 .. list-table::
    :header-rows: 1
@@ -394,8 +394,9 @@ chain 17 the register domain. Their lengths, counted on the final netlists
      - ``reg_clk``
      - 595
 
-The block holds 34,145 scan flip-flops. The longest chain, 16, needs 2,822
-shift cycles, 112.9 us at 25 MHz.
+The block holds 34,145 scan flip-flops on the chains, and 244 spare scan
+flip-flops on none. The longest chain, 16, needs 2,822 shift cycles, 112.9 us
+at 25 MHz.
 
 Power
 -----
@@ -433,9 +434,9 @@ south and north sides and the straps, so the chip's grid is best joined there.
 
 The static IR drop limit is 3% per rail (36 mV) over the block, shared out as
 2.0% in the lane and 1.0% in the top, each counted from its own supply pins. On
-the testbench's ``workload`` run at the typical corner the block draws 277.2 mW,
-65.2 mW in each lane. Its own static drops add up as follows (run
-release-1.0):
+the testbench's ``workload`` run at the typical corner the block draws 279.7 mW,
+65.6 mW in each lane. Its own static drops add up as follows (run
+release-1.1):
 
 .. list-table::
    :header-rows: 1
@@ -446,15 +447,19 @@ release-1.0):
      - Block
      - Left of 36 mV
    * - ``VDD``
-     - 1.080 mV, 0.090%
-     - 0.945 mV, 0.079%
-     - 2.025 mV, 0.169%
-     - 33.98 mV, 2.83%
+     - 1.120 mV, 0.093%
+     - 0.952 mV, 0.079%
+     - 2.072 mV, 0.173%
+     - 33.93 mV, 2.83%
    * - ``VSS``
-     - 1.140 mV, 0.095%
-     - 0.889 mV, 0.074%
-     - 2.029 mV, 0.169%
-     - 33.97 mV, 2.83%
+     - 2.430 mV, 0.203%
+     - 0.894 mV, 0.075%
+     - 3.324 mV, 0.277%
+     - 32.68 mV, 2.72%
+
+The lane's ``VSS`` drop doubled from release 1.0 (1.140 mV), with its worst at a
+group of clock leaf buffers near (938, 212) um of the lane; it stays far within
+the lane's share and was not looked into further.
 
 Where the chip counts the 3% from its own supply, its grid may drop the rest,
 about 34 mV on each rail, up to the block's pins.
@@ -659,7 +664,7 @@ These were not run:
 * the kit's extra DRC rules and density rules in the sign-off runs, which leave
   the extra rules out above 10,000 cells and density out unless asked. They
   ran apart, on each level's final GDS (``make decks``, run decks-1 before
-  fill, fill-1 after and decks-2 on release 1.1), as given in
+  fill, fill-1 after, and decks-2 and decks-3 on release 1.1), as given in
   `Metal fill and density`_.
 
 Metal fill and density
@@ -696,23 +701,25 @@ and the lane's ECO stage repairs setup with 15% more capacitance for it.
      - +0.140
      - +0.142
    * - ``emi_scan`` alone
-     - +1.080
-     - +0.966
-     - +0.124
-     - +0.150
+     - +0.987
+     - +0.974
+     - +0.149
+     - +0.148
    * - flat, both levels
      - +0.576
      - +0.487
-     - +0.146
-     - +0.073
+     - +0.126
+     - +0.126
 
 The figures are those of release 1.1 (run release-1.1). In the flat run the
 fill delays the lanes' registers more than the top's, and the port budgets
 count from the mean arrival over all of them, so the hold of the top's outputs
-at fast loses up to 0.075 ns (``res_data[63]``).
+at fast loses up to 0.077 ns (``res_data[62]``, +0.132 ns with fill), which
+leaves the worst hold where it was.
 
 With fill, the kit's whole deck, main, extra and density rules, leaves one
-marker on the lane and none on the top (run decks-2):
+marker on the lane and none on the top (runs decks-2 for the lane and decks-3
+for the top, on the layouts of release 1.1):
 
 .. list-table::
    :header-rows: 1

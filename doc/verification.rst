@@ -1010,3 +1010,27 @@ With both shift clocks in phase, the paths between the domains change the D pins
 six flops of the crossing just before the other domain's edge, which gave 1,628
 setup messages. The shift does not use D, and a capture would race across the
 crossing, so the register domain's shift clock runs half a period later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (release-1.1)
+     - Time, slow and fast (s)
+     - Timing-check messages
+   * - ``lane``
+     - 17.1, 16.2
+     - none
+   * - ``block``, core reset first
+     - 59.2, 60.4
+     - none
+   * - ``block``, register reset first
+     - 58.9, 55.8
+     - none
+   * - ``shift``
+     - 376.9, 384.5
+     - none
+
+Every run passed, with four runs at a time, in 402 s. On release 1.0's
+netlists the same runs had passed too (run gate-sdf-1). The simulator reports
+one set of each SRAM's negative limits as infeasible, which was not looked
+into.

@@ -52,4 +52,7 @@ spares-1,2026-12-21,emi_scan,946ac02,GDS,,,,,0,,,"spare pool of 28 clusters (616
 signoff-lane-8,2026-12-21,emi_lane,d4b88b6,sign-off,0.576,0.00,0.140,,0,1006524,59277,"SIGNOFF PASS with --record on spares-1 with the lane's ECO at 15% more capacitance for fill (5 cells sized); 65.6 mW, IR drop 0.202%; mutants 27 of 30 and 20 of 20"
 signoff-top-8,2026-12-21,emi_scan,a7c0778,sign-off,1.080,0.00,0.124,,0,351021,16914,"SIGNOFF PASS with --record on signoff-lane-8, top GDS with Activ and GatPoly fill; 279.6 mW with the lanes, IR drop 0.080%; mutants 27 of 30 and 20 of 20"
 views-3,2026-12-21,emi_scan,a7c0778,hand-off views,,,,,,,,"views of signoff-top-8's layout, with a buffer at the reg_clk pin: every port within 4.2 ps of the flat run in func and shift at slow and fast (release-1.0: 24 holds at slow 20.3 to 20.5 ps off)"
-decks-2,2026-12-21,both,a7c0778,the kit's whole deck with fill,,,,,"lane 1 (TM2.c), top 0",,,"make decks on the layouts of signoff-lane-8 and signoff-top-8 (the release-1.1 layouts): main, extra and density rules; the top passed with no marker (Activ 36.53%, GatPoly 21.71%, 1,898 s), the lane left TM2.c alone (TopMetal2 at 0%, the top's over the lanes; 1,962 s)"
+decks-2,2026-12-21,both,a7c0778,the kit's whole deck with fill,,,,,"lane 1 (TM2.c), top 0",,,"make decks on the layouts of signoff-lane-8 (release-1.1's lane) and signoff-top-8: main, extra and density rules; the top passed with no marker (Activ 36.53%, GatPoly 21.71%, 1,898 s), the lane left TM2.c alone (TopMetal2 at 0%, the top's over the lanes; 1,962 s)"
+decks-3,2026-12-21,emi_scan,15a9d5d,the kit's whole deck with fill,,,,,0,,,"make decks' top run on the layout of release-1.1 (its clean build, GDS digest equal to the release's): main, extra and density rules passed with no marker; Activ 36.53%, GatPoly 21.71%, TopMetal2 27.62%; 2,403 s"
+release-1.1,2026-12-21,both,15a9d5d,make signoff from a clean checkout,0.576,0.00,0.126,,0,352233,16864,"release 1.1: lane SIGNOFF PASS and top SIGNOFF PASS with --release, spare cells and revision ties, fill with Activ at the top; every own check passed, fill-timing (setup with fill lane +0.349, top +0.974, flat +0.487 ns) and gate-sdf (14 runs) among them; views within 4.2 ps; 279.7 mW; exit status 0 in 5,981 s with 14 sign-off jobs"
+signoff-top-9,2026-12-21,emi_scan,b952b18,sign-off,0.987,0.00,0.149,,0,352233,16864,"SIGNOFF PASS with --record on the top of a clean build (the release-1.1 top), with signoff-lane-8's passing run on the same lane GDS; 279.7 mW"

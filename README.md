@@ -21,36 +21,38 @@ pictures are made by `make images`.
 
 ## Release 1.1
 
-Release 1.1 is made from commit b952b18. `make signoff` ran once from a clean
+Release 1.1 is made from commit 15a9d5d. `make signoff` ran once from a clean
 clone of it, with a build folder that started empty (run release-1.1,
-RELEASE_MINUTES minutes with 8 sign-off jobs). It built both levels to GDS, ran
+100 minutes with 14 sign-off jobs). It built both levels to GDS, ran
 sign-off with `--release` on the lane and then on the top, and both gave
 SIGNOFF PASS. It wrote the hand-off views and ran every own check, the
 gate-level simulations with SDF and the timing with metal fill among them, and
 every one passed. The run ended with exit status 0. Every figure below comes
-from that run.
+from that run. The next commit corrected the landing checks' floorplan and scan
+check, which counted the lane's spare flip-flops as flip-flops off the chains;
+the design and the figures are unchanged by it (record `runs/release-1.1.rst`).
 
 | Target (requirements) | Limit | Measured (release-1.1) |
 |---|---|---|
-| setup, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | lane +0.576 ns, top +1.080 ns (sign-off); flat across both levels +0.576 ns |
-| hold, slow and fast corners | >= 0 | lane +0.140 ns, top +0.124 ns (sign-off); flat +0.146 ns at fast |
-| the same with metal fill in the extraction | >= 0 | setup at slow: lane +0.349 ns, top +0.966 ns, flat +0.487 ns; hold at fast: flat +0.073 ns (fill as grounded metal, `make fill-timing`) |
+| setup, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | lane +0.576 ns, top +0.987 ns (sign-off); flat across both levels +0.576 ns |
+| hold, slow and fast corners | >= 0 | lane +0.140 ns, top +0.149 ns (sign-off); flat +0.126 ns at fast |
+| the same with metal fill in the extraction | >= 0 | setup at slow: lane +0.349 ns, top +0.974 ns, flat +0.487 ns; hold at fast: lane +0.142 ns, top +0.148 ns, flat +0.126 ns (fill as grounded metal, `make fill-timing`) |
 | each lane against its own budgets, flat | >= 0 | every lane's ports within their budgets at slow and fast |
-| gate-level simulation with timing | passes | lane, block (both reset orders) and scan shift with SDF at slow and fast: GATE_FIGURES |
+| gate-level simulation with timing | passes | lane, block (both reset orders) and scan shift with SDF at slow and fast: 14 runs passed, no timing-check message |
 | sample path, port to first window register | same for all lanes, at most 5 | 5 cycles in every lane, RTL and final netlist |
 | transform interval / N | 1.0 | 1.000 (bench `workload`) |
 | merge cycles per result | 1.0 to 2.0 | 2.000 (bench `workload`) |
-| clock insertion from the corner port | 5.1 ns | 3.041 ns at slow with derates (2.896 ns without) |
-| clock skew across the domain, lanes included | 0.7 ns | 0.519 ns at slow with 5% derates, 0.242 ns without; the top's registers 0.038 ns after the lanes' mean, lane `clk` pins within 0.024 ns |
+| clock insertion from the corner port | 5.1 ns | 3.039 ns at slow with derates (2.894 ns without) |
+| clock skew across the domain, lanes included | 0.7 ns | 0.507 ns at slow with 5% derates, 0.229 ns without; the top's registers 0.059 ns after the lanes' mean, lane `clk` pins within 0.011 ns |
 | clock gating throughout | | 328 gates in the top, 961 in the lane; no enable late or untimed; what stays ungated follows the rule of the specification, section Clock gating |
-| hold buffers | under 10% of cell area | 2.99% over the top and four lanes (lane 2.87%, top 4.33%) |
+| hold buffers | under 10% of cell area | 3.03% over the top and four lanes (lane 2.87%, top 4.82%) |
 | static IR drop | 3% per rail (2.0% lane, 1.0% top) | VDD 0.093% + 0.079% = 0.173%, VSS 0.203% + 0.075% = 0.277% |
-| starting utilization | 52% | 51.97% over the whole core (placed 63.55%) |
+| starting utilization | 52% | 51.97% over the whole core (placed 63.56%) |
 | plain channels between lanes | at most 40 um | 20.16 um, 996 of 996 hop wires straight on Metal3 |
 | spare cells | | 2% of the lane's cells and 4% of the top's, 54 and 28 clusters of 20 gates and 2 flip-flops; `ID[7:0]` from kept tie cells |
 | lane cells (estimate 19,000) | | 46,946 after synthesis, 59,277 routed |
-| top cells (estimate 13,000) | | 10,122 after synthesis, 16,914 routed |
-| power, workload at the typical corner | | 279.6 mW with the four lanes (65.6 mW a lane) |
+| top cells (estimate 13,000) | | 10,122 after synthesis, 16,864 routed |
+| power, workload at the typical corner | | 279.7 mW with the four lanes (65.6 mW a lane) |
 | coverage (90% lines and branches) | | top 99.2% and 97.8%, lane 99.6% and 97.5% |
 | mutants caught (sign-off bars 26 of 30, 14 of 20) | | top 27 of 30 and 20 of 20; lane 27 of 30 and 20 of 20 |
 | block views against flat timing | 2% or 20 ps | every port at slow and fast, in both modes, within 4.2 ps |
@@ -150,11 +152,11 @@ writes the hand-off views, and then runs the project's own checks (flat
 timing, clock domain, hold buffers, utilization, summed IR drop, bus table,
 scan flush, alignment on the netlist, four-state reset simulation, the block's
 views against flat timing, `fill-timing` and `gate-sdf`). It runs outside CI
-and took RELEASE_MINUTES minutes on 8 sign-off jobs in release-1.1. Of that,
+and took 100 minutes with 14 sign-off jobs in release-1.1. Of that,
 `make fill-timing` (each level and the flat run timed with and without the
-metal fill in the extraction) takes about FILL_MINUTES minutes and `make
+metal fill in the extraction) took 19 minutes and `make
 gate-sdf` (the gate-level simulations with SDF at slow and fast) about
-GATE_MINUTES minutes; each can also run alone on a finished build. `make decks`
+7 minutes; each can also run alone on a finished build. `make decks`
 then runs the kit's whole DRC deck, extra and density rules included, on each
 level (about 1.5 hours). `make final` builds both levels to GDS, `make handoff`
 writes the hand-off views to `build/handoff/` (listed in `doc/integration.rst`,
