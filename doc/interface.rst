@@ -286,8 +286,8 @@ Word addresses.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x454D5301
-     - [31:8] 0x454D53 (``EMS``), [7:0] revision
+     - 0x454D5302
+     - [31:8] 0x454D53 (``EMS``), [7:0] revision: 0x02 (0x01 in release 1.1)
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -335,8 +335,14 @@ Word addresses.
      - see below
      - k = 0 to 3, r = 0 to 8
 
-Counters are 32 bits, count in the core domain, wrap, and return to 0 at a core
-reset. Lane registers and ``CONTROL`` are held in the register domain and sent to
+Counters are 32 bits, count in the core domain, and return to 0 at a core
+reset. Each saturates at 0xFFFFFFFF: once there it stays there until the next
+core reset, and a counter that has stopped leaves the others counting.
+``OVERRUNS`` and ``SKIPPED``, which can step by more than one in a cycle, read
+0xFFFFFFFF from the event whose sum would pass it. Revision 0x01 (release 1.1)
+wrapped them instead; the host tells the two apart by ``ID[7:0]``. A count that
+wraps reads as a small number after hours of scanning and hides a fault, so
+revision 0x02 makes them saturate. Lane registers and ``CONTROL`` are held in the register domain and sent to
 the core domain. A value written takes effect in a lane at the lane's next dwell
 start, and in the merge at the next trace.
 

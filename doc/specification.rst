@@ -861,7 +861,9 @@ logic and the counters are. They come in clusters of 20 gates and two
 flip-flops on a grid over the placed logic, the lane's whole core and the top's
 column, with their inputs tied and their outputs open. The flip-flops are
 clocked by ``clk``. The bits [7:0] of ``ID`` come from pairs of kept tie cells,
-so that the revision can change in metal too. The Integration notes, section
+so that the revision can change in metal too. Release 1.2 used them: the
+saturating counters of revision 0x02 are built from the top's spare gates, and
+the revision moved from 0x01 to 0x02, on the base layers of release 1.1. The Integration notes, section
 Spare cells and metal-only changes, give the pools and their use.
 
 Hold

@@ -2,7 +2,7 @@ from collections import deque
 
 MASK32 = 0xFFFFFFFF
 
-ID_VALUE = 0x454D5301
+ID_VALUE = 0x454D5302
 ADDRESS_ID = 0x0000
 ADDRESS_CONTROL = 0x0001
 COUNTERS = {
@@ -25,6 +25,11 @@ DETECTOR_RESET = (0x007E, 0x0191, 0x0191, 0x00C9, 9)
 
 # port to first window register of every lane
 SAMPLE_PATH_CYCLES = 5
+
+
+def saturated(count):
+    """A counter of the register map: it stops at 0xFFFFFFFF (revision 0x02)."""
+    return min(count, MASK32)
 
 
 def lane_address(lane, register):
@@ -150,9 +155,9 @@ class DwellGate:
             accept = head is not None and configured and not open_full
             if accept:
                 event = (self.dwells & 0x1F, head[0], head[1])
-                self.dwells = (self.dwells + 1) & MASK32
+                self.dwells = saturated(self.dwells + 1)
             else:
-                self.blocked = (self.blocked + 1) & MASK32
+                self.blocked = saturated(self.blocked + 1)
             force = not accept
             self.blocking = not accept
         else:
@@ -161,7 +166,7 @@ class DwellGate:
                 self.blocking = False
         if step_valid:
             if len(self.queue) == STEP_QUEUE:
-                self.step_lost = (self.step_lost + 1) & MASK32
+                self.step_lost = saturated(self.step_lost + 1)
             else:
                 self.queue.append((step & 0xFFFF, bool(last)))
         return force, event

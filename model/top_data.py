@@ -1,5 +1,7 @@
 from dataclasses import dataclass, field
 
+from .top_control import saturated
+
 DWELL_MODULO = 32
 LANES = 4
 ENTRIES = 256
@@ -98,8 +100,8 @@ def run(dwells, lane_words):
         word = streams[lane][position[lane]]
         position[lane] += 1
         if is_status(word):
-            outcome.count_overruns += word >> 46 & 1
-            outcome.count_skipped = (outcome.count_skipped + (word >> 38 & 0xFF)) & 0xFFFFFFFF
+            outcome.count_overruns = saturated(outcome.count_overruns + (word >> 46 & 1))
+            outcome.count_skipped = saturated(outcome.count_skipped + (word >> 38 & 0xFF))
         return word
 
     for index, dwell in enumerate(dwells):
@@ -146,13 +148,13 @@ def run(dwells, lane_words):
                 overrun |= 1 << lane
         if not merged:
             outcome.dropped.append(index)
-            outcome.count_dropped += 1
+            outcome.count_dropped = saturated(outcome.count_dropped + 1)
             continue
         words = [header_word(dwell.last, dwell.overlap, dwell.lane_enable, overrun, dwell.step,
                              outcome.count_traces)]
         words += [point_word(p, entries[p]) for p in range(points(dwell.overlap))]
         outcome.traces.append(Trace(index, words))
-        outcome.count_traces += 1
+        outcome.count_traces = saturated(outcome.count_traces + 1)
 
     # words left once no dwell is open are discarded
     for lane in range(LANES):

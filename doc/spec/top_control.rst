@@ -407,10 +407,16 @@ decision, which is the cycle after the sample was at the port. ``configured``
 comes from `Configuration replay`_.
 
 ``DWELLS``, ``BLOCKED`` and ``STEP_LOST`` are 32-bit counters in the core
-domain. They wrap and return to 0 at a core reset. Each counts an event one
-cycle late, in two halves of 16 bits. The upper half steps in the cycle in which
-the lower one wraps, on a flag registered the cycle before, so the count is whole
-in every cycle. The dwell number of the accept event has a register of its own.
+domain. They saturate at 0xFFFFFFFF and return to 0 at a core reset. Each counts
+an event one cycle late, in two halves of 16 bits. The upper half steps in the
+cycle in which the lower one wraps, on a flag registered the cycle before, so
+the count is whole in every cycle. An event is counted only while the count is
+below 0xFFFFFFFF, which that flag and the upper half's bits tell, so a
+saturated counter holds and the others go on. Revision 0x01 of the block
+(release 1.1) wrapped them instead; the change to saturation was made in metal
+alone, on the spare cells (Integration notes, section Spare cells and
+metal-only changes), because a count that wraps reads as a small number after
+hours of scanning and hides a fault. The dwell number of the accept event has a register of its own.
 
 Signals to the data path
 ~~~~~~~~~~~~~~~~~~~~~~~~

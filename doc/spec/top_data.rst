@@ -284,8 +284,9 @@ Counters
      - the dwells-skipped field (0 to 255) of every status word taken from a
        receiver, whether it was taken for its trace or discarded
 
-All four are 32 bits wide, wrap, and return to 0 at a core reset. Each is kept
-in two halves of 16 bits, so that no carry runs through 32 bits in one cycle.
+All four are 32 bits wide, saturate at 0xFFFFFFFF and return to 0 at a core
+reset. Each is kept in two halves of 16 bits, so that no carry runs through 32
+bits in one cycle.
 ``count_traces`` and ``count_dropped`` include an event from the second cycle
 after it. ``count_overruns`` and ``count_skipped`` include a status word from
 the third cycle after it is taken, from up to four receivers at once. The
@@ -293,6 +294,16 @@ increment of the cycle's status words is registered first, and the lower half is
 shown a cycle late beside the upper half that takes its carry. Four fields of
 up to 255 add at most 1,020 in a cycle, so the lower half carries at most once a
 cycle.
+
+``count_traces`` and ``count_dropped`` count an event only while the count is
+below 0xFFFFFFFF, as the counters of the step queue do. ``count_overruns`` and
+``count_skipped`` saturate where their sum would pass 0xFFFFFFFF: the upper
+half is full, or becomes full with the carry still on its way to it, when the
+lower half carries again. The lower half then loads 0xFFFF in place of the sum,
+and no carry is passed on, so the upper half never wraps and the count reads
+0xFFFFFFFF from then on. The trace number in the header is ``count_traces``
+modulo 2^16, so it stays at 0xFFFF once ``count_traces`` has saturated, after
+2^32 traces. Revision 0x01 (release 1.1) wrapped all four.
 
 Lost readings and dropped traces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -201,6 +201,14 @@ module top_sequencer (
   logic [1:0][15:0] counter_low;
   logic [1:0][15:0] counter_high;
   logic [1:0]       counter_low_full;
+  logic [1:0]       counter_saturated;
+  logic [1:0]       counting;
+
+  // both saturate at 0xFFFFFFFF: an event is counted only while some bit is 0
+  for (genvar k = 0; k < 2; k++) begin : g_saturated
+    assign counter_saturated[k] = counter_low_full[k] && (&counter_high[k]);
+  end
+  assign counting = counted & ~counter_saturated;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,13 +219,13 @@ module top_sequencer (
     end else begin
       counted <= {drop, copy_done};
       for (int k = 0; k < 2; k++) begin
-        if (counted[k]) begin
+        if (counting[k]) begin
           counter_low[k] <= counter_low[k] + 16'd1;
         end
-        if (counted[k] && counter_low_full[k]) begin
+        if (counting[k] && counter_low_full[k]) begin
           counter_high[k] <= counter_high[k] + 16'd1;
         end
-        counter_low_full[k] <= counted[k] ? (counter_low[k] == 16'hFFFE) : (counter_low[k] == 16'hFFFF);
+        counter_low_full[k] <= counting[k] ? (counter_low[k] == 16'hFFFE) : (counter_low[k] == 16'hFFFF);
       end
     end
   end
@@ -234,10 +242,17 @@ module top_sequencer (
   logic        overruns_carry;
   logic [15:0] overruns_high;
   logic [16:0] overruns_sum;
+  logic        overruns_high_full;
+  logic        overruns_stop;
 
   assign status_popped = (discard | status_take) & word_status;
   assign overrun_popped = status_popped & word_overrun;
   assign overruns_sum = {1'b0, overruns_low} + {14'd0, overrun_increment};
+  // the count saturates at 0xFFFFFFFF where the sum would pass it: the upper half is full, or will be
+  // once the carry in flight is added, when the lower half carries again; the lower half then stays at
+  // 0xFFFF and no carry is passed on, so the upper half never wraps
+  assign overruns_high_full = (&overruns_high[15:1]) && (overruns_high[0] || overruns_carry);
+  assign overruns_stop = overruns_sum[16] && overruns_high_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -253,10 +268,10 @@ module top_sequencer (
                            + 3'(overrun_popped[2]) + 3'(overrun_popped[3]);
       end
       if (overrun_increment != 3'd0) begin
-        overruns_low <= overruns_sum[15:0];
+        overruns_low <= overruns_stop ? 16'hFFFF : overruns_sum[15:0];
       end
       overruns_moved <= overrun_increment != 3'd0;
-      overruns_carry <= overruns_sum[16];
+      overruns_carry <= overruns_sum[16] && !overruns_high_full;
       if (overruns_moved) begin
         overruns_low_shown <= overruns_low;
       end
@@ -277,6 +292,8 @@ module top_sequencer (
   logic        skipped_carry;
   logic [15:0] skipped_high;
   logic [16:0] skipped_sum;
+  logic        skipped_high_full;
+  logic        skipped_stop;
   logic [9:0]  skipped_popped [4];
 
   for (genvar k = 0; k < 4; k++) begin : g_skipped
@@ -284,6 +301,9 @@ module top_sequencer (
   end
 
   assign skipped_sum = {1'b0, skipped_low} + {7'd0, skipped_increment};
+  // saturates as the overruns do
+  assign skipped_high_full = (&skipped_high[15:1]) && (skipped_high[0] || skipped_carry);
+  assign skipped_stop = skipped_sum[16] && skipped_high_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -298,10 +318,10 @@ module top_sequencer (
         skipped_increment <= skipped_popped[0] + skipped_popped[1] + skipped_popped[2] + skipped_popped[3];
       end
       if (skipped_increment != 10'd0) begin
-        skipped_low <= skipped_sum[15:0];
+        skipped_low <= skipped_stop ? 16'hFFFF : skipped_sum[15:0];
       end
       skipped_moved <= skipped_increment != 10'd0;
-      skipped_carry <= skipped_sum[16];
+      skipped_carry <= skipped_sum[16] && !skipped_high_full;
       if (skipped_moved) begin
         skipped_low_shown <= skipped_low;
       end

@@ -102,6 +102,16 @@ module top_step_queue (
   logic [2:0][15:0] counter_low;
   logic [2:0][15:0] counter_high;
   logic [2:0]       counter_low_full;
+  logic [2:0]       counter_saturated;
+  logic [2:0]       counting;
+
+  // each counter saturates at 0xFFFFFFFF, so that a count read after hours of scanning is never a small
+  // number that hides a fault: an event is counted only while some bit is 0, which the lower half's full
+  // flag and the upper half's bits tell without a 32-bit compare
+  for (genvar k = 0; k < 3; k++) begin : g_saturated
+    assign counter_saturated[k] = counter_low_full[k] && (&counter_high[k]);
+  end
+  assign counting = counted & ~counter_saturated;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,13 +122,13 @@ module top_step_queue (
     end else begin
       counted <= {lost, blocked, start_accept};
       for (int k = 0; k < 3; k++) begin
-        if (counted[k]) begin
+        if (counting[k]) begin
           counter_low[k] <= counter_low[k] + 16'd1;
         end
-        if (counted[k] && counter_low_full[k]) begin
+        if (counting[k] && counter_low_full[k]) begin
           counter_high[k] <= counter_high[k] + 16'd1;
         end
-        counter_low_full[k] <= counted[k] ? (counter_low[k] == 16'hFFFE) : (counter_low[k] == 16'hFFFF);
+        counter_low_full[k] <= counting[k] ? (counter_low[k] == 16'hFFFE) : (counter_low[k] == 16'hFFFF);
       end
     end
   end
