@@ -297,11 +297,13 @@ cycle.
 
 ``count_traces`` and ``count_dropped`` count an event only while the count is
 below 0xFFFFFFFF, as the counters of the step queue do. ``count_overruns`` and
-``count_skipped`` saturate where their sum would pass 0xFFFFFFFF: the upper
-half is full, or becomes full with the carry still on its way to it, when the
-lower half carries again. The lower half then loads 0xFFFF in place of the sum,
-and no carry is passed on, so the upper half never wraps and the count reads
-0xFFFFFFFF from then on. The trace number in the header is ``count_traces``
+``count_skipped`` saturate where their sum would pass 0xFFFFFFFF, which is when
+the lower half carries while the upper half is full, or will be full once the
+carry on its way to it is added. No carry is then passed on, so the upper half
+never wraps, and a saturation flag is set that shows the lower half's copy as
+0xFFFF from then on. The count reads 0xFFFFFFFF from the third cycle after the
+status word that passed it, the same cycle in which that word would have shown.
+The lower half goes on summing unseen. The trace number in the header is ``count_traces``
 modulo 2^16, so it stays at 0xFFFF once ``count_traces`` has saturated, after
 2^32 traces. Revision 0x01 (release 1.1) wrapped all four.
 

@@ -244,13 +244,16 @@ module top_sequencer (
   logic [16:0] overruns_sum;
   logic        overruns_high_full;
   logic        overruns_stop;
+  logic        overruns_saturated;
 
   assign status_popped = (discard | status_take) & word_status;
   assign overrun_popped = status_popped & word_overrun;
   assign overruns_sum = {1'b0, overruns_low} + {14'd0, overrun_increment};
   // the count saturates at 0xFFFFFFFF where the sum would pass it: the upper half is full, or will be
-  // once the carry in flight is added, when the lower half carries again; the lower half then stays at
-  // 0xFFFF and no carry is passed on, so the upper half never wraps
+  // once the carry in flight is added, when the lower half carries again. No carry is then passed on, so
+  // the upper half never wraps, and a flag set from then on shows the lower half as 0xFFFF. The flag is
+  // set from the carry and the lower half is forced on its copy, off the adder's path, which has no
+  // time to spare
   assign overruns_high_full = (&overruns_high[15:1]) && (overruns_high[0] || overruns_carry);
   assign overruns_stop = overruns_sum[16] && overruns_high_full;
 
@@ -259,6 +262,7 @@ module top_sequencer (
       overrun_increment <= 3'd0;
       overruns_low <= 16'd0;
       overruns_low_shown <= 16'd0;
+      overruns_saturated <= 1'b0;
       overruns_moved <= 1'b0;
       overruns_carry <= 1'b0;
       overruns_high <= 16'd0;
@@ -268,12 +272,15 @@ module top_sequencer (
                            + 3'(overrun_popped[2]) + 3'(overrun_popped[3]);
       end
       if (overrun_increment != 3'd0) begin
-        overruns_low <= overruns_stop ? 16'hFFFF : overruns_sum[15:0];
+        overruns_low <= overruns_sum[15:0];
       end
       overruns_moved <= overrun_increment != 3'd0;
       overruns_carry <= overruns_sum[16] && !overruns_high_full;
+      if (overruns_stop) begin
+        overruns_saturated <= 1'b1;
+      end
       if (overruns_moved) begin
-        overruns_low_shown <= overruns_low;
+        overruns_low_shown <= overruns_low | {16{overruns_saturated}};
       end
       if (overruns_carry) begin
         overruns_high <= overruns_high + 16'd1;
@@ -294,6 +301,7 @@ module top_sequencer (
   logic [16:0] skipped_sum;
   logic        skipped_high_full;
   logic        skipped_stop;
+  logic        skipped_saturated;
   logic [9:0]  skipped_popped [4];
 
   for (genvar k = 0; k < 4; k++) begin : g_skipped
@@ -310,6 +318,7 @@ module top_sequencer (
       skipped_increment <= 10'd0;
       skipped_low <= 16'd0;
       skipped_low_shown <= 16'd0;
+      skipped_saturated <= 1'b0;
       skipped_moved <= 1'b0;
       skipped_carry <= 1'b0;
       skipped_high <= 16'd0;
@@ -318,12 +327,15 @@ module top_sequencer (
         skipped_increment <= skipped_popped[0] + skipped_popped[1] + skipped_popped[2] + skipped_popped[3];
       end
       if (skipped_increment != 10'd0) begin
-        skipped_low <= skipped_stop ? 16'hFFFF : skipped_sum[15:0];
+        skipped_low <= skipped_sum[15:0];
       end
       skipped_moved <= skipped_increment != 10'd0;
       skipped_carry <= skipped_sum[16] && !skipped_high_full;
+      if (skipped_stop) begin
+        skipped_saturated <= 1'b1;
+      end
       if (skipped_moved) begin
-        skipped_low_shown <= skipped_low;
+        skipped_low_shown <= skipped_low | {16{skipped_saturated}};
       end
       if (skipped_carry) begin
         skipped_high <= skipped_high + 16'd1;
