@@ -9,7 +9,7 @@ RESET_STATES_BENCH := tb/reset_states_tb.sv
 RESET_STATES_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 RESET_STATES_SRAM_CORES := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-RESET_STATES_NETLISTS = $(call RESULTS,emi_lane)/6_final.v $(call RESULTS,emi_scan)/6_final.v
+RESET_STATES_NETLISTS = $(call RESULTS,emi_lane)/6_final.v $(call FINAL,emi_scan)/6_final.v
 RESET_STATES_DAMAGE := tests/cases/reset_states/receiver_count_unreset.sed
 RESET_STATES_DAMAGED := rtl/common/link_receiver.sv
 
