@@ -5,7 +5,7 @@ SIGNOFF_OUT_emi_scan ?= build/signoff/emi_scan
 BUS_TABLE := build/bus_table
 BUS_CHECKS := build/checks
 BUS_REPORT := $(BUS_CHECKS)/bus_table.rpt
-BUS_ODB = $(call RESULTS,emi_scan)/6_final.odb
+BUS_ODB = $(call FINAL,emi_scan)/6_final.odb
 BUS_LANE_ODB = $(call RESULTS,emi_lane)/6_final.odb
 BUS_CORNER_slow := slow_1p08V_125C
 BUS_CORNER_fast := fast_1p32V_m40C
@@ -16,7 +16,7 @@ BUS_SOURCES := scripts/bus_table.tcl scripts/bus_table.py constraints/emi_scan_f
 # sign-off's parasitics where both corners are there, else the flow's own extraction
 BUS_SIGNOFF_SPEF = $(SIGNOFF_OUT_emi_scan)/parasitics/$(BUS_CORNER_$(1)).spef
 BUS_PARASITICS = $(if $(and $(wildcard $(call BUS_SIGNOFF_SPEF,slow)),$(wildcard $(call BUS_SIGNOFF_SPEF,fast))),signoff,flow)
-BUS_SPEF = $(if $(filter signoff,$(BUS_PARASITICS)),$(call BUS_SIGNOFF_SPEF,$(1)),$(call RESULTS,emi_scan)/6_final.spef)
+BUS_SPEF = $(if $(filter signoff,$(BUS_PARASITICS)),$(call BUS_SIGNOFF_SPEF,$(1)),$(call FINAL,emi_scan)/6_final.spef)
 
 # the routed databases are read as make final left them, and never rebuilt from here; a session that
 # stops puts its FAIL line, or one of its own, in the report named by $(1)

@@ -17,7 +17,7 @@ FLAT_SCRIPTS := scripts/flat_load.tcl scripts/flat_timing.tcl scripts/clock_doma
 
 # the flow's netlists leave out the antenna diodes; sign-off's own export of a layout keeps them
 FLAT_NETLIST_emi_lane ?= $(call RESULTS,emi_lane)/6_final.v
-FLAT_NETLIST_emi_scan ?= $(call RESULTS,emi_scan)/6_final.v
+FLAT_NETLIST_emi_scan ?= $(call FINAL,emi_scan)/6_final.v
 
 # $(1) mode, $(2) corner
 flat_env = MODE=$(1) CORNER=$(2) LIBS="$(FLAT_LIBS_$(2))" \

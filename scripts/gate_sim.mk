@@ -3,7 +3,7 @@ GATE_SIM := build/gate_sim
 GATE_CHECKS := build/checks
 VERILATOR ?= verilator
 GATE_NETLIST_emi_lane ?= $(call RESULTS,emi_lane)/6_final.v
-GATE_NETLIST_emi_scan ?= $(call RESULTS,emi_scan)/6_final.v
+GATE_NETLIST_emi_scan ?= $(call FINAL,emi_scan)/6_final.v
 GATE_NETLISTS_emi_lane = $(GATE_NETLIST_emi_lane)
 GATE_NETLISTS_emi_scan = $(GATE_NETLIST_emi_scan) $(GATE_NETLIST_emi_lane)
 

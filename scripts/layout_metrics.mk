@@ -14,7 +14,7 @@ UTILIZATION_TOLERANCE_PCT := 3
 
 # $(1) check, $(2) level, $(3) log, $(4) more of the environment
 define layout_metrics_run
-CHECK=$(1) LEVEL=$(2) ODB=$(call RESULTS,$(2))/6_final.odb SYNTH_RESULTS=$(BUILD)/$(2)/synth/results.txt \
+CHECK=$(1) LEVEL=$(2) ODB=$(call FINAL,$(2))/6_final.odb SYNTH_RESULTS=$(BUILD)/$(2)/synth/results.txt \
   HOLD_BUFFER_LIMIT_PCT=$(HOLD_BUFFER_LIMIT_PCT) UTILIZATION_TARGET_PCT=$(UTILIZATION_TARGET_PCT) \
   UTILIZATION_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) $(4) $(PNR) -exit scripts/layout_metrics.tcl > $(3) 2>&1
 endef
@@ -34,7 +34,7 @@ define layout_metrics_levels
 	exit $$status
 endef
 
-LAYOUT_METRICS_INPUTS = $(call RESULTS,emi_lane)/6_final.odb $(call RESULTS,emi_scan)/6_final.odb scripts/layout_metrics.tcl
+LAYOUT_METRICS_INPUTS = $(call RESULTS,emi_lane)/6_final.odb $(call FINAL,emi_scan)/6_final.odb scripts/layout_metrics.tcl
 
 .PHONY: check-hold_buffers check-hold_buffers-bad check-utilization check-utilization-bad check-ir_drop_sum \
   check-ir_drop_sum-bad

@@ -11,7 +11,7 @@ FLAT_LIBS_typ = $(KIT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 # abstract
 # the top's ring lies inside the die, so no obstruction reaches past the outline and the cut at the pins
 # finds nothing; it runs all the same, as for the lane
-$(TOP_VIEWS)/emi_scan.lef: $(call RESULTS,emi_scan)/6_final.odb flow/write_top_views.tcl scripts/clip_obstructions.py
+$(TOP_VIEWS)/emi_scan.lef: $(call FINAL,emi_scan)/6_final.odb flow/write_top_views.tcl scripts/clip_obstructions.py
 	@mkdir -p $(@D)
 	ODB=$< LEF=$@ $(PNR) -exit flow/write_top_views.tcl > $(@D)/emi_scan_lef.log 2>&1 || { tail $(@D)/emi_scan_lef.log; exit 1; }
 	python3 scripts/clip_obstructions.py $@ $(LANE_SIGNAL_LAYERS)
