@@ -386,7 +386,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call image_rule,$(level))))
 
 .PHONY: images
-images: doc/images/emi_lane.png doc/images/emi_scan.png
+images: doc/images/emi_lane.png doc/images/emi_scan.png doc/images/emi_scan_metal_eco.png
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))

@@ -12,7 +12,7 @@ def = "build/flow/emi_scan/orfs/results/ihp-sg13g2/emi_scan/metal_eco/6_final.de
 gds = "build/flow/emi_scan/orfs/results/ihp-sg13g2/emi_scan/metal_eco/6_final.gds"
 
 [frozen]
-start = "build/flow/emi_scan/orfs/results/ihp-sg13g2/emi_scan/base/6_final.odb"
+start = "build/flow/emi_scan/orfs/results/ihp-sg13g2/emi_scan/base/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "release 1.2 changes the counters and the revision in metal alone: every cell, fill cell and pin of release 1.1's routed top stays where it was"
 
