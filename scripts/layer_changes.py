@@ -75,11 +75,27 @@ def main():
               f"{regions[1].area() * layout_b.dbu ** 2:>14.1f} {area:>12.3f}"
               + ("  CHANGED" if not difference.is_empty() else ""))
 
+    # placed cells that differ, and the layers that they draw on (the router's vias are placed cells)
     cells_a = placements(layout_a, top_a)
     cells_b = placements(layout_b, top_b)
-    moved = len(cells_a ^ cells_b)
-    print(f"cell placements: {len(cells_a)} before, {len(cells_b)} after, {moved} differ")
-    print(f"RESULT {changed} layers changed, {moved} placements changed")
+    differ = {}
+    via_layers = {}
+    for layout, found in ((layout_a, cells_a - cells_b), (layout_b, cells_b - cells_a)):
+        for cell_name, _ in found:
+            differ[cell_name] = differ.get(cell_name, 0) + 1
+            cell = layout.cell(cell_name)
+            for index in layout.layer_indexes():
+                if not cell.bbox_per_layer(index).empty():
+                    info = layout.get_info(index)
+                    key = (info.layer, info.datatype)
+                    via_layers[key] = via_layers.get(key, 0) + 1
+    print(f"cell placements: {len(cells_a)} before, {len(cells_b)} after, {sum(differ.values())} differ")
+    for cell_name in sorted(differ):
+        print(f"  {cell_name:<40} {differ[cell_name]:>6}")
+    for key in sorted(via_layers):
+        print(f"{names.get(key, ''):<20} {f'{key[0]}/{key[1]}':>7}  {via_layers[key]} placed cells differ  CHANGED")
+    print(f"RESULT {changed} layers changed in the top cell's shapes, {len(via_layers)} through placed cells, "
+          f"{sum(differ.values())} placements changed")
 
 
 if __name__ == "__main__":

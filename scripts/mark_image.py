@@ -37,7 +37,7 @@ def main():
             frame(picture, x0 - args.grow, y0 - args.grow, x1 + args.grow, y1 + args.grow)
             count += 1
     picture.write_png(args.image)
-    print(f"{count} spare clusters marked in {args.image}")
+    print(f"{count} boxes marked in {args.image}")
 
 
 if __name__ == "__main__":

@@ -31,10 +31,10 @@ foreach name $used {
   lappend boxes [$inst getBBox]
 }
 set margin [expr {40 * $dbu}]
-set x0 [expr {min([join [lmap box $boxes {$box xMin}] ,]) - $margin}]
-set y0 [expr {min([join [lmap box $boxes {$box yMin}] ,]) - $margin}]
-set x1 [expr {max([join [lmap box $boxes {$box xMax}] ,]) + $margin}]
-set y1 [expr {max([join [lmap box $boxes {$box yMax}] ,]) + $margin}]
+set x0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}]
+set y0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}]
+set x1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}]
+set y1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]
 set resolution [expr {double($x1 - $x0) / $dbu / $::env(WIDTH)}]
 set scale [expr {1.0 / $dbu / $resolution}]
 
@@ -46,9 +46,17 @@ foreach name $used box $boxes {
 }
 close $marks
 
+# the nets that the change routed again, highlighted over the cells
+set nets [open $::env(NETS)]
+while {[gets $nets name] >= 0} {
+  select -type Net -name $name -highlight 0
+}
+close $nets
+
 save_image -resolution $resolution \
   -area [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]] \
   -display_option {Instances/Physical/Fill\ cell false} \
+  -display_option {Nets/Signal false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Tracks/Pref false} \

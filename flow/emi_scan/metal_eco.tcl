@@ -274,13 +274,16 @@ close $report
 
 # routing again of every net whose pins changed
 set nets {}
+set listing [open $::env(ECO_REPORT_DIR)/nets.txt w]
 foreach net [lsort -unique $touched] {
   lappend nets $net
+  puts $listing [$net getName]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+close $listing
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_REPORT_DIR)/metal_eco_drc.rpt -verbose 0
 set violations [check_antennas]
