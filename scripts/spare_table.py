@@ -24,10 +24,10 @@ def read(path):
         for line in rows:
             kind, *fields = line.split()
             if kind == "TYPE":
-                types[fields[0]] = int(fields[1])
+                types[fields[0]] = (int(fields[1]), int(fields[2]))
             elif kind == "CLUSTER":
-                name, x0, y0, x1, y1, count = fields
-                clusters.append((name, float(x0), float(y0), float(x1), float(y1), int(count)))
+                name, x0, y0, x1, y1, count, used = fields
+                clusters.append((name, float(x0), float(y0), float(x1), float(y1), int(count), int(used)))
             else:
                 raise SystemExit(f"unknown row in {path}: {line.strip()}")
     if not clusters:
@@ -49,13 +49,16 @@ def main():
     for name, path in args.level:
         types, clusters = read(path)
         lines += [f"``{name}``", "-" * (len(name) + 4), ""]
-        total = sum(types.values())
-        lines.append(f"{len(clusters)} clusters, {total} cells with their tie cells.")
+        total = sum(count for count, used in types.values())
+        in_use = sum(used for count, used in types.values())
+        lines.append(f"{len(clusters)} clusters, {total} cells with their tie cells, {in_use} spare gates and "
+                     "flip-flops in use by a metal change.")
         lines.append("")
-        table(lines, ("Cell", "Count"), [(f"``{master}``", count) for master, count in types.items()])
-        table(lines, ("Cluster", "x (um)", "y (um)", "Cells"),
-              [(f"``{cluster}``", f"{x0:.1f} to {x1:.1f}", f"{y0:.1f} to {y1:.1f}", count)
-               for cluster, x0, y0, x1, y1, count in clusters])
+        table(lines, ("Cell", "Count", "In use"), [(f"``{master}``", count, used)
+                                                  for master, (count, used) in types.items()])
+        table(lines, ("Cluster", "x (um)", "y (um)", "Cells", "In use"),
+              [(f"``{cluster}``", f"{x0:.1f} to {x1:.1f}", f"{y0:.1f} to {y1:.1f}", count, used)
+               for cluster, x0, y0, x1, y1, count, used in clusters])
     with open(args.output, "w") as output:
         output.write("\n".join(lines))
 

@@ -6,6 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 array set box {}
 array set cells {}
 array set types {}
+array set used {}
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} {
     continue
@@ -13,6 +14,22 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   incr types($master)
   incr cells($cluster)
+  if {![info exists used($master)]} {
+    set used($master) 0
+    set used($cluster) 0
+  }
+  if {![info exists used($cluster)]} {
+    set used($cluster) 0
+  }
+  # a spare gate or flip-flop is in use once its output drives a net with a load
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && ![string match *tie* $master]} {
+      incr used($master)
+      incr used($cluster)
+    }
+  }
   set bbox [$inst getBBox]
   if {[info exists box($cluster)]} {
     lassign $box($cluster) x0 y0 x1 y1
@@ -29,12 +46,12 @@ if {[array size box] == 0} {
 
 set out [open $::env(OUT) w]
 foreach master [lsort [array names types]] {
-  puts $out "TYPE $master $types($master)"
+  puts $out "TYPE $master $types($master) $used($master)"
 }
 foreach cluster [lsort [array names box]] {
   lassign $box($cluster) x0 y0 x1 y1
-  puts $out [format "CLUSTER %s %.1f %.1f %.1f %.1f %d" $cluster [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
-    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] $cells($cluster)]
+  puts $out [format "CLUSTER %s %.1f %.1f %.1f %.1f %d %d" $cluster [expr {double($x0) / $dbu}] \
+    [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] $cells($cluster) $used($cluster)]
 }
 close $out
 puts "PASS [array size box] spare clusters"

@@ -268,7 +268,8 @@ foreach bit $::patch_revision_bits {
   foreach iterm [list $high $low] {
     [$iterm getInst] setDoNotTouch 1
   }
-  puts $report "revision bit $bit: [expr {$high_net eq "NULL" ? "open" : [$high_net getName]}] moves to its other tie"
+  set names [lmap net [list $high_net $low_net] {expr {$net eq "NULL" ? "open" : [$net getName]}}]
+  puts $report "revision bit $bit: the high tie's net [lindex $names 0] and the low tie's net [lindex $names 1] swapped"
 }
 close $report
 
