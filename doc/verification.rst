@@ -786,6 +786,167 @@ No proof was made for lane 6, top 18 or top 23. Mutant 6 needs the whole front
 end, and 18 and 23 depend on the order of the configuration writes of a replay,
 which a module-level miter cannot assume without restating the register port.
 
+Counter saturation
+------------------
+
+From revision 0x02 the seven counters of the register map (``DWELLS``,
+``TRACES``, ``OVERRUNS``, ``DROPPED``, ``BLOCKED``, ``STEP_LOST`` and
+``SKIPPED``) saturate at 0xFFFFFFFF. The top-level testbench cannot reach that
+value within its 40 seconds, because a counter steps by at most one a cycle, or
+by 4 (``OVERRUNS``) and 1,020 (``SKIPPED``). The saturation is therefore checked
+on the two modules that hold the counters, ``top_step_queue`` (``DWELLS``,
+``BLOCKED``, ``STEP_LOST``) and ``top_sequencer`` (the other four), by a unit
+testbench that presets the counts near the top and by one proof for each
+counter.
+
+Unit testbench
+~~~~~~~~~~~~~~
+
+``tb/unit/counter_saturation_tb.sv`` instantiates both modules alone, drives
+their ports at the falling edge of a 7.5 ns clock and compares all seven counts
+with expected counts in every cycle. The expected counts come from the events at
+the ports as the specification defines them: accepted and blocked starts and
+lost step numbers from a model of the four-place step queue, traces from
+``copy_done``, dropped dwells from the first merge cycle of a dwell with no
+reading merged, and the overrun flags and dwells-skipped fields of the status
+words popped. An event enters the expected count in the second cycle after it,
+a status word in the third, and the count is capped at 0xFFFFFFFF.
+
+A preset forces a counter's registers for one clock edge to the state that a
+real count leaves: the lower and upper halves, the lower half's full flag, and
+for ``OVERRUNS`` and ``SKIPPED`` the lower half's copy and the carry. Every
+group of presets follows a core reset, because a sum that has passed the top
+keeps a saturation flag that only a reset clears. The run covers:
+
+* counting from reset with each kind of event;
+* the three step-queue counters from 2 to 5 below the top in random traffic,
+  each one saturated while the other two count through a carry of their lower
+  half, and all three from 1 below the top in dense traffic;
+* ``TRACES`` and ``DROPPED`` from 4 and 6 below the top over 40 dwells, and each
+  one saturated while the other counts through a carry;
+* ``OVERRUNS`` and ``SKIPPED`` with random status words near the top, sums that
+  land exactly on 0xFFFFFFFF and then take one more word, sums that pass it by
+  1 to 3 and by 200 to 1,019, and ``SKIPPED`` counting while ``OVERRUNS`` is
+  saturated;
+* ``SKIPPED`` from 0xFFFCFF00 at 1,020 a cycle through the carries at
+  0xFFFD0000, 0xFFFE0000 and 0xFFFF0000, each sum added while the previous
+  carry is still on its way to the upper half, and on to the top;
+* ``OVERRUNS`` from 0xFFFEFFFE at four a cycle through 0xFFFF0000, and on to the
+  top with up to four words a cycle, while ``SKIPPED`` is saturated;
+* a core reset with counters saturated, after which every count must read 0.
+
+The run fails on any count that differs from its expected count in any cycle,
+on a counter that never took an event while saturated, and on one that never
+counted while another counter of its module was saturated. It prints
+``BENCH PASS`` or ``BENCH FAIL``, stops at a watchdog of 200,000 cycles, and
+takes its stimulus from ``+seed=N``. A run is 23,500 cycles.
+
+Proofs
+~~~~~~
+
+``tests/proofs/counters.sv`` holds a harness for each module, and
+``tests/proofs/counters.py`` proves one counter with sby (smtbmc with Yices).
+The harness keeps a shadow count of the counter's events, capped at 0xFFFFFFFF
+and delayed as in the testbench, and asserts in every cycle that the count at
+the port equals it. The events are those at the ports, with two exceptions:
+``STEP_LOST`` takes its lost step numbers from the harness's own model of the
+step queue, and ``DROPPED`` takes the sequencer's drop condition, since a
+dropped dwell has no port of its own. The assumptions are:
+
+* The proof starts from any state in which the counter's registers agree with
+  the shadow: the full flag with the lower half and the registered event with
+  the harness's, and for the sums the increment, the moved flag and the lower
+  half with its carry with the shadow plus the increment of the cycle before,
+  or, once the saturation flag is set, a full upper half and no carry. Top
+  values are thus reached in the first cycles. These relations are also asserted
+  in every cycle, which keeps the induction one step deep.
+* The merge grants only readings that wait for it.
+* The sequencer's own assertion, that no accept arrives while its table of open
+  dwells is full, is taken as a rule of its inputs.
+* ``rst_n`` is free. An asynchronous reset acts from the cycle in which it is
+  asserted.
+
+A proof passes by k-induction at depth 4. On a bad input only the port's
+assertion is kept and must fail within eight cycles.
+
+Targets
+~~~~~~~
+
+``tools/counter_saturation.mk`` runs everything from the project root, with its
+output under ``COUNTER_BUILD`` and the modules taken from ``COUNTER_SOURCES``
+(``rtl/top``). The bad input is release 1.1's two modules, which wrap, taken
+from its commit into the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``counter-saturation``
+     - the testbench in Verilator and in the simulator at seeds 1 to 3, each
+       ending in ``BENCH PASS``, and the seven proofs, each passing
+   * - ``counter-saturation-bad``
+     - the same on release 1.1's modules: every run must end in
+       ``BENCH FAIL`` with each of the seven counts wrong in some cycle, and
+       every proof must fail
+
+The proofs alone are ``counter-proofs`` and ``counter-proofs-bad`` of
+``tests/proofs/proofs.mk``.
+
+Run counters-1
+~~~~~~~~~~~~~~
+
+Run counters-1 was made on the RTL in which ``OVERRUNS`` and ``SKIPPED`` hold
+the top through a saturation flag. The machine was shared, and each target took
+about 26 seconds, 16 of them to build the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision 0x02
+     - Release 1.1
+   * - testbench, Verilator, seeds 1 to 3
+     - ``BENCH PASS``, 0.09 to 0.12 s a run
+     - ``BENCH FAIL``, each count wrong in 313 to 20,158 cycles
+   * - testbench, simulator, seeds 1 to 3
+     - ``BENCH PASS``, 0.18 to 0.30 s a run
+     - ``BENCH FAIL``, the same counts wrong
+   * - proofs ``dwells``, ``blocked``, ``step_lost``, ``traces``, ``dropped``
+     - PASS, 0.8 to 1.3 s each
+     - FAIL at the count, in step 1
+   * - proofs ``overruns``, ``skipped``
+     - PASS, 1.0 and 1.3 s
+     - FAIL at the count, in step 2
+
+On release 1.1 each count reads 0 or a small number where 0xFFFFFFFF is
+expected, for example ``DWELLS reads 00000000, expected ffffffff``. The targets
+also pass on the first form of revision 0x02, in which the lower half of a sum
+loads 0xFFFF in place of the sum.
+
+Six changes to the saturation logic were tried by hand on the RTL of counters-1.
+A ``BLOCKED`` that wraps, a ``DROPPED`` that stops at 0xFFFF0000, an
+``OVERRUNS`` flag never set, an ``OVERRUNS`` carry passed on at the top and a
+``SKIPPED`` copy not forced to 0xFFFF each fail the testbench on their counter
+alone and the proof of that counter alone. The sixth, the full test of the
+upper half without the carry on its way to it (``skipped_high_full``), passes
+both. It cannot change a count: the lower half carries at most once in two
+cycles, since an increment is at most 1,020, so it never carries while a carry
+is on its way. With that change the proof of ``skipped`` still passes, which
+shows that the count is unchanged from every start state above. The testbench
+and the proofs name the counters' registers, so they run on the RTL only, and
+were not run on a netlist.
+
+Sign-off's source checks on the top with revision 0x02 pass. The top-level
+testbench's runs reach 98.9% of the RTL's lines (1,691 of 1,709) and 97.5% of
+its branches (788 of 808). Among the branches not reached are the setting of
+both saturation flags and the step of each upper half, because no count of the
+runs comes near 65,536. The mutant check catches 27 of 30 over all modules (one replaced as
+equivalent) and 20 of 20 in control logic (two replaced), with the survivors 17,
+18 and 23 of release 1.1. No mutant was drawn in the saturation logic itself.
+The two drawn nearest to it, the load of the ``OVERRUNS`` lower half and of its
+copy, are caught by ``host_stall``.
+
 Checks on the layouts
 ---------------------
 
