@@ -526,6 +526,52 @@ kept through synthesis and layout. A metal change that moves a bit's wire to
 the other tie of its pair changes the revision that software reads, without
 new base layers.
 
+Release 1.2 is such a change. The top's counters saturate and ``ID[7:0]``
+reads 0x02, on the base layers of release 1.1 (record ``runs/metal-eco-1.rst``).
+``flow/emi_scan/metal_patch.tcl`` lists the patch gate by gate, and
+``flow/emi_scan/metal_eco.tcl`` takes each gate from the nearest free spare of
+its cell in release 1.1's routed top, swaps the nets of the revision ties of
+bits 0 and 1, and routes again only the nets whose pins changed. It used 99
+spares in 19 of the top's 28 clusters, and none of the lanes'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Used
+     - In the pool
+   * - ``sg13g2_or2_1``
+     - 36
+     - 56
+   * - ``sg13g2_nand4_1``
+     - 28
+     - 56
+   * - ``sg13g2_and2_1``
+     - 9
+     - 56
+   * - ``sg13g2_buf_1``
+     - 8
+     - 28
+   * - ``sg13g2_nand2_1``
+     - 7
+     - 56
+   * - ``sg13g2_nor4_1``
+     - 7
+     - 28
+   * - ``sg13g2_inv_1``
+     - 2
+     - 56
+   * - ``sg13g2_dfrbpq_1``
+     - 2
+     - 28
+
+The masks that change are Metal1 to Metal5 and Via1 to Via4, with the metal
+fill of Metal2 to Metal5. Metal1 changes only where a new Via1 lands on a cell
+pin. Every layer below Metal1 (wells, implants, Activ, GatPoly and Cont), the
+Activ and GatPoly fill, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of
+release 1.1, and so are the lanes' layouts whole. ``make metal-eco-record``
+compares the two GDS files layer by layer and lists this.
+
 Hand-off views
 --------------
 

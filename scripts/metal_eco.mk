@@ -5,7 +5,7 @@ METAL_ECO_RECORD := $(BUILD)/emi_scan/metal_eco
 
 doc/images/emi_scan_metal_eco.png: $(FINAL_emi_scan)/6_final.def scripts/patch_image.tcl scripts/mark_image.py
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen LEFS="$(LEVEL_LEFS_emi_scan)" DEF=$< IMAGE=$@ WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEVEL_LEFS_emi_scan)" DEF=$< IMAGE=$@ WIDTH=700 \
 	  PATCH=$(METAL_ECO_RECORD)/patch.txt MARKS=$(METAL_ECO_RECORD)/patch_marks.txt NETS=$(METAL_ECO_RECORD)/nets.txt \
 	  $(OPENROAD) -gui -no_splash -exit scripts/patch_image.tcl > $(METAL_ECO_RECORD)/image.log 2>&1 \
 	  || { tail $(METAL_ECO_RECORD)/image.log; exit 1; }

@@ -46,6 +46,36 @@ proc register_net {reference} {
   }
   return $net
 }
+# a flip-flop's reset comes from the nearest reset net of the named register's module that has a load
+# to spare, since the library allows eight
+proc reset_net {reference inst} {
+  set name [lindex [split $reference :] 1]
+  set module [string range $name 0 [expr {[string last . $name] - 1}]]
+  set reset [[[register $name] findITerm RESET_B] getNet]
+  lassign [center $inst] x y
+  set best ""
+  set best_distance 0
+  foreach register [array names ::registers $module.*] {
+    set net [[$::registers($register) findITerm RESET_B] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne [$reset getSigType]} {
+      continue
+    }
+    set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+    if {$loads >= 8} {
+      continue
+    }
+    lassign [center $::registers($register)] rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 987 "patch: no reset net with a free load near [$inst getName]"
+  }
+  return $best
+}
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -208,7 +238,9 @@ foreach gate $::patch_gates {
   lassign $gate name cell inputs output
   set inst $gate_inst($name)
   foreach {pin reference} $inputs {
-    if {[string match ?:* $reference]} {
+    if {[string match R:* $reference]} {
+      set net [reset_net $reference $inst]
+    } elseif {[string match ?:* $reference]} {
       set net $found($reference)
     } elseif {$reference eq "high"} {
       set net [$block findNet "spare_[lindex [split [$inst getName] _] 1]_high"]
