@@ -56,3 +56,7 @@ decks-2,2026-12-21,both,a7c0778,the kit's whole deck with fill,,,,,"lane 1 (TM2.
 decks-3,2026-12-21,emi_scan,15a9d5d,the kit's whole deck with fill,,,,,0,,,"make decks' top run on the layout of release-1.1 (its clean build, GDS digest equal to the release's): main, extra and density rules passed with no marker; Activ 36.53%, GatPoly 21.71%, TopMetal2 27.62%; 2,403 s"
 release-1.1,2026-12-21,both,15a9d5d,make signoff from a clean checkout,0.576,0.00,0.126,,0,352233,16864,"release 1.1: lane SIGNOFF PASS and top SIGNOFF PASS with --release, spare cells and revision ties, fill with Activ at the top; every own check passed, fill-timing (setup with fill lane +0.349, top +0.974, flat +0.487 ns) and gate-sdf (14 runs) among them; views within 4.2 ps; 279.7 mW; exit status 0 in 5,981 s with 14 sign-off jobs"
 signoff-top-9,2026-12-21,emi_scan,b952b18,sign-off,0.987,0.00,0.149,,0,352233,16864,"SIGNOFF PASS with --record on the top of a clean build (the release-1.1 top), with signoff-lane-8's passing run on the same lane GDS; 279.7 mW"
+counters-1,2026-12-21,emi_scan,3bd25b9,unit bench and proofs,,,,,,,,"counter saturation: unit bench (Verilator and the simulator, seeds 1 to 3) and seven k-induction proofs passed on revision 0x02 and failed on release 1.1's modules; make counter-saturation counter-saturation-bad 52 s"
+metal-eco-1,2026-12-21,emi_scan,0fef6cd,metal change on release 1.1's routed top,1.02,0.00,,0,0,352233,16864,"flow variant metal_eco: 99 spares (36 or2, 28 nand4, 9 and2, 8 buf, 7 nand2, 7 nor4, 2 inv, 2 dfrbpq) in 19 clusters and the revision ties of bits 0 and 1; 320 nets routed again, no router violation, no antenna; slack is the flow's final report (release 1.1's +1.02 ns); first mappings -0.32 and -0.53 ns on skipped_low"
+signoff-lane-9,2026-12-21,emi_lane,0fef6cd,sign-off,0.576,0.00,0.140,,0,1006524,59277,"SIGNOFF PASS with --release on the lane rebuilt from committed files on a new machine; every figure equal to signoff-lane-8's; 65.58 mW"
+signoff-top-10,2026-12-21,emi_scan,0fef6cd,sign-off,0.961,0.00,0.149,,0,352233,16864,"SIGNOFF PASS with --record on the patched top (release 1.2's layout) with signoff-lane-9's passing run; frozen: base layers, pins, pin order and outline unchanged against release 1.1's top, 346 nets rerouted; equiv against the synthesis of the current RTL; 279.71 mW. An earlier run on the first reset hookup failed electrical on one net of nine loads"

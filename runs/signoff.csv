@@ -20,11 +20,11 @@ emi_scan,core_area_um2,9.14953e+06
 emi_scan,die_area_um2,9.53925e+06
 emi_scan,excepted_endpoints,392
 emi_scan,exceptions,23
-emi_scan,hold_slack_ns,0.14867
+emi_scan,hold_slack_ns,0.148933
 emi_scan,max_delays_ns,7.5
 emi_scan,period_ns,7.5
-emi_scan,power_mw,279.669
-emi_scan,setup_slack_ns,0.986534
-emi_scan,synth_cells,10122
-emi_scan,timed_endpoints,18266
-emi_scan,wire_length_um,1.55188e+06
+emi_scan,power_mw,279.71
+emi_scan,setup_slack_ns,0.961387
+emi_scan,synth_cells,10270
+emi_scan,timed_endpoints,18272
+emi_scan,wire_length_um,1.62279e+06
