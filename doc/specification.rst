@@ -352,6 +352,9 @@ output:
      - 90
      - crossing
 
+Revision 0x02 adds two more one-bit flags without a gate, the saturation flags
+of ``OVERRUNS`` and ``SKIPPED``, each a spare flip-flop in the layout.
+
 Which counters synthesis builds whole, with one gate for the word, and which
 bit by bit depends on the rest of the netlist: in run synth-4 the lower halves
 of ``TRACES``, ``DROPPED``, ``OVERRUNS`` and ``SKIPPED`` and the upper halves of

@@ -465,8 +465,10 @@ Results
 
 Every run passes on the RTL in Verilator 5.046, and so does each run at seeds 2
 to 5. The sign-off command's bench and coverage checks pass with the ten runs
-listed above (run mutants-2), and the runs reach 99.2% of the RTL's lines (1,688
-of 1,702) and 97.8% of its branches (784 of 802). The lane's RTL alone is
+listed above. On the RTL of revision 0x02 the runs reach 98.9% of the RTL's
+lines (1,691 of 1,709) and 97.5% of its branches (788 of 808), and on that of
+release 1.1 they reached 99.2% and 97.8% (run mutants-2); the saturation
+branches that no run reaches are listed in `Counter saturation`_. The lane's RTL alone is
 reached to 99.6% of its lines (1,085 of 1,089) and 97.5% of its branches (468 of
 480).
 
