@@ -146,6 +146,49 @@ Metal5 and Via1 to Via4.
 The picture shows the part of the top's column that the change touched, with
 the rerouted nets highlighted and the used spares boxed.
 
+Before and after
+----------------
+
+Sign-off of the patched top (signoff-top-10, SIGNOFF PASS with ``--record``,
+on signoff-lane-9's passing lane run) against release 1.1's top
+(signoff-top-9). The ``frozen`` check found no cell added, removed, resized or
+moved, and the pins, pin order and outline unchanged. ``equiv`` proved the
+patched netlist equal to the synthesis of the new RTL, ``rtl`` matched it to
+the RTL, and ``gatesim`` ran the top-level testbench on it with ``ID`` read as
+0x454D5302.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.1 (signoff-top-9)
+     - patched (signoff-top-10)
+   * - setup at slow
+     - +0.987 ns
+     - +0.961 ns
+   * - hold
+     - +0.149 ns
+     - +0.149 ns
+   * - setup at slow with fill (``make fill-timing``)
+     - +0.974 ns
+     - +0.714 ns
+   * - power with the lanes, workload at typical
+     - 279.67 mW
+     - 279.71 mW
+   * - routed wire
+     - 1,551,880 um
+     - 1,622,790 um
+   * - timed endpoints
+     - 18,266
+     - 18,272
+
+The top's worst setup path is now the set of the ``SKIPPED`` saturation flag,
+from the lower half through the adder's carry to the spare flip-flop in
+cluster 10, with +0.961 ns, and +0.714 ns with the fill in the extraction,
+whose long new wires lose more to it than release 1.1's paths did. The wire
+added is 70,900 um, about 4.6%, mostly the 16-bit fan-ins of the all-ones
+detects to clusters up to 560 um away.
+
 Not run
 -------
 

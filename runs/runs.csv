@@ -60,3 +60,4 @@ counters-1,2026-12-21,emi_scan,3bd25b9,unit bench and proofs,,,,,,,,"counter sat
 metal-eco-1,2026-12-21,emi_scan,0fef6cd,metal change on release 1.1's routed top,1.02,0.00,,0,0,352233,16864,"flow variant metal_eco: 99 spares (36 or2, 28 nand4, 9 and2, 8 buf, 7 nand2, 7 nor4, 2 inv, 2 dfrbpq) in 19 clusters and the revision ties of bits 0 and 1; 320 nets routed again, no router violation, no antenna; slack is the flow's final report (release 1.1's +1.02 ns); first mappings -0.32 and -0.53 ns on skipped_low"
 signoff-lane-9,2026-12-21,emi_lane,0fef6cd,sign-off,0.576,0.00,0.140,,0,1006524,59277,"SIGNOFF PASS with --release on the lane rebuilt from committed files on a new machine; every figure equal to signoff-lane-8's; 65.58 mW"
 signoff-top-10,2026-12-21,emi_scan,0fef6cd,sign-off,0.961,0.00,0.149,,0,352233,16864,"SIGNOFF PASS with --record on the patched top (release 1.2's layout) with signoff-lane-9's passing run; frozen: base layers, pins, pin order and outline unchanged against release 1.1's top, 346 nets rerouted; equiv against the synthesis of the current RTL; 279.71 mW. An earlier run on the first reset hookup failed electrical on one net of nine loads"
+decks-4,2026-12-21,emi_scan,449edbd,the kit's whole deck with fill,,,,,0,,,"make decks' top run on the patched top of release 1.2's layout (the same GDS as the release build): main, extra and density rules passed with no marker; 3,432 s beside other runs"
