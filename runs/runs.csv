@@ -61,3 +61,4 @@ metal-eco-1,2026-12-21,emi_scan,0fef6cd,metal change on release 1.1's routed top
 signoff-lane-9,2026-12-21,emi_lane,0fef6cd,sign-off,0.576,0.00,0.140,,0,1006524,59277,"SIGNOFF PASS with --release on the lane rebuilt from committed files on a new machine; every figure equal to signoff-lane-8's; 65.58 mW"
 signoff-top-10,2026-12-21,emi_scan,0fef6cd,sign-off,0.961,0.00,0.149,,0,352233,16864,"SIGNOFF PASS with --record on the patched top (release 1.2's layout) with signoff-lane-9's passing run; frozen: base layers, pins, pin order and outline unchanged against release 1.1's top, 346 nets rerouted; equiv against the synthesis of the current RTL; 279.71 mW. An earlier run on the first reset hookup failed electrical on one net of nine loads"
 decks-4,2026-12-21,emi_scan,449edbd,the kit's whole deck with fill,,,,,0,,,"make decks' top run on the patched top of release 1.2's layout (the same GDS as the release build): main, extra and density rules passed with no marker; 3,432 s beside other runs"
+release-1.2,2026-12-21,both,449edbd,make signoff from a clean checkout,0.576,0.00,0.125,,0,352233,16864,"release 1.2: lane SIGNOFF PASS and top SIGNOFF PASS with --release, the top being release 1.1's base layers rebuilt from 15a9d5d with revision 0x02 in metal (frozen: 4 of 4); every own check passed, fill-timing (setup with fill lane +0.349, top +0.714, flat +0.487 ns) and gate-sdf (14 runs) among them; views within 4.2 ps; 279.7 mW; GDS of both levels byte-identical to the working build's; exit status 0 in 10,504 s with 10 sign-off jobs beside other runs"
