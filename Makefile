@@ -421,6 +421,16 @@ check-cases: $(call RESULTS,emi_scan)/3_place.def $(call RESULTS,emi_lane)/3_3_p
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(CASES)/floorplan.log 2>&1; test $$? -eq 1
 	grep "FAIL routing layers are Metal2 to TopMetal1" $(CASES)/floorplan.log
 	grep -c "leaves the top column" $(CASES)/floorplan.log
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_emi_scan) $(VIEW_LEFS_emi_scan)" DEF=$(call RESULTS,emi_scan)/3_place.def \
+	  BAD_DEF=$(CASES)/spare_in_use.def $(OPENROAD) -no_splash -exit tests/cases/check_floorplan/spare_in_use.tcl \
+	  > $(CASES)/spare_in_use_edit.log 2>&1 || { tail $(CASES)/spare_in_use_edit.log; exit 1; }
+	grep -E "^spare .* in use on .*, off its chain" $(CASES)/spare_in_use_edit.log
+	LEVEL=emi_scan DEF=$(CASES)/spare_in_use.def LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_emi_scan) $(VIEW_LEFS_emi_scan)" \
+	  SETTINGS="$(FLOORPLAN_SETTINGS_emi_scan)" SYNTH_AREA=$$(awk '$$1 == "area" {print $$2}' $(BUILD)/emi_scan/synth/results.txt) \
+	  LANE_SYNTH_AREA=$$(awk '$$1 == "area" {print $$2}' $(BUILD)/emi_lane/synth/results.txt) \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(CASES)/spare_in_use.log 2>&1; test $$? -eq 1
+	grep -E "^FAIL spare flop spare_.* is in use .* stands on no chain" $(CASES)/spare_in_use.log
+	grep -E "^FAIL 1 spare flops stand on no chain" $(CASES)/spare_in_use.log
 	ODB=$(call RESULTS,emi_lane)/3_3_place_gp.odb SDC=tests/cases/check_stage/bad_constraints.sdc PLATFORM_DIR=$(KIT_PLATFORM) \
 	  STAGE_KIND=global SLOW_LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS_emi_lane)" \
 	  FAST_LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST_LIBS_emi_lane)" \

@@ -1,7 +1,9 @@
 # spare cells
 # clusters of spare gates and flops for metal-only changes, spread over the placed logic; the gates' inputs
 # go to tie cells of their own cluster (eight pins a tie at most, the library's fanout limit), the gates and
-# ties are kept from every repair, and the flops hang on the clock and are left to the tree builder
+# ties are kept from every repair, and the flops hang on the clock and are left to the tree builder. The
+# flops are scan flops with D low and RESET_B high, each spliced into the nearest link of a chain on clk, so
+# that a flop taken into use by a metal change is still shifted.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,7 +14,7 @@ set spare_gates {
   nand2_1 nand2_1 nor2_1 nor2_1 and2_1 and2_1 or2_1 or2_1 xor2_1 xnor2_1 inv_1 inv_1 buf_1
   mux2_1 a21oi_1 o21ai_1 nand4_1 nand4_1 nor4_1 and4_1
 }
-set spare_flops {dfrbpq_1 sdfrbpq_1}
+set spare_flops {sdfrbpq_1 sdfrbpq_1}
 set cluster_size [expr {[llength $spare_gates] + [llength $spare_flops]}]
 set share $::env(SPARE_SHARE)
 
@@ -114,6 +116,9 @@ foreach site $chosen {
         continue
       }
       set pin [$mterm getName]
+      if {$pin in {SCD SCE}} {
+        continue
+      }
       if {$pin eq "CLK"} {
         $iterm connect $clock_net
       } elseif {$pin eq "RESET_B"} {
@@ -155,4 +160,181 @@ foreach site $chosen {
   incr cluster
 }
 global_connect
+
+# links of the chains on clk
+# each chain is followed back from its scan_out port; a link runs from a flop's output, through buffers and
+# inverters, to the next flop's SCD. The links to and from the ports stay as stitched, and so do links that
+# cross clocks or touch a synchronizer stage, whose order the stitching fixed.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*gcp* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return none
+}
+
+proc chain_source {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return {none {}}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      return [list flop $inst]
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      return [list other $inst]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {none {}}
+}
+
+# a first stage takes a constant or another clock's flop on D, a second stage takes a first stage
+proc first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 1
+    }
+    if {[string match sg13g2_sdf* $master] &&
+        [clock_root [$source findITerm CLK]] ne [clock_root [$inst findITerm CLK]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc synchronizer_stage {inst} {
+  if {[first_stage $inst]} {
+    return 1
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    set source [$driver getInst]
+    if {[$driver isOutputSignal] && [string match sg13g2_sdf* [[$source getMaster] getName]] && [first_stage $source]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set links {}
+set spliced {}
+foreach chain_set [split $::env(SCAN_CHAINS) ";"] {
+  lassign $chain_set root first_chain count
+  for {set chain $first_chain} {$chain < $first_chain + $count} {incr chain} {
+    dict set spliced $chain 0
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      utl::error FLW 972 "spare cells: scan_out\[$chain\] is not stitched"
+    }
+    lassign [chain_source [$bterm getNet]] kind next
+    for {set length 0} {$kind eq "flop" && $length < 1000000} {incr length} {
+      lassign [chain_source [[$next findITerm SCD] getNet]] kind previous
+      if {$kind ne "flop"} {
+        break
+      }
+      if {[clock_root [$previous findITerm CLK]] eq "clk" && [clock_root [$next findITerm CLK]] eq "clk"
+          && ![synchronizer_stage $previous] && ![synchronizer_stage $next]} {
+        lappend links [list $chain $previous $next {*}[center $previous] {*}[center $next]]
+      }
+      set next $previous
+    }
+  }
+}
+
+# splicing
+# each spare flop takes the free link that it lengthens least, from the link's last buffer to its own SCD
+# and from its Q to the next flop's SCD; SCE joins the scan enable of the link's first flop
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend spares $inst
+  }
+}
+if {[llength $links] < [llength $spares]} {
+  utl::error FLW 973 "spare cells: [llength $links] free links on clk for [llength $spares] spare flops"
+}
+foreach spare $spares {
+  lassign [center $spare] spare_x spare_y
+  set best -1
+  set best_length 0
+  set index 0
+  foreach link $links {
+    lassign $link chain previous next previous_x previous_y next_x next_y
+    set length [expr {abs($spare_x - $previous_x) + abs($spare_y - $previous_y) + abs($spare_x - $next_x) + abs($spare_y - $next_y)}]
+    if {$best < 0 || $length < $best_length} {
+      set best $index
+      set best_length $length
+    }
+    incr index
+  }
+  lassign [lindex $links $best] chain previous next
+  set links [lreplace $links $best $best]
+  set scan_in [$next findITerm SCD]
+  set link_net [$scan_in getNet]
+  $scan_in disconnect
+  set output_net [spare_net "[$spare getName]_scan"]
+  [$spare findITerm Q] connect $output_net
+  $scan_in connect $output_net
+  [$spare findITerm SCD] connect $link_net
+  set enable_net [[$previous findITerm SCE] getNet]
+  if {$enable_net eq "NULL"} {
+    utl::error FLW 975 "spare cells: [$previous getName] has no scan enable"
+  }
+  [$spare findITerm SCE] connect $enable_net
+  dict incr spliced $chain
+}
+utl::info FLW 974 "spare cells: spare flops spliced into the chains (chain:flops) [join [lmap {chain count} $spliced {string cat $chain : $count}]]"
 utl::info FLW 971 "spare cells: $clusters clusters of $cluster_size gates and flops for $logic_cells cells, $created cells with ties, pitch [format %.0f [expr {$pitch / $dbu}]] um"

@@ -336,7 +336,7 @@ if {$level eq "emi_lane"} {
 
 # scan chains
 # every flop is a scan flop on exactly one chain, which runs from its scan_in port to its scan_out port through
-# buffers and inverters only, and ends on no synchronizer's first stage
+# buffers and inverters only, and ends on no synchronizer's first stage; spare flops are no exception
 proc loads_through_buffers {net} {
   set found {}
   set queue [list $net]
@@ -426,35 +426,60 @@ proc first_stage {inst} {
   return 0
 }
 
-# spare flops wait for a metal change and stand on no chain
+# a pin driven by a tie cell
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# spare flops are scan flops on the chains like the others; a spare whose D or RESET_B no longer goes to a
+# tie cell was taken into use by a metal change and counts as a functional flop
 set scan_flops 0
 set plain_flops {}
-set spare_flops 0
+set spare_flops {}
+set used_spares {}
+set spare_scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match spare_* [$inst getName]]} {
-    if {[regexp {^sg13g2_s?df} $master]} {
-      incr spare_flops
+  if {[string match spare_* [$inst getName]] && [regexp {^sg13g2_s?df} $master]} {
+    if {[string match sg13g2_sdf* $master]} {
+      incr spare_scan_flops
     }
-  } elseif {[string match sg13g2_sdf* $master]} {
+    if {[tied [$inst findITerm D]] && [tied [$inst findITerm RESET_B]]} {
+      lappend spare_flops $inst
+    } else {
+      lappend used_spares $inst
+    }
+  }
+  if {[string match sg13g2_sdf* $master]} {
     incr scan_flops
-  } elseif {[regexp {^sg13g2_(dfrbp|dfrbpq|dllr|dlhq|dlhr)} $master]} {
+  } elseif {[regexp {^sg13g2_(dfrbp|dfrbpq|dllr|dlhq|dlhr)} $master] && ![string match spare_* [$inst getName]]} {
     lappend plain_flops [$inst getName]
   }
 }
 if {[llength $plain_flops] > 0} {
   fault "[llength $plain_flops] flops are no scan flops, such as [lrange $plain_flops 0 4]"
 } else {
-  pass "all $scan_flops flops are scan flops, beside $spare_flops spare flops"
+  pass "all [expr {$scan_flops - $spare_scan_flops}] flops are scan flops, beside [llength $spare_flops] spare flops and [llength $used_spares] spares in use"
 }
 
 set chains [expr {$level eq "emi_lane" ? {0 1 2 3} : {16 17}}]
 set on_chain {}
 set lengths {}
+set spares_per_chain {}
 foreach chain $chains {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set net [$bterm getNet]
   set length 0
+  set spares 0
   set last ""
   set ended 0
   while {$net ne "NULL" && $length <= $scan_flops} {
@@ -478,10 +503,14 @@ foreach chain $chains {
     }
     dict set on_chain [$next getName] $chain
     incr length
+    if {[string match spare_* [$next getName]]} {
+      incr spares
+    }
     set last $next
     set net [[$next findITerm Q] getNet]
   }
   lappend lengths "$chain:$length"
+  lappend spares_per_chain "$chain:$spares"
   if {!$ended} {
     fault "chain $chain does not reach scan_out\[$chain\] after $length flops"
     continue
@@ -491,10 +520,54 @@ foreach chain $chains {
   }
 }
 puts "FIGURE chains $lengths"
+puts "FIGURE chain_spares $spares_per_chain"
 if {[dict size $on_chain] == $scan_flops} {
-  pass "chains [join $lengths {, }] hold all $scan_flops scan flops"
+  pass "chains [join $lengths {, }] hold all $scan_flops scan flops, spares [join $spares_per_chain {, }] among them"
 } else {
   fault "chains hold [dict size $on_chain] of $scan_flops scan flops"
+}
+
+# spares in use, each by name, then the spares still waiting
+set used_faults 0
+foreach inst $used_spares {
+  set master [[$inst getMaster] getName]
+  set inputs [lmap pin {D RESET_B Q} {
+    set net [[$inst findITerm $pin] getNet]
+    string cat $pin " " [expr {$net eq "NULL" ? "open" : [$net getName]}]
+  }]
+  puts "spare flop [$inst getName] in use: [join $inputs {, }]"
+  if {![string match sg13g2_sdf* $master]} {
+    fault "spare flop [$inst getName] is in use (D or RESET_B off its tie) and is no scan flop ($master)"
+    incr used_faults
+  }
+  if {![dict exists $on_chain [$inst getName]]} {
+    fault "spare flop [$inst getName] is in use (D or RESET_B off its tie) and stands on no chain"
+    incr used_faults
+  }
+}
+if {[llength $used_spares] > 0 && $used_faults == 0} {
+  pass "[llength $used_spares] spare flops in use are scan flops on the chains"
+}
+set off_chain {}
+set no_scan {}
+foreach inst $spare_flops {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend no_scan [$inst getName]
+  }
+  if {![dict exists $on_chain [$inst getName]]} {
+    lappend off_chain [$inst getName]
+  }
+}
+if {[llength $no_scan] > 0} {
+  fault "[llength $no_scan] spare flops are no scan flops, such as [lrange $no_scan 0 4]"
+}
+if {[llength $off_chain] > 0} {
+  fault "[llength $off_chain] spare flops stand on no chain, such as [lrange $off_chain 0 4]"
+}
+if {[llength $spare_flops] == 0} {
+  fault "the layout holds no spare flop"
+} elseif {[llength $no_scan] + [llength $off_chain] == 0} {
+  pass "[llength $spare_flops] spare flops are scan flops on the chains"
 }
 if {$level eq "emi_scan"} {
   # chains 0 to 15 pass straight to the lanes

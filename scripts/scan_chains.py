@@ -5,6 +5,7 @@ import re
 import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bdhoBDHO][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
+PLAIN_FLOP = re.compile(r"sg13g2_(dfrbp|dfrbpq|dllr|dlhq|dlhr)_")
 PORT = re.compile(r"\b(input|output|inout)\s+(?:wire\s+|logic\s+|reg\s+)?(?:\[[^\]]*\]\s*)?(\w+)")
 
 
@@ -200,7 +201,7 @@ class Design:
             module.on_chain = {}
         inputs = {bit for name, kind in module.directions.items() if kind == "input"
                   for bit in self.bits_of(module, name)}
-        length = 0
+        length = spares = 0
         inverted = False
         kind, net = "net", output_bit
         where = f"port {output_bit}"
@@ -219,6 +220,7 @@ class Design:
             module.on_chain[where] = output_bit
             if instance.kind.startswith("sg13g2_sdf") and pin in ("Q", "Q_N"):
                 length += 1
+                spares += net_name(instance.name).startswith("spare_")
                 inverted ^= pin == "Q_N"
                 kind, net = pins.get("SCD", ("constant", "nothing"))
                 where = f"{instance.name}.SCD"
@@ -228,10 +230,11 @@ class Design:
                 inverted = not inverted
                 kind, net = pins["A"]
             elif instance.kind in self.modules and pin.startswith("scan_out"):
-                inner_length, inner_inverted, inner_input = self.trace(instance.kind, pin)
+                inner_length, inner_spares, inner_inverted, inner_input = self.trace(instance.kind, pin)
                 if not inner_input.startswith("scan_in"):
                     raise Failure(f"{instance.kind}: the chain to {pin} starts at {inner_input}")
                 length += inner_length
+                spares += inner_spares
                 inverted ^= inner_inverted
                 kind, net = pins[inner_input]
                 where = f"{instance.name}.{inner_input}"
@@ -240,24 +243,25 @@ class Design:
                               f"at pin {pin}")
         else:
             raise Failure(f"{module_name}: the chain to {output_bit} does not end")
-        self.traced[key] = (length, inverted, net)
+        self.traced[key] = (length, spares, inverted, net)
         return self.traced[key]
 
     def scan_flops(self, module_name):
         module = self.modules[module_name]
         count = spares = 0
+        plain = []
         for instance in module.instances:
             if instance.kind.startswith("sg13g2_sdf"):
-                # spare flops wait for a metal change and stand on no chain
-                if net_name(instance.name).startswith("spare_"):
-                    spares += 1
-                else:
-                    count += 1
+                count += 1
+                spares += net_name(instance.name).startswith("spare_")
+            elif PLAIN_FLOP.match(instance.kind):
+                plain.append(net_name(instance.name))
             elif instance.kind in self.modules:
                 inner = self.scan_flops(instance.kind)
                 count += inner[0]
                 spares += inner[1]
-        return count, spares
+                plain.extend(f"{net_name(instance.name)}.{name}" for name in inner[2])
+        return count, spares, plain
 
 
 def main():
@@ -280,19 +284,25 @@ def main():
             raise Failure(f"{arguments.top} has no scan_in and scan_out buses")
         chains = len(design.bits_of(top, "scan_out"))
         lengths = []
+        chain_spares = []
         lines = []
         for chain in range(chains):
-            length, inverted, source = design.trace(arguments.top, f"scan_out[{chain}]")
+            length, spares, inverted, source = design.trace(arguments.top, f"scan_out[{chain}]")
             if source != f"scan_in[{chain}]":
                 raise Failure(f"chain {chain} starts at {source}")
             lengths.append(length)
+            chain_spares.append(spares)
             print(f"FIGURE scan_chain{chain}_flops {length}")
+            print(f"FIGURE scan_chain{chain}_spares {spares}")
             lines.append(f"{chain} {length} {int(inverted)}")
-        flops, spares = design.scan_flops(arguments.top)
+        flops, spares, plain = design.scan_flops(arguments.top)
         print(f"FIGURE scan_flops {flops}")
         print(f"FIGURE spare_scan_flops {spares}")
+        if plain:
+            raise Failure(f"{len(plain)} flops are no scan flops, such as {' '.join(plain[:4])}")
         if sum(lengths) != flops:
-            raise Failure(f"the chains hold {sum(lengths)} flops of {flops}")
+            raise Failure(f"the chains hold {sum(lengths)} flops of {flops}, "
+                          f"{sum(chain_spares)} spares of {spares}")
         if min(lengths) == 0:
             raise Failure(f"chain {lengths.index(0)} holds no flop")
     except Failure as failure:
@@ -302,7 +312,7 @@ def main():
         print(f"FAIL scan_chains cannot parse the netlists: {error!r}")
         sys.exit(1)
 
-    print(f"PASS scan_chains {chains} chains hold all {flops} scan flops")
+    print(f"PASS scan_chains {chains} chains hold all {flops} scan flops, {spares} spares among them")
     if arguments.lengths:
         with open(arguments.lengths, "w") as handle:
             handle.write("\n".join(lines) + "\n")

@@ -3,6 +3,19 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+proc on_tie {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 array set box {}
 array set cells {}
 array set types {}
@@ -21,13 +34,20 @@ foreach inst [$block getInsts] {
   if {![info exists used($cluster)]} {
     set used($cluster) 0
   }
-  # a spare gate or flip-flop is in use once its output drives a net with a load
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-        && ![string match *tie* $master]} {
+  # a spare gate is in use once its output drives a net with a load; a spare flip-flop drives the next flop
+  # of its scan chain, so it is in use once its D or reset is off its tie
+  if {[string match *df* $master]} {
+    if {![on_tie [$inst findITerm D]] || ![on_tie [$inst findITerm RESET_B]]} {
       incr used($master)
       incr used($cluster)
+    }
+  } elseif {![string match *tie* $master]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr used($master)
+        incr used($cluster)
+      }
     }
   }
   set bbox [$inst getBBox]
