@@ -1,7 +1,9 @@
 module lane_fft_delay_flops #(
-  parameter int DEPTH = 32
+  parameter int DEPTH = 32,
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1
 ) (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        shift,
   input  logic [31:0] din,
   output logic [31:0] dout
@@ -9,13 +11,37 @@ module lane_fft_delay_flops #(
 
   logic [31:0] line [DEPTH];
 
-  assign dout = line[DEPTH-1];
+  // lines of four words and more are circular buffers: a shift writes only the oldest word, so that one word
+  // is clocked per sample instead of the whole line
+  if (DEPTH >= 4) begin : g_circular
+    logic [POINTER_BITS-1:0] oldest;
 
-  always_ff @(posedge clk) begin
-    if (shift) begin
-      line[0] <= din;
-      for (int k = 1; k < DEPTH; k++) begin
-        line[k] <= line[k-1];
+    assign dout = line[oldest];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        oldest <= '0;
+      end else if (shift) begin
+        oldest <= oldest + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int word = 0; word < DEPTH; word++) begin
+        if (shift && oldest == POINTER_BITS'(word)) begin
+          line[word] <= din;
+        end
+      end
+    end
+  end else begin : g_shift
+    assign dout = line[DEPTH-1];
+
+    always_ff @(posedge clk) begin
+      if (shift) begin
+        line[0] <= din;
+        for (int k = 1; k < DEPTH; k++) begin
+          line[k] <= line[k-1];
+        end
       end
     end
   end

@@ -101,6 +101,7 @@ module lane_fft_stage #(
       .DEPTH (DELAY)
     ) u_delay (
       .clk   (clk),
+      .rst_n (rst_n),
       .shift (active),
       .din   (delay_in),
       .dout  (delay_out)
