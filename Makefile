@@ -48,14 +48,8 @@ BACK_FILES = $(FLOW_FILES) flow/back.mk flow/post_cts.tcl $(PNR_HOOKS) $(wildcar
 DESIGN_emi_lane ?= designs/emi_lane.json
 DESIGN_emi_scan ?= designs/emi_scan.json
 
-# release 1.2 changes the top in metal alone, so the top's layout up to its final database is that of
-# release 1.1, built from that release's sources; the RTL of the checkout is synthesized beside it as the
-# reference of the patched netlist (RTL_SYNTH), and the patch is a flow variant of its own (FINAL)
-SOURCE_COMMIT_emi_scan := 15a9d5da63ab244678cb412912111aecdd7d9e29
-RTL_SYNTH := $(BUILD)/emi_scan/synth_rtl
-METAL_ECO := metal_eco
 FINAL_emi_lane = $(call RESULTS,emi_lane)
-FINAL_emi_scan = $(BUILD)/emi_scan/orfs/results/ihp-sg13g2/emi_scan/$(METAL_ECO)
+FINAL_emi_scan = $(call RESULTS,emi_scan)
 FINAL = $(FINAL_$(1))
 
 # the top reads the lane as a macro from the views of the finished lane
@@ -141,19 +135,18 @@ define level_rules
 # synthesis
 $(BUILD)/$(1)/synth/files.txt: $(DESIGN_$(1)) FORCE
 	@mkdir -p $$(@D)
-	@$(if $(SOURCE_COMMIT_$(1)),git show $(SOURCE_COMMIT_$(1)):$(DESIGN_$(1)),cat $$<) \
-	  | python3 -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))' > $$@.new
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $$< > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
 $(BUILD)/$(1)/stamps/synth: $(BUILD)/$(1)/synth/files.txt $(SDC_FLOW_$(1)) tools/synth.tcl tools/tools.mk \
     flow/platform.mk FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $$(sort $$(filter-out FORCE,$$^)); \
-	  $(if $(SOURCE_COMMIT_$(1)),echo "sources of $(SOURCE_COMMIT_$(1))",sha256sum $$$$(cat $(BUILD)/$(1)/synth/files.txt)); } > $$@.new
+	  sha256sum $$$$(cat $(BUILD)/$(1)/synth/files.txt); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth
-	$$(call synth_run,$(1),$(BUILD)/$(1)/synth,$(SOURCE_COMMIT_$(1)))
+	$$(call synth_run,$(1),$(BUILD)/$(1)/synth)
 	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log || true
 
 # layout, one stage at a time; each stage saves its database
@@ -274,51 +267,6 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# synthesis of the top's RTL as it stands
-$(RTL_SYNTH)/files.txt: $(DESIGN_emi_scan) FORCE
-	@mkdir -p $(@D)
-	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-
-$(BUILD)/emi_scan/stamps/synth_rtl: $(RTL_SYNTH)/files.txt $(SDC_FLOW_emi_scan) tools/synth.tcl tools/tools.mk \
-    flow/platform.mk FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(sort $(filter-out FORCE,$^)) $$(cat $(RTL_SYNTH)/files.txt) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-
-$(RTL_SYNTH)/emi_scan.v: $(BUILD)/emi_scan/stamps/synth_rtl
-	$(call synth_run,emi_scan,$(RTL_SYNTH),)
-
-# the metal change of release 1.2 on the top's final database: the spare gates take the patch and the touched
-# nets are routed again (flow/emi_scan/metal_eco.tcl), then the flow's final report and GDS run in the variant
-$(BUILD)/emi_scan/stamps/metal_eco: $(call RESULTS,emi_scan)/6_final.odb flow/emi_scan/metal_eco.tcl \
-    flow/emi_scan/metal_patch.tcl $(SDC_FLOW_emi_scan) $(LANE_VIEW_FILES) FORCE
-	$(stamp)
-
-$(FINAL_emi_scan)/6_1_fill.odb: $(BUILD)/emi_scan/stamps/metal_eco
-	mkdir -p $(@D) $(BUILD)/emi_scan/metal_eco
-	ECO_IN=$(abspath $(call RESULTS,emi_scan)/6_final.odb) ECO_OUT=$(abspath $@) ECO_PATCH=flow/emi_scan/metal_patch.tcl \
-	  ECO_SDC=$(SDC_FLOW_emi_scan) ECO_REPORT_DIR=$(BUILD)/emi_scan/metal_eco PLATFORM_DIR=$(KIT_PLATFORM) \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	  SLOW_LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS_emi_scan) $(VIEW_SLOW_LIBS_emi_scan)" \
-	  FAST_LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST_LIBS_emi_scan) $(VIEW_FAST_LIBS_emi_scan)" \
-	  $(PNR) -threads $(THREADS) -exit flow/emi_scan/metal_eco.tcl > $(BUILD)/emi_scan/metal_eco/metal_eco.log 2>&1 \
-	  || { grep -E "ERROR|rror" $(BUILD)/emi_scan/metal_eco/metal_eco.log; exit 1; }
-	grep FLW-0986 $(BUILD)/emi_scan/metal_eco/metal_eco.log
-	cp $(call RESULTS,emi_scan)/5_route.sdc $(call RESULTS,emi_scan)/6_1_fill.sdc $(call RESULTS,emi_scan)/clock_period.txt $(@D)/
-
-$(FINAL_emi_scan)/6_final.odb $(FINAL_emi_scan)/6_final.def &: $(FINAL_emi_scan)/6_1_fill.odb
-	$(call ORFS,emi_scan) FLOW_VARIANT=$(METAL_ECO) do-6_final.sdc do-6_report
-
-$(FINAL_emi_scan)/6_final.gds: $(FINAL_emi_scan)/6_final.def scripts/metal_fill.py $(FILL_INPUTS_emi_scan)
-	$(call ORFS,emi_scan) FLOW_VARIANT=$(METAL_ECO) do-gds
-	python3 scripts/metal_fill.py $(FINAL_emi_scan)/6_1_merged.gds $@ --top emi_scan $(FILL_emi_scan) \
-	  | tee $(BUILD)/emi_scan/metal_eco/metal_fill.log
-
-.PHONY: synth-rtl metal-eco
-synth-rtl: $(RTL_SYNTH)/emi_scan.v
-metal-eco: $(FINAL_emi_scan)/6_final.gds $(RTL_SYNTH)/emi_scan.v
-
 # views of the finished lane for the top
 # one corner a session, from a copy of the final database whose constraints leave out the drivers, which
 # name the slow library and would count the clock port's driver into every arc. The abstract blocks each
@@ -386,7 +334,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call image_rule,$(level))))
 
 .PHONY: images
-images: doc/images/emi_lane.png doc/images/emi_scan.png doc/images/emi_scan_metal_eco.png
+images: doc/images/emi_lane.png doc/images/emi_scan.png
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
@@ -476,7 +424,7 @@ OWN_CHECKS := check-flat_timing check-clock_domain check-hold_buffers check-util
 SIGNOFF_JOBS := 8
 SIGNOFF_RELEASE ?= --release
 .PHONY: signoff decks
-signoff: final images synth-rtl
+signoff: final images
 	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \

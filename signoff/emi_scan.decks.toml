@@ -8,11 +8,10 @@ patience = 4
 [vars]
 lane = "build/flow/emi_lane/orfs/results/ihp-sg13g2/emi_lane/base"
 
-# release 1.2: the metal change on release 1.1's base layers, against the synthesis of the RTL as it stands
 [files]
-synth = "build/flow/emi_scan/synth_rtl/emi_scan.v"
-def = "build/flow/emi_scan/orfs/results/ihp-sg13g2/emi_scan/metal_eco/6_final.def"
-gds = "build/flow/emi_scan/orfs/results/ihp-sg13g2/emi_scan/metal_eco/6_final.gds"
+synth = "build/flow/emi_scan/synth/emi_scan.v"
+def = "build/flow/emi_scan/orfs/results/ihp-sg13g2/emi_scan/base/6_final.def"
+gds = "build/flow/emi_scan/orfs/results/ihp-sg13g2/emi_scan/base/6_final.gds"
 
 [decks]
 extra_rules = true

@@ -5,16 +5,10 @@ patience = 4
 [vars]
 lane = "build/flow/emi_lane/orfs/results/ihp-sg13g2/emi_lane/base"
 
-# release 1.2: the metal change on release 1.1's base layers, against the synthesis of the RTL as it stands
 [files]
-synth = "build/flow/emi_scan/synth_rtl/emi_scan.v"
-def = "build/flow/emi_scan/orfs/results/ihp-sg13g2/emi_scan/metal_eco/6_final.def"
-gds = "build/flow/emi_scan/orfs/results/ihp-sg13g2/emi_scan/metal_eco/6_final.gds"
-
-[frozen]
-start = "build/flow/emi_scan/orfs/results/ihp-sg13g2/emi_scan/base/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.2 changes the counters and the revision in metal alone: every cell, fill cell and pin of release 1.1's routed top stays where it was"
+synth = "build/flow/emi_scan/synth/emi_scan.v"
+def = "build/flow/emi_scan/orfs/results/ihp-sg13g2/emi_scan/base/6_final.def"
+gds = "build/flow/emi_scan/orfs/results/ihp-sg13g2/emi_scan/base/6_final.gds"
 
 [decks]
 extra_rules = false
