@@ -17,11 +17,10 @@ SYNTH_EFFORT := medium
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_antennanp \
                   sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
 
-# synthesis reads a copy of the sources taken at its start, which the equivalence check reads again; $(3), where
-# given, is a commit whose sources are copied in place of the checkout's
+# synthesis reads a copy of the sources taken at its start, which the equivalence check reads again
 define synth_run
 	rm -rf $(2)/rtl && mkdir -p $(2)/rtl
-	$(if $(3),git archive --format=tar $(3) $$(cat $(2)/files.txt) | tar -x -C $(2)/rtl,cp --parents $$(cat $(2)/files.txt) $(2)/rtl)
+	cp --parents $$(cat $(2)/files.txt) $(2)/rtl
 	sed 's|^|$(2)/rtl/|' $(2)/files.txt > $(2)/sources.txt
 	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILE_LIST=$(2)/sources.txt SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_$(1))" \
 	SYNTH_CELL_LIB=$(SYNTH_LIBS) SYNTH_MACRO_LIBS="$(MACRO_SLOW_LIBS_$(1))" \
