@@ -27,6 +27,14 @@ lassign $region region_x0 region_y0 region_x1 region_y1
 set bin [expr {25 * $dbu}]
 set logic_cells 0
 array set bin_cells {}
+
+# with SPARE_UNITS, only the cells of those units mark their bins; in a flat netlist that means their
+# registers, which are sparser than the logic, so one register makes a bin busy
+set units {}
+if {[info exists ::env(SPARE_UNITS)]} {
+  set units $::env(SPARE_UNITS)
+}
+set busy_cells [expr {[llength $units] > 0 ? 1 : 4}]
 foreach inst [$block getInsts] {
   set type [[$inst getMaster] getType]
   if {![string match CORE* $type] || $type in {CORE_ANTENNACELL CORE_SPACER CORE_WELLTAP}} {
@@ -37,15 +45,27 @@ foreach inst [$block getInsts] {
   if {$x < $region_x0 || $x >= $region_x1 || $y < $region_y0 || $y >= $region_y1} {
     continue
   }
+  if {[llength $units] > 0} {
+    set name [$inst getName]
+    set member 0
+    foreach unit $units {
+      if {[string first $unit. $name] == 0} {
+        set member 1
+      }
+    }
+    if {!$member} {
+      continue
+    }
+  }
   set key [expr {($x - $region_x0) / $bin}],[expr {($y - $region_y0) / $bin}]
   incr bin_cells($key)
 }
 set clusters [expr {int(ceil($share * $logic_cells / $cluster_size))}]
 
-# cluster sites: grid points on bins that hold logic, the pitch shrunk until there are enough
+# cluster sites: grid points on busy bins, the pitch shrunk until there are enough
 set busy_bins 0
 foreach key [array names bin_cells] {
-  if {$bin_cells($key) >= 4} {
+  if {$bin_cells($key) >= $busy_cells} {
     incr busy_bins
   }
 }
@@ -57,7 +77,7 @@ for {set attempt 0} {$attempt < 40} {incr attempt} {
     set points {}
     for {set x [expr {$region_x0 + $pitch / 2}]} {$x < $region_x1} {set x [expr {$x + $pitch}]} {
       set key [expr {int(($x - $region_x0) / $bin)}],[expr {int(($y - $region_y0) / $bin)}]
-      if {[info exists bin_cells($key)] && $bin_cells($key) >= 4} {
+      if {[info exists bin_cells($key)] && $bin_cells($key) >= $busy_cells} {
         lappend points [list [expr {round($x)}] [expr {round($y)}]]
       }
     }
@@ -337,4 +357,8 @@ foreach spare $spares {
   dict incr spliced $chain
 }
 utl::info FLW 974 "spare cells: spare flops spliced into the chains (chain:flops) [join [lmap {chain count} $spliced {string cat $chain : $count}]]"
-utl::info FLW 971 "spare cells: $clusters clusters of $cluster_size gates and flops for $logic_cells cells, $created cells with ties, pitch [format %.0f [expr {$pitch / $dbu}]] um"
+set summary "spare cells: $clusters clusters of $cluster_size gates and flops for $logic_cells cells, $created cells with ties, pitch [format %.0f [expr {$pitch / $dbu}]] um"
+if {[llength $units] > 0} {
+  append summary " over the registers of $units"
+}
+utl::info FLW 971 $summary

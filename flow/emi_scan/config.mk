@@ -26,9 +26,11 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/emi_scan/stations.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/emi_scan/post_global_place.tcl
 
 # spare cells: 4% of the placed cells, in the top's column, whose control logic and counters are the likelier
-# place of a late fix
+# place of a late fix; the clusters follow the registers of the step queue and the sequencer, which hold
+# the seven event counters
 export SPARE_SHARE = 0.04
 export SPARE_REGION_WIDTH = $(TOP_COLUMN_WIDTH)
+export SPARE_UNITS = u_control.u_queue u_data.u_sequencer
 export PLACE_DENSITY = 0.60
 
 # scan: the lanes hold chains 0 to 15; the top's core flops form chain 16 and the register domain chain 17
