@@ -42,7 +42,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOLS) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(1).v) $(EXTRA_$(1))
 RESULTS = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 FLOW_FILES = flow/platform.mk flow/common.mk flow/$(1)/config.mk tools/tools.mk
-BACK_FILES = $(FLOW_FILES) flow/back.mk flow/post_cts.tcl $(PNR_HOOKS) $(wildcard flow/$(1)/back.mk flow/$(1)/clock_*.tcl flow/$(1)/antenna_*.tcl)
+BACK_FILES = $(FLOW_FILES) flow/back.mk flow/post_cts.tcl $(PNR_HOOKS) $(wildcard flow/$(1)/back.mk flow/$(1)/clock_*.tcl flow/$(1)/antenna_*.tcl \
+  flow/$(1)/result_hold.tcl)
 
 # the design files of each level; a trial can point DESIGN_emi_lane elsewhere
 DESIGN_emi_lane ?= designs/emi_lane.json

@@ -6,5 +6,9 @@ export TRUNK_SPAN = 1200
 export BALANCE_CELL = sg13g2_buf_2
 # the top's tree is balanced against the lanes' own insertion, which the routed tree's repair cannot see
 export ROUTED_MAX_SKEW = 0
+# hold asked of lane 0's result paths beyond the lane's fast view, at the pin that the view puts earliest
+# (result_hold.tcl). At 0.28 ns the flat timing leaves these outputs 0.47 ns of margin on the lane's
+# minimum output budget at the fast corner, close to what the other lanes' outputs have.
+export RESULT_HOLD_DELAY = 0.28
 # nets into the lanes' pins are held below the antenna rule by a margin
 export ROUTED_ANTENNA_MARGIN = 15

@@ -34,4 +34,6 @@ utl::info FLW 943 "clock balance: lanes' registers at [format %.3f $target] ns (
   the top's at [format %.3f [top_mean]] ns after $added buffers"
 detailed_placement
 
+source $::env(PROJECT_DIR)/flow/emi_scan/result_hold.tcl
+
 source $::env(PROJECT_DIR)/flow/post_cts.tcl
