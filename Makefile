@@ -406,7 +406,8 @@ SIGNOFF_SOURCE := build/signoff-source
 # the flow runs beside the simulations in a make of its own, since the layout flow's steps must run in order
 test:
 	$(MAKE) --no-print-directory ci & flow=$$!; \
-	$(MAKE) --no-print-directory signoff-source align-verilator proofs counter-saturation counter-saturation-bad; status=$$?; \
+	$(MAKE) --no-print-directory signoff-source align-verilator proofs counter-saturation counter-saturation-bad \
+	  fft-delay fft-delay-bad; status=$$?; \
 	wait $$flow && exit $$status
 
 # the proofs that settle surviving mutants, each also seen to fail on a mutant that reaches an output
