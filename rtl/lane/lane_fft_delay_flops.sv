@@ -16,6 +16,11 @@ module lane_fft_delay_flops #(
   if (DEPTH >= 4) begin : g_circular
     logic [POINTER_BITS-1:0] oldest;
 
+    // the pointer wraps by overflow
+    if ((DEPTH & (DEPTH - 1)) != 0) begin : g_depth_check
+      $error("lane_fft_delay_flops: DEPTH %0d is not a power of two", DEPTH);
+    end
+
     assign dout = line[oldest];
 
     always_ff @(posedge clk or negedge rst_n) begin
