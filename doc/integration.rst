@@ -473,13 +473,15 @@ and 4% in the top, whose control logic and counters are the likelier place of
 a late fix, counted after the first global placement. It comes in clusters of
 22: two each of ``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``inv_1`` and
 ``nand4_1``, one each of ``xor2_1``, ``xnor2_1``, ``buf_1``, ``mux2_1``,
-``a21oi_1``, ``o21ai_1``, ``nor4_1`` and ``and4_1``, one ``dfrbpq_1`` and one
-``sdfrbpq_1``. The clusters stand on a grid over the placed logic, so the lane
-has them over its whole core and the top in its column, along the control and
-data path. The lane holds 54 clusters (1,188 spare cells in each of the four
-lanes) and the top 28 (616), each within 60 x 27 um. The layout pictures mark
-every cluster in magenta, and the Spare cells document lists each cluster
-with its place and the counts by type (run release-1.1).
+``a21oi_1``, ``o21ai_1``, ``nor4_1`` and ``and4_1``, and two scan flip-flops
+``sdfrbpq_1``. The lane's clusters stand on a grid over its placed logic. The
+top's stand on a grid over the placed registers of the step queue
+(``u_control.u_queue``) and the sequencer (``u_data.u_sequencer``), which
+hold the seven event counters, so that a change of the counters finds its
+spares near them. The register port and the rest of the data path have fewer
+spares nearby as a result. The layout pictures mark every cluster in magenta,
+and the Spare cells document lists each cluster with its place and the counts
+by type.
 
 .. list-table::
    :header-rows: 1
@@ -491,13 +493,13 @@ with its place and the counts by type (run release-1.1).
      - Spare flip-flops
      - Tie cells
    * - ``emi_lane`` (each of four)
-     - 58,386
-     - 54
-     - 1,080
-     - 108
-     - 432
+     - 60,572
+     - 56
+     - 1,120
+     - 112
+     - 448
    * - ``emi_scan``
-     - 15,049
+     - 15,203
      - 28
      - 560
      - 56
@@ -505,72 +507,44 @@ with its place and the counts by type (run release-1.1).
 
 Every gate input of a cluster is tied low by one of the cluster's
 ``sg13g2_tielo`` cells, at most eight pins a tie cell, and every output is
-open. The flip-flops take ``clk`` and are clocked by the tree like any
-register, with ``D``, ``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high
-by the cluster's ``sg13g2_tiehi``. They are on no scan chain. The gates and
-the tie cells, with their nets, are marked ``dont_touch`` and keep their size
-and place through every repair. All instance names start with
-``spare_NN_``.
+open. The gates and the tie cells, with their nets, are marked ``dont_touch``
+and keep their size and place through every repair. The flip-flops take
+``clk`` and are clocked by the tree like any register. Their ``D`` is tied
+low and their ``RESET_B`` high by the cluster's tie cells, and their ``SCD``,
+``SCE`` and ``Q`` are on a scan chain: each is spliced into the link of a
+``clk`` chain nearest to it, between two flip-flops of that chain, and its
+``SCE`` joins the scan enable of the flip-flop before it. A spare flip-flop
+therefore shifts with its chain whether it is in use or not, and the chain
+lengths below count the spares. All instance names start with ``spare_NN_``.
 
 A metal-only change takes the nearest cluster's cells. Each input that the
 change uses is cut from its tie net and joined to the logic's net, and the
-output is routed to its loads; a spare flip-flop that holds state takes the
-core reset on ``RESET_B`` in place of its tie. Only wires and vias change,
-from Metal1 up, since every cell pin is on Metal1. Inputs that stay unused
-keep their tie.
+output is routed to its loads. A spare flip-flop that holds state takes its
+``D`` from the logic and the core reset on ``RESET_B`` in place of its ties,
+and keeps ``SCD``, ``SCE`` and its place on the chain. Only wires and vias
+change, from Metal1 up, since every cell pin is on Metal1. Inputs that stay
+unused keep their tie. The floorplan and scan check counts a spare flip-flop
+whose ``D`` or ``RESET_B`` is off its tie as a functional flip-flop, and
+fails it if it is no scan flip-flop or stands on no chain.
 
 ``ID`` carries a revision field in bits [7:0] for the same purpose. Each bit
 is driven by one of a pair of tie cells in the top's register port,
 ``u_control.u_port.u_revision.g_bit[N].u_tie_high`` and ``u_tie_low``, both
 kept through synthesis and layout. A metal change that moves a bit's wire to
 the other tie of its pair changes the revision that software reads, without
-new base layers.
+new base layers. Release 1.3 is built on new base layers and reads 0x03.
 
-Release 1.2 is such a change. The top's counters saturate and ``ID[7:0]``
-reads 0x02, on the base layers of release 1.1 (record ``runs/metal-eco-1.rst``).
-``flow/emi_scan/metal_patch.tcl`` lists the patch gate by gate, and
-``flow/emi_scan/metal_eco.tcl`` takes each gate from the nearest free spare of
-its cell in release 1.1's routed top, swaps the nets of the revision ties of
-bits 0 and 1, and routes again only the nets whose pins changed. It used 99
-spares in 19 of the top's 28 clusters, and none of the lanes'.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Used
-     - In the pool
-   * - ``sg13g2_or2_1``
-     - 36
-     - 56
-   * - ``sg13g2_nand4_1``
-     - 28
-     - 56
-   * - ``sg13g2_and2_1``
-     - 9
-     - 56
-   * - ``sg13g2_buf_1``
-     - 8
-     - 28
-   * - ``sg13g2_nand2_1``
-     - 7
-     - 56
-   * - ``sg13g2_nor4_1``
-     - 7
-     - 28
-   * - ``sg13g2_inv_1``
-     - 2
-     - 56
-   * - ``sg13g2_dfrbpq_1``
-     - 2
-     - 28
-
-The masks that change are Metal1 to Metal5 and Via1 to Via4, with the metal
-fill of Metal2 to Metal5. Metal1 changes only where a new Via1 lands on a cell
-pin. Every layer below Metal1 (wells, implants, Activ, GatPoly and Cont), the
-Activ and GatPoly fill, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of
-release 1.1, and so are the lanes' layouts whole. ``make metal-eco-record``
-compares the two GDS files layer by layer and lists this.
+Release 1.2 was a metal-only change of the top on the base layers of release
+1.1 (record ``runs/metal-eco-1.rst``). It used 99 spares in 19 of the top's 28
+clusters, two of them the plain flip-flops ``dfrbpq_1`` that release 1.1's
+clusters held beside one ``sdfrbpq_1``. Those two flip-flops hold the
+saturation flags of ``OVERRUNS`` and ``SKIPPED`` and stand on no scan chain,
+so release 1.2 is not fully scanned. Release 1.1's clusters also tied every
+spare flip-flop's ``SCD`` and ``SCE`` and left them off the chains, and its
+floorplan and scan check set every ``spare_*`` instance aside, so it did not
+see the gap. The new check fails on release 1.2's patched top with these two
+flip-flops named. In release 1.3 the flags are ordinary scan flip-flops of the
+synthesized top.
 
 Hand-off views
 --------------

@@ -286,8 +286,9 @@ Word addresses.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x454D5302
-     - [31:8] 0x454D53 (``EMS``), [7:0] revision: 0x02 (0x01 in release 1.1)
+     - 0x454D5303
+     - [31:8] 0x454D53 (``EMS``), [7:0] revision: 0x03 (0x02 in release 1.2,
+       0x01 in release 1.1)
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -342,7 +343,8 @@ core reset, and a counter that has stopped leaves the others counting.
 0xFFFFFFFF from the event whose sum would pass it. Revision 0x01 (release 1.1)
 wrapped them instead; the host tells the two apart by ``ID[7:0]``. A count that
 wraps reads as a small number after hours of scanning and hides a fault, so
-revision 0x02 makes them saturate. Lane registers and ``CONTROL`` are held in the register domain and sent to
+revision 0x02 makes them saturate, and revision 0x03 counts as 0x02 does.
+Lane registers and ``CONTROL`` are held in the register domain and sent to
 the core domain. A value written takes effect in a lane at the lane's next dwell
 start, and in the merge at the next trace.
 

@@ -353,7 +353,8 @@ output:
      - crossing
 
 Revision 0x02 adds two more one-bit flags without a gate, the saturation flags
-of ``OVERRUNS`` and ``SKIPPED``, each a spare flip-flop in the layout.
+of ``OVERRUNS`` and ``SKIPPED``. Release 1.2 made each of them from a spare
+flip-flop; from release 1.3 synthesis builds them like the other flags.
 
 Which counters synthesis builds whole, with one gate for the word, and which
 bit by bit depends on the rest of the netlist: in run synth-4 the lower halves
@@ -471,7 +472,11 @@ west to east. The units are specified in `Lane front end`_ and `Lane back end`_.
      - radix-2^2 single-path delay feedback, 16-bit I and Q with scaling in every
        stage. The delay lines of 128 and 64 samples are held in the two 64x64
        SRAMs, two samples a word, read and written on alternate cycles. The other
-       delay lines are flip-flops. 128 and 64 points bypass the leading stages
+       delay lines are flip-flops. Lines of four words and more are circular
+       buffers, in which a sample writes only the oldest word and the output
+       is read through a multiplexer, so that one word is clocked per sample
+       (see `Power`_). The lines of one and two words shift. The contents of a
+       line are not reset. 128 and 64 points bypass the leading stages
    * - magnitude
      - pipelined, one bin a cycle
    * - detectors
@@ -863,11 +868,15 @@ its placed standard cells in the lane and 4% in the top, where the control
 logic and the counters are. They come in clusters of 20 gates and two
 flip-flops on a grid over the placed logic, the lane's whole core and the top's
 column, with their inputs tied and their outputs open. The flip-flops are
-clocked by ``clk``. The bits [7:0] of ``ID`` come from pairs of kept tie cells,
-so that the revision can change in metal too. Release 1.2 used them: the
-saturating counters of revision 0x02 are built from the top's spare gates, and
-the revision moved from 0x01 to 0x02, on the base layers of release 1.1. The Integration notes, section
-Spare cells and metal-only changes, give the pools and their use.
+scan flip-flops clocked by ``clk`` and spliced into the scan chains, so that
+one taken into use by a metal change is still scanned. The top's clusters
+follow the registers of the step queue and the sequencer, where the event
+counters are. The bits [7:0] of ``ID`` come from pairs of kept tie cells, so
+that the revision can change in metal too. Release 1.2 used them: the
+saturating counters of revision 0x02 were built from the top's spare gates on
+the base layers of release 1.1. Release 1.3 is revision 0x03 on new base
+layers. The Integration notes, section Spare cells and metal-only changes,
+give the pools and their use.
 
 Hold
 ~~~~
@@ -885,6 +894,26 @@ station, against the one or two that the lane budgets expect. The routed top
 holds 340,877 um2 (run signoff-top-5), an allowance of about 34,100 um2. The
 hold-buffer check measured 3.17% in the lane (31,418 um2), 4.98% in the top
 (16,986 um2) and 3.32% over the top and four lanes (run flat-2).
+
+Power
+-----
+
+The block's power is measured by sign-off on the sustained workload of the
+top-level testbench at the typical corner, with the activity of that run. Most
+of it is clock power. A register that loads in every cycle takes its clock
+pin's power and a share of the clock tree in every cycle, whether its data
+change or not, so the design keeps registers that hold a value from being
+clocked while they hold it.
+
+The FFT's flip-flop delay lines show this most. As shift registers, every word
+of a line loads at each sample, and the stage takes a sample in almost every
+cycle of the workload, so the 2,016 bits of stages 3 to 8 were clocked in
+nearly every cycle and took 19 mW of each lane, with their clock tree (record
+power-1). As circular buffers, a line of DEPTH words writes one word per
+sample, and the gate of each word opens in one cycle of DEPTH. The read
+multiplexer that this needs costs less than the clocking that it saves. The
+records power-1 and power-2 give the breakdown by class and by unit before and
+after the change.
 
 Power plan
 ----------
