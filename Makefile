@@ -43,7 +43,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOLS) \
 RESULTS = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 FLOW_FILES = flow/platform.mk flow/common.mk flow/$(1)/config.mk tools/tools.mk
 BACK_FILES = $(FLOW_FILES) flow/back.mk flow/post_cts.tcl $(PNR_HOOKS) $(wildcard flow/$(1)/back.mk flow/$(1)/clock_*.tcl flow/$(1)/antenna_*.tcl \
-  flow/$(1)/result_hold.tcl)
+  flow/$(1)/result_hold.tcl flow/$(1)/input_budget.tcl)
 
 # the design files of each level; a trial can point DESIGN_emi_lane elsewhere
 DESIGN_emi_lane ?= designs/emi_lane.json

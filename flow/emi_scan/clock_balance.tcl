@@ -35,5 +35,6 @@ utl::info FLW 943 "clock balance: lanes' registers at [format %.3f $target] ns (
 detailed_placement
 
 source $::env(PROJECT_DIR)/flow/emi_scan/result_hold.tcl
+source $::env(PROJECT_DIR)/flow/emi_scan/input_budget.tcl
 
 source $::env(PROJECT_DIR)/flow/post_cts.tcl
