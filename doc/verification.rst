@@ -949,6 +949,64 @@ equivalent) and 20 of 20 in control logic (two replaced), with the survivors 17,
 The two drawn nearest to it, the load of the ``OVERRUNS`` lower half and of its
 copy, are caught by ``host_stall``.
 
+FFT delay line
+--------------
+
+From release 1.3 the FFT's flip-flop delay lines of four words and more are
+circular buffers (``lane_fft_delay_flops``). The top-level testbench exercises
+every stage through the transforms, but it reads a line only through the
+butterflies, and it starts each case from a reset. The line alone is therefore
+checked by a unit testbench and by one proof a depth, against its definition: a
+delay of exactly ``DEPTH`` shifts, ``dout`` showing the word that entered
+``DEPTH`` shifts ago and changing only after an edge with ``shift`` high. The
+contents are not reset, so a word is compared only once ``DEPTH`` words have
+entered since the last reset.
+
+Unit testbench
+~~~~~~~~~~~~~~
+
+``tb/unit/lane_fft_delay_tb.sv`` instantiates the line at the depths 1, 2, 4,
+8, 16 and 32 side by side and compares each ``dout`` with a reference queue 1 ns
+after every clock edge and 1 ns after every change of the inputs. The stimulus
+mixes runs with ``shift`` high in every cycle (40 to 439 cycles, as in the
+workload), idle runs of 1 to 60 cycles and random shifts, with asynchronous
+resets at random times, pulses between two edges and resets with the line full
+and shifting among them. A run is about 20,000 cycles with about 25 resets, and
+makes 37,000 to 40,000 comparisons a depth. It fails on any mismatch and on a
+depth that saw too few comparisons or resets mid-traffic, prints ``BENCH PASS``
+or ``BENCH FAIL`` and takes its stimulus from ``+seed=N``.
+
+Proofs
+~~~~~~
+
+``tests/proofs/fft_delay.sv`` holds a harness with a plain shift register of
+``DEPTH`` words beside the line and a count of the shifts since the start or the
+last reset, and asserts that both outputs are equal once the count has reached
+``DEPTH``. ``tests/proofs/fft_delay.py`` proves it with sby for each depth from
+a start state that is free, line and pointer included, so power-up without a
+reset is covered too. An invariant in the harness relates the words entered
+since the reset to their place in the line, and reads the line's own
+registers, so the proof runs on the RTL only. With it, induction of depth 2
+passes. On a broken copy only the output's assertion is kept, as a bounded
+check to ``DEPTH`` + 6 cycles.
+
+Targets
+~~~~~~~
+
+``tools/fft_delay.mk`` runs the testbench in Verilator and in the simulator at
+seeds 1 to 3 and the six proofs (``fft-delay``), and the same on four broken
+copies of the module (``fft-delay-bad``), each made by an edit of one line in
+the build folder: a write enable that ignores ``shift``, a pointer one bit wider
+that does not wrap, a read of the word after the oldest (a delay of
+``DEPTH`` - 1) and a shift register that shifts in every cycle. Each copy must
+fail the testbench in both simulators at every depth its edit reaches, and the
+proof at each of those depths. The landing checks run both targets. On the
+module of release 1.3, ``fft-delay`` passed in 28 s and ``fft-delay-bad`` in
+81 s, with the proof of depth 32 the longest at 12 s.
+
+The line's pointer wraps by overflow, so a circular line must have a depth that
+is a power of two, and elaboration stops on any other. The FFT uses 4 to 32.
+
 Checks on the layouts
 ---------------------
 
@@ -1032,8 +1090,10 @@ section is named.
        each ``scan_out`` back to its ``scan_in``. ``tb/scan_flush_tb.sv`` then
        shifts random bits through all chains at once and checks that each
        ``scan_out`` repeats its ``scan_in`` exactly the counted number of cycles
-       later. The lane runs alone (4 chains) and the top with its four lanes
-       (18 chains), in Verilator from random register values and in the
+       later. The spare flip-flops stand on the chains and are counted like
+       the others, and a flip-flop without scan anywhere in the netlist fails
+       the trace. The lane runs alone (4 chains) and the top with its four
+       lanes (18 chains), in Verilator from random register values and in the
        four-state simulator from x
      - a lane netlist with one link cut, its scan data pin tied low (or to x
        for the four-state run)
