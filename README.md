@@ -164,34 +164,28 @@ The landing checks run with:
 
 They run sign-off's source checks (lock, design, bench, coverage, mutants), the
 alignment simulation, the proofs of surviving mutants, the counter saturation
-testbench and proofs, and the flow with its stage checks, the equivalence proof
-of the lane after global placement, sign-off's early checks on both levels and
-the floorplan and scan check.
+testbench and proofs, the FFT delay line's testbench and proofs with their
+broken copies, and the flow with its stage checks, the equivalence proof of the
+lane after global placement, sign-off's early checks on both levels and the
+floorplan and scan check.
 
     make signoff
 
 builds both levels to GDS from a clean checkout, ECO stage and metal fill
-included. The top is built on release 1.1's base layers from that release's
-commit, which synthesis reads from the repository's history, and then takes
-the metal change of release 1.2 (`make metal-eco`). The target then runs
-sign-off with `--release` on the lane and then on the top,
+included, runs sign-off with `--release` on the lane and then on the top,
 writes the hand-off views, and then runs the project's own checks (flat
 timing, clock domain, hold buffers, utilization, summed IR drop, bus table,
 scan flush, alignment on the netlist, four-state reset simulation, the block's
-views against flat timing, `fill-timing` and `gate-sdf`). It runs outside CI
-and took 175 minutes with 10 sign-off jobs in release-1.2, on a machine
-shared with other runs (100 minutes with 14 jobs in release-1.1). Of that,
+views against flat timing, `fill-timing` and `gate-sdf`). It runs outside CI.
 `make fill-timing` (each level and the flat run timed with and without the
-metal fill in the extraction) took 39 minutes and `make
-gate-sdf` (the gate-level simulations with SDF at slow and fast) 22 minutes;
-each can also run alone on a finished build. `make decks`
+metal fill in the extraction) and `make gate-sdf` (the gate-level simulations
+with SDF at slow and fast) can also run alone on a finished build. `make decks`
 then runs the kit's whole DRC deck, extra and density rules included, on each
 level (about 1.5 hours). `make final` builds both levels to GDS, `make handoff`
 writes the hand-off views to `build/handoff/` (listed in `doc/integration.rst`,
-with checksums), `make images` draws the pictures and `make spare-table
-SPARE_RUN=NAME` writes `doc/spare_cells.rst`. `make metal-eco-record` compares
-the patched top's GDS with release 1.1's layer by layer and counts the spares
-used. `make counter-saturation` runs the counter testbench and proofs, which
-the landing checks also run. Each own check is a target with a
-`-bad` twin that shows it failing on a bad input (`doc/verification.rst`).
+with checksums), `make images` draws the pictures, `make spare-table
+SPARE_RUN=NAME` writes `doc/spare_cells.rst` and `make power-breakdown` splits
+sign-off's power of each level by class, unit and register group into
+`build/checks/`. Each own check is a target with a `-bad` twin that shows it
+failing on a bad input (`doc/verification.rst`).
 `build/` may be a link to a cache folder.
