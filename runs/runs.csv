@@ -63,6 +63,6 @@ signoff-top-10,2026-12-21,emi_scan,0fef6cd,sign-off,0.961,0.00,0.149,,0,352233,1
 decks-4,2026-12-21,emi_scan,449edbd,the kit's whole deck with fill,,,,,0,,,"make decks' top run on the patched top of release 1.2's layout (the same GDS as the release build): main, extra and density rules passed with no marker; 3,432 s beside other runs"
 release-1.2,2026-12-21,both,449edbd,make signoff from a clean checkout,0.576,0.00,0.125,,0,352233,16864,"release 1.2: lane SIGNOFF PASS and top SIGNOFF PASS with --release, the top being release 1.1's base layers rebuilt from 15a9d5d with revision 0x02 in metal (frozen: 4 of 4); every own check passed, fill-timing (setup with fill lane +0.349, top +0.714, flat +0.487 ns) and gate-sdf (14 runs) among them; views within 4.2 ps; 279.7 mW; GDS of both levels byte-identical to the working build's; exit status 0 in 10,504 s with 10 sign-off jobs beside other runs"
 power-1,2026-12-21,both,449edbd,power breakdown,,,,,,,,"sign-off's power tables of release-1.2 split by class, unit and register group (scripts/power_breakdown.py): 279.71 mW, of which the shift-register delay lines of FFT stages 3 to 6 take 19.2 mW a lane with their clock tree, clocked in 99.8% of the cycles"
-signoff-lane-10,2026-12-21,emi_lane,0fc3d78,sign-off,0.657,0.00,0.137,,0,1036608,62604,"SIGNOFF PASS with --record on the lane with circular FFT delay lines and spare scan flip-flops on the chains; 51.47 mW (65.58 in release 1.2); mutants 27 of 30 and 20 of 20 with the survivors of release 1.2"
+signoff-lane-10,2026-12-21,emi_lane,588f2ab,sign-off,0.657,0.00,0.137,,0,1036608,62604,"SIGNOFF PASS with --record on the lane with circular FFT delay lines and spare scan flip-flops on the chains; 51.47 mW (65.58 in release 1.2); mutants 27 of 30 and 20 of 20 with the survivors of release 1.2"
 signoff-top-11,2026-12-21,emi_scan,89842c3,sign-off,0.812,0.00,0.158,,0,361681,,"all checks passed on the new base layers (revision 0x03, lane 0's budget bounds) but levels, which found the lane's RTL changed after signoff-lane-10 by an elaboration check alone (netlist unchanged); 222.87 mW with the four lanes; figures recorded"
 budgets-1,2026-12-21,emi_scan,89842c3,flat timing,0.653,0.00,0.137,,,,,"lane 0's budget margins: output_min at fast 0.016 ns in release-1.2, 0.507 ns with the result bound; input_max at slow -0.012 ns on the first 1.3 layout, 0.290 ns with the input bound; skew 0.621 ns derated"
