@@ -582,6 +582,17 @@ equivalent to the RTL at the ports of their module, under the assumptions of
 `Equivalence proofs`_. The other three (lane 6, top 18 and 23) rest on an
 argument only and stay survivors.
 
+On the RTL of release 1.3 (runs signoff-lane-10 and signoff-top-11) both
+draws catch the same counts, 27 of 30 and 20 of 20 at each level. The lane's
+survivors are again 6, 13 and 21. The top's draw numbers its survivors 17, 18
+and 22: they are the same three changes as 17, 18 and 23 above, the last one
+renumbered because the draw moved with the new RTL. Four mutants fell in the
+circular delay lines: a pointer bit stuck at 1 in the read (lane 12) and in the
+register (top 24), and ``shift`` stuck at 1 or inverted in a word's write
+enable (lane 109, top 101). ``workload`` catches three of them and
+``lane_disable`` the fourth. The lines' own testbench and proofs are given in
+`FFT delay line`_.
+
 Top level
 ^^^^^^^^^
 
