@@ -36,11 +36,11 @@ between two lanes. In die coordinates the lanes lie at:
      - 4,102.08 to 5,259.36
      - 60.48 to 1,776.60
 
-The layout described here is that of release 1.1 (run release-1.1, commit
-15a9d5d): both levels with their spare cells and fill, built from a clean
-checkout. Both levels gave SIGNOFF PASS with ``--release`` in that run. The ports, registers and word
-formats are given in the Interface document, and the block's function and
-floorplan in the Annecy-TDS specification.
+The layout described here is that of release 1.3 (run release-1.3, commit
+1d5fd68): both levels with their spare cells and fill, built from a clean
+checkout. Both levels gave SIGNOFF PASS with ``--release`` in that run. The
+ports, registers and word formats are given in the Interface document, and the
+block's function and floorplan in the Annecy-TDS specification.
 
 Pins
 ----
@@ -226,7 +226,7 @@ lane's ``clk`` pin at the lane's south-west corner, and feeds the top's own
 registers through a branch balanced to the lanes' mean register arrival. The
 chip's tree must balance against the mean arrival over the block's registers,
 which is what every port budget counts from. Measured from the ``clk`` pin with
-sign-off's parasitics of both levels (run release-1.1), the arrivals are:
+sign-off's parasitics of both levels (run release-1.3), the arrivals are:
 
 .. list-table:: arrival of ``clk`` from its pin (ns)
    :header-rows: 1
@@ -238,29 +238,30 @@ sign-off's parasitics of both levels (run release-1.1), the arrivals are:
      - Lane ``clk`` pins
      - Latest register, derated
    * - slow_1p08V_125C
-     - 2.752
-     - 2.806
-     - 2.742 to 2.753
-     - 1.224 to 1.235
-     - 3.039
+     - 2.746
+     - 2.797
+     - 2.712 to 2.773
+     - 1.268 to 1.330
+     - 3.137
    * - fast_1p32V_m40C
-     - 1.193
-     - 1.217
-     - 1.188 to 1.194
-     - 0.504 to 0.510
-     - 1.335
+     - 1.212
+     - 1.224
+     - 1.203 to 1.219
+     - 0.537 to 0.553
+     - 1.367
 
-The means are taken over the clock pins of the 33,491 registers and SRAMs that
-``clk`` reaches, 2,883 of them in the top, spare flip-flops included, each at
+The means are taken over the clock pins of the 33,565 registers and SRAMs that
+``clk`` reaches, 2,885 of them in the top, spare flip-flops included, each at
 the middle of its early and late arrival. They leave out 576 registers of
 lane 3 behind clock gates whose enables are tied off. The 5% derates leave the
-means as they are. The skew across the domain is 0.507 ns with derates at slow
-(limit 0.7 ns) and 0.229 ns without, and 0.255 ns and 0.135 ns at fast.
+means as they are, and the lane pins are given without them. The skew across
+the domain is 0.621 ns with derates at slow (limit 0.7 ns) and 0.339 ns
+without, and 0.253 ns and 0.129 ns at fast.
 
 ``reg_clk`` enters on Metal2 on the north edge, where a buffer at the pin
 starts its tree, and reaches the 595 registers of the register domain at a
-mean of 1.217 ns at slow and 0.520 ns at fast, within 0.097 ns and 0.081 ns of
-each other without derates (run release-1.1).
+mean of 1.263 ns at slow and 0.578 ns at fast, within 0.076 ns and 0.049 ns of
+each other without derates (run release-1.3).
 
 Resets
 ------
@@ -373,30 +374,43 @@ edge after the capture. For chain 17 the same holds in ``reg_clk`` cycles.
 There are 18 chains, stitched by the flow after the first global placement.
 Chains 4k to 4k + 3 lie in lane k, chain 16 holds the top's core registers and
 chain 17 the register domain. Their lengths, counted on the final netlists
-(run release-1.1), are:
+(run release-1.3), are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
-     - Flip-flops a chain
-   * - 4k, 4k + 2 (each lane k)
+     - Flip-flops
+     - Spare flip-flops among them
+   * - 4k (each lane k)
      - ``clk``
-     - 1,920
-   * - 4k + 1, 4k + 3 (each lane k)
+     - 1,943
+     - 19
+   * - 4k + 1
      - ``clk``
-     - 1,921
+     - 1,950
+     - 26
+   * - 4k + 2
+     - ``clk``
+     - 1,955
+     - 31
+   * - 4k + 3
+     - ``clk``
+     - 1,960
+     - 36
    * - 16
      - ``clk``
-     - 2,822
+     - 2,880
+     - 56
    * - 17
      - ``reg_clk``
      - 595
+     - 0
 
-The block holds 34,145 scan flip-flops on the chains, and 244 spare scan
-flip-flops on none. The longest chain, 16, needs 2,822 shift cycles, 112.9 us
-at 25 MHz.
+The block holds 34,707 scan flip-flops, all on the chains and 504 of them
+spares. The longest chain, 16, needs 2,880 shift cycles, 115.2 us at
+25 MHz.
 
 Power
 -----
@@ -434,9 +448,9 @@ south and north sides and the straps, so the chip's grid is best joined there.
 
 The static IR drop limit is 3% per rail (36 mV) over the block, shared out as
 2.0% in the lane and 1.0% in the top, each counted from its own supply pins. On
-the testbench's ``workload`` run at the typical corner the block draws 279.7 mW,
-65.6 mW in each lane. Its own static drops add up as follows (run
-release-1.1):
+the testbench's ``workload`` run at the typical corner the block draws 222.9 mW,
+51.5 mW in each lane. Its own static drops add up as follows (run
+release-1.3):
 
 .. list-table::
    :header-rows: 1
@@ -447,19 +461,20 @@ release-1.1):
      - Block
      - Left of 36 mV
    * - ``VDD``
-     - 1.120 mV, 0.093%
-     - 0.952 mV, 0.079%
-     - 2.072 mV, 0.173%
-     - 33.93 mV, 2.83%
+     - 1.076 mV, 0.090%
+     - 0.750 mV, 0.063%
+     - 1.826 mV, 0.152%
+     - 34.17 mV, 2.85%
    * - ``VSS``
-     - 2.430 mV, 0.203%
-     - 0.894 mV, 0.075%
-     - 3.324 mV, 0.277%
-     - 32.68 mV, 2.72%
+     - 0.793 mV, 0.066%
+     - 0.705 mV, 0.059%
+     - 1.498 mV, 0.125%
+     - 34.50 mV, 2.88%
 
-The lane's ``VSS`` drop doubled from release 1.0 (1.140 mV), with its worst at a
-group of clock leaf buffers near (938, 212) um of the lane; it stays far within
-the lane's share and was not looked into further.
+The lane's worst ``VSS`` drop was 2.430 mV in release 1.1, at a group of clock
+leaf buffers near (938, 212) um of the lane. In release 1.3 it is 0.793 mV, at
+a clock leaf buffer near (216, 220) um. The top drops most on both rails at
+``u_lane0``, near (1,157, 919) um of the die.
 
 Where the chip counts the 3% from its own supply, its grid may drop the rest,
 about 34 mV on each rail, up to the block's pins.
@@ -515,7 +530,8 @@ low and their ``RESET_B`` high by the cluster's tie cells, and their ``SCD``,
 ``clk`` chain nearest to it, between two flip-flops of that chain, and its
 ``SCE`` joins the scan enable of the flip-flop before it. A spare flip-flop
 therefore shifts with its chain whether it is in use or not, and the chain
-lengths below count the spares. All instance names start with ``spare_NN_``.
+lengths of section Scan and test count the spares. All instance names start
+with ``spare_NN_``.
 
 A metal-only change takes the nearest cluster's cells. Each input that the
 change uses is cut from its tie net and joined to the logic's net, and the
@@ -704,7 +720,7 @@ the channels and the supply ring's margin (run fill-2).
 Fill is not in the layout database, and sign-off's extraction does not read it.
 ``make fill-timing`` extracts each level again from sign-off's database with
 the fill as grounded metal and times both levels and the flat run with it.
-Fill adds about 11% to the nets' capacitance and 16 to 18% to the clock nets',
+Fill adds about 10% to the nets' capacitance and about 15% to the clock nets',
 and the lane's ECO stage repairs setup with 15% more capacitance for it.
 
 .. list-table::
@@ -716,26 +732,27 @@ and the lane's ECO stage repairs setup with 15% more capacitance for it.
      - hold at fast
      - with fill
    * - ``emi_lane`` alone
-     - +0.576
-     - +0.349
-     - +0.140
-     - +0.142
+     - +0.657
+     - +0.427
+     - +0.137
+     - +0.141
    * - ``emi_scan`` alone
-     - +0.987
-     - +0.974
-     - +0.149
-     - +0.148
+     - +0.812
+     - +0.714
+     - +0.158
+     - +0.159
    * - flat, both levels
-     - +0.576
-     - +0.487
-     - +0.126
-     - +0.126
+     - +0.653
+     - +0.424
+     - +0.137
+     - +0.110
 
-The figures are those of release 1.1 (run release-1.1). In the flat run the
+The figures are those of release 1.3 (run release-1.3). In the flat run the
 fill delays the lanes' registers more than the top's, and the port budgets
 count from the mean arrival over all of them, so the hold of the top's outputs
-at fast loses up to 0.077 ns (``res_data[62]``, +0.132 ns with fill), which
-leaves the worst hold where it was.
+at fast loses up to 0.083 ns (``res_data[46]``, +0.278 ns with fill). The
+worst hold of the flat run moves to the output ``scan_out[16]``, which falls
+from +0.179 ns to +0.110 ns in both modes.
 
 With fill, the kit's whole deck, main, extra and density rules, leaves one
 marker on the lane and none on the top (runs decks-2 for the lane and decks-3

@@ -855,10 +855,11 @@ skew becomes 0.35 + 0.1 x 2.9 = 0.64 ns, 0.06 ns inside the limit. Skew is
 reported both with and without derates, and the derated figure is held to the
 limit.
 
-On the final layout (run flat-2) the lane ``clk`` pins lie within 0.035 ns of
-each other at slow, between 1.299 and 1.334 ns, and the top's registers arrive
-0.003 ns before the lanes' mean. The insertion is 3.011 ns with derates and
-2.868 ns without, and the skew 0.483 ns with derates and 0.207 ns without.
+On the layout of release 1.3 (run release-1.3) the lane ``clk`` pins lie within
+0.062 ns of each other at slow, between 1.268 and 1.330 ns, and the top's
+registers arrive 0.055 ns after the lanes' mean. The insertion is 3.137 ns with
+derates and 2.987 ns without, and the skew 0.621 ns with derates and 0.339 ns
+without.
 
 Spare cells
 ~~~~~~~~~~~
