@@ -9,15 +9,15 @@ NO_FILL = (160, 0)
 TRANS = (26, 0)
 
 # space: to every drawn shape and pin, and to the outline; pitch and gap: the grid that cuts the free area into
-# pieces; width: the narrowest piece kept. Metal2 and Metal3 keep 0.6 um from the wires, since at 1 um their
-# free area is too small for 35%.
+# pieces; width: the narrowest piece kept. Metal2 to Metal5 keep 0.5 or 0.6 um from the wires, since at 1 um
+# their free area in the routed lane is too small for 35%.
 Metal = collections.namedtuple("Metal", "number space pitch gap width trans_space")
 METALS = {
     "Metal1": Metal(8, 1.0, 5.0, 0.5, 1.0, 1.0),
     "Metal2": Metal(10, 0.6, 5.0, 0.5, 1.0, 1.0),
-    "Metal3": Metal(30, 0.6, 5.0, 0.5, 1.0, 1.0),
-    "Metal4": Metal(50, 1.0, 5.0, 0.5, 1.0, 1.0),
-    "Metal5": Metal(67, 1.0, 5.0, 0.5, 1.0, 1.0),
+    "Metal3": Metal(30, 0.5, 5.0, 0.5, 1.0, 1.0),
+    "Metal4": Metal(50, 0.6, 5.0, 0.5, 1.0, 1.0),
+    "Metal5": Metal(67, 0.6, 5.0, 0.5, 1.0, 1.0),
     "TopMetal1": Metal(126, 4.0, 12.0, 3.5, 5.0, 4.9),
     "TopMetal2": Metal(134, 4.0, 12.0, 3.5, 5.0, 4.9),
 }
