@@ -37,7 +37,7 @@ between two lanes. In die coordinates the lanes lie at:
      - 60.48 to 1,776.60
 
 The layout described here is that of release 1.3 (run release-1.3, commit
-1d5fd68): both levels with their spare cells and fill, built from a clean
+d2ae081): both levels with their spare cells and fill, built from a clean
 checkout. Both levels gave SIGNOFF PASS with ``--release`` in that run. The
 ports, registers and word formats are given in the Interface document, and the
 block's function and floorplan in the Annecy-TDS specification.
@@ -461,15 +461,15 @@ release-1.3):
      - Block
      - Left of 36 mV
    * - ``VDD``
-     - 1.076 mV, 0.090%
-     - 0.750 mV, 0.063%
-     - 1.826 mV, 0.152%
+     - 1.080 mV, 0.090%
+     - 0.747 mV, 0.062%
+     - 1.827 mV, 0.152%
      - 34.17 mV, 2.85%
    * - ``VSS``
      - 0.793 mV, 0.066%
-     - 0.705 mV, 0.059%
-     - 1.498 mV, 0.125%
-     - 34.50 mV, 2.88%
+     - 0.702 mV, 0.059%
+     - 1.495 mV, 0.125%
+     - 34.51 mV, 2.88%
 
 The lane's worst ``VSS`` drop was 2.430 mV in release 1.1, at a group of clock
 leaf buffers near (938, 212) um of the lane. In release 1.3 it is 0.793 mV, at
@@ -708,9 +708,13 @@ Metal fill and density
 
 Each level's GDS carries metal fill, drawn by ``scripts/metal_fill.py`` into
 the level's own top cell after the GDS merge, on the filler datatypes of
-Metal1 to TopMetal2. Fill keeps at least 0.6 um from every drawn shape on
-Metal2 and Metal3, 1 um on Metal1, Metal4 and Metal5 and 4 um on the top
-metals, and stays out of the SRAMs and, in the top, out of the lanes. The lane
+Metal1 to TopMetal2. Fill keeps at least 0.5 um from every drawn shape on
+Metal3, 0.6 um on Metal2, Metal4 and Metal5, 1 um on Metal1 and 4 um on the
+top metals, and stays out of the SRAMs and, in the top, out of the lanes. The
+release 1.3 lane, with 8% more wire than release 1.2's, needs these spaces to
+reach the kit's global density of 35% on Metal3 to Metal5: with 0.6 um on
+Metal3 and 1 um on Metal4 and Metal5 it stayed at 34.4%, 32.7% and 34.8%, and
+now reaches 38.0%, 40.7% and 42.0%. The lane
 leaves TopMetal2 to the top, whose supply straps cross it. The top also carries
 Activ and GatPoly fill outside its cells, memories and lanes: the kit's
 3.4 um Activ squares on a 5 um pitch, each with a 3.4 x 0.7 um GatPoly strip
@@ -733,30 +737,34 @@ and the lane's ECO stage repairs setup with 15% more capacitance for it.
      - with fill
    * - ``emi_lane`` alone
      - +0.657
-     - +0.427
+     - +0.355
      - +0.137
-     - +0.141
+     - +0.139
    * - ``emi_scan`` alone
      - +0.812
-     - +0.714
+     - +0.681
      - +0.158
-     - +0.159
+     - +0.156
    * - flat, both levels
      - +0.653
-     - +0.424
+     - +0.351
      - +0.137
-     - +0.110
+     - +0.086
 
-The figures are those of release 1.3 (run release-1.3). In the flat run the
-fill delays the lanes' registers more than the top's, and the port budgets
-count from the mean arrival over all of them, so the hold of the top's outputs
-at fast loses up to 0.083 ns (``res_data[46]``, +0.278 ns with fill). The
-worst hold of the flat run moves to the output ``scan_out[16]``, which falls
-from +0.179 ns to +0.110 ns in both modes.
+The figures are those of release 1.3 (run release-1.3). Setup with fill keeps
+at least 0.10 ns at slow in both levels and flat, the margin held for the
+crosstalk that is not analysed. The fill spends 0.30 ns of the lane's setup
+slack and 0.13 ns of the top's. In the flat run the fill delays the lanes'
+registers more than the top's, and the port budgets count from the mean
+arrival over all of them, so the hold of the top's outputs at fast loses up to
+0.11 ns (``res_data[62]``, +0.093 ns with fill). The worst hold of the flat run
+moves to the output ``scan_out[16]``, which falls from +0.179 ns to +0.086 ns
+in both modes.
 
 With fill, the kit's whole deck, main, extra and density rules, leaves one
-marker on the lane and none on the top (runs decks-2 for the lane and decks-3
-for the top, on the layouts of release 1.1):
+marker on the lane (run decks-5, on the GDS files of release 1.3). On the top,
+the density rules of run decks-5 leave no marker and sign-off's main rules
+pass, but the extra rules had not finished when release 1.3 was recorded:
 
 .. list-table::
    :header-rows: 1
@@ -771,10 +779,10 @@ for the top, on the layouts of release 1.1):
      - the lane leaves TopMetal2 to the top, whose straps and fill give the
        block its TopMetal2 density
    * - ``emi_scan``
-     - none
+     - none in the density and main rules; extra rules not finished
      -
-     - Activ at 36.53% and GatPoly at 21.71% with their fill (34.76% and
-       AFil.g in release 1.0)
+     - Activ at 36.74%, GatPoly at 21.41% and Metal1 to Metal5 at 38.7% to
+       44.0% with their fill (Activ at 34.76% and AFil.g in release 1.0)
 
 The chip's own fill must stay outside the block's outline.
 
@@ -782,5 +790,6 @@ Open items
 ----------
 
 * Three mutants survive on argument alone: lane mutant 6 and top mutants 18
-  and 23 (Verification document, section Mutants).
+  and 23, numbered 22 in the draw of release 1.3 (Verification document,
+  section Mutants).
 * The checks listed in `Estimates and checks not run`_.

@@ -470,7 +470,9 @@ lines (1,691 of 1,709) and 97.5% of its branches (788 of 808), and on that of
 release 1.1 they reached 99.2% and 97.8% (run mutants-2); the saturation
 branches that no run reaches are listed in `Counter saturation`_. The lane's RTL alone is
 reached to 99.6% of its lines (1,085 of 1,089) and 97.5% of its branches (468 of
-480).
+480). On the RTL of release 1.3, with the circular delay lines, the runs reach
+98.95% of the lines and 97.54% of the branches of the whole RTL, and 99.64% and
+97.53% of the lane's (run release-1.3).
 
 .. list-table::
    :header-rows: 1
