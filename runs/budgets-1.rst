@@ -96,7 +96,8 @@ Flat timing with sign-off's parasitics (``make check-flat_timing``):
 The first 1.3 layout already had the result bound. The result paths carry 570
 cells, two delay cells a net for the most part (513 ``dlygate4sd3_1``), against
 188 in release 1.2, and the top's hold cells rose from 4.82% to 7.28% of its
-cell area, 3.11% over the top and four lanes (limit 10%). Setup through those
+cell area, 3.11% over the top and four lanes (limit 10%); with both bounds they
+are 7.26% and 3.10% (release-1.3). Setup through those
 paths is 3.34 ns at slow with the flow's parasitics. Lane 0's worst minimum
 output delay in ``shift`` is ``scan_out[1]`` at 0.072 ns at fast, as in lane 1.
 

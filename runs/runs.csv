@@ -66,3 +66,6 @@ power-1,2026-12-21,both,449edbd,power breakdown,,,,,,,,"sign-off's power tables 
 signoff-lane-10,2026-12-21,emi_lane,588f2ab,sign-off,0.657,0.00,0.137,,0,1036608,62604,"SIGNOFF PASS with --record on the lane with circular FFT delay lines and spare scan flip-flops on the chains; 51.47 mW (65.58 in release 1.2); mutants 27 of 30 and 20 of 20 with the survivors of release 1.2"
 signoff-top-11,2026-12-21,emi_scan,89842c3,sign-off,0.812,0.00,0.158,,0,361681,,"all checks passed on the new base layers (revision 0x03, lane 0's budget bounds) but levels, which found the lane's RTL changed after signoff-lane-10 by an elaboration check alone (netlist unchanged); 222.87 mW with the four lanes; figures recorded"
 budgets-1,2026-12-21,emi_scan,89842c3,flat timing,0.653,0.00,0.137,,,,,"lane 0's budget margins: output_min at fast 0.016 ns in release-1.2, 0.507 ns with the result bound; input_max at slow -0.012 ns on the first 1.3 layout, 0.290 ns with the input bound; skew 0.621 ns derated"
+power-2,2026-12-21,both,588f2ab,power breakdown,,,,,,,,"the circular FFT delay lines: lane 65.58 to 51.47 mW (flip-flops 31.19 to 20.98, clock tree 17.29 to 13.54, logic 7.08 to 7.98 mW), block 279.71 to 222.87 mW on the workload at typical, from signoff-lane-10 and signoff-top-11"
+release-1.3,2026-12-22,both,d2ae081,make signoff from a clean checkout,0.653,0.00,0.137,,0,361681,17783,"release 1.3: lane SIGNOFF PASS and top SIGNOFF PASS with --release, lock included; every own check passed, fill-timing (setup with fill lane +0.355, top +0.681, flat +0.351 ns) and gate-sdf (14 runs) among them; views within 4.2 ps; 222.9 mW; GDS of both levels byte-identical to the working build's; exit status 0 in 7,705 s. A first attempt on 1d5fd68 was stopped when the whole deck found the lane's Metal3 to Metal5 global density under 35%"
+decks-5,2026-12-22,both,d2ae081,the kit's whole deck with fill,,,,,1,,,"make decks' runs on the working build, whose GDS of both levels is byte-identical to release-1.3's: the lane leaves TM2.c alone (3,250 s); the top's density rules leave no marker (Metal1 to Metal5 38.7% to 44.0%, Activ 36.74%), its extra rules had not finished after two hours beside the release run. The first lane run, on the fill of 1d5fd68, also failed M3.j, M4.j and M5.j (34.4%, 32.7%, 34.8%)"

@@ -19,82 +19,121 @@ along the south corridor. The magenta boxes mark the spare-cell clusters.
 `doc/images/emi_lane.png` shows the routed lane with its own clusters. Both
 pictures are made by `make images`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is revision 0x02 of the block, made in metal alone on the base
-layers of release 1.1. The seven counters of the register map saturate at
-0xFFFFFFFF instead of wrapping, and `ID[7:0]` reads 0x02. Release 1.2 is made
-from commit 449edbd. `make signoff` ran once from a clean clone of it,
-with a build folder that started empty (run release-1.2, 175
-minutes with 10 sign-off jobs, beside other runs). It built the lane and the top's base layers
-from release 1.1's sources, mapped the change onto the top's spare cells as
-the flow variant `metal_eco`, ran sign-off with `--release` on the lane and
-then on the patched top, and both gave SIGNOFF PASS. The top's `frozen` check
-found its base layers, pins, pin order and outline unchanged against release
-1.1's routed top. The run wrote the hand-off views and ran every own check,
+Release 1.3 is revision 0x03 of the block, on new base layers. It takes the
+block's power on the workload from 279.7 mW to 222.9 mW, keeps every other
+target of the table below that was measured (the top's extra DRC rules had not
+finished), and puts the spare flip-flops on the scan chains, so that a metal
+change that uses one keeps it scanned. Its function is that of release 1.2,
+with `ID` reading 0x454D5303. Release 1.3 is made from commit d2ae081. `make
+signoff` ran once from a clean clone of it, with a build folder that started
+empty (run release-1.3, 128 minutes with 8 sign-off jobs, beside the kit's
+whole deck on the working build). It built both levels to GDS, ran sign-off
+with `--release` on the lane and then on the top, and both gave SIGNOFF PASS. The run wrote the hand-off views and ran every own check,
 and every one passed. The run ended with exit status 0. Every figure below
 comes from that run unless its row names another (record
-`runs/release-1.2.rst`). The clone stood outside the workspace that holds the
-locked limits, so sign-off's `lock` check gave N/A there; `signoff lock`
-passed in the working checkout on the same commit.
+`runs/release-1.3.rst`).
 
-| Target (requirements) | Limit | Measured (release-1.2) |
+| Target (requirements) | Limit | Measured (release-1.3) |
 |---|---|---|
-| setup, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | lane +0.576 ns, top +0.961 ns (sign-off); flat across both levels +0.576 ns |
-| hold, slow and fast corners | >= 0 | lane +0.140 ns, top +0.149 ns (sign-off); flat +0.125 ns at fast |
-| the same with metal fill in the extraction | >= 0 | setup at slow: lane +0.349 ns, top +0.714 ns, flat +0.487 ns; hold at fast: lane +0.142 ns, top +0.148 ns, flat +0.126 ns (fill as grounded metal, `make fill-timing`) |
-| each lane against its own budgets, flat | >= 0 | every lane's ports within their budgets at slow and fast |
+| setup, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | lane +0.657 ns, top +0.812 ns (sign-off); flat across both levels +0.653 ns |
+| hold, slow and fast corners | >= 0 | lane +0.137 ns, top +0.158 ns (sign-off); flat +0.137 ns at fast |
+| setup with metal fill in the extraction, slow (crosstalk is not analysed) | +0.10 ns | lane +0.355 ns, top +0.681 ns, flat +0.351 ns (fill as grounded metal, `make fill-timing`), the fill spending 0.30 ns of the lane's margin and 0.13 ns of the top's; hold at fast with fill: lane +0.139 ns, top +0.156 ns, flat +0.086 ns |
+| each lane against its own budgets, flat | > 0 | every lane's ports within their budgets at slow and fast in both modes; lane 0's thinnest is input_max +0.290 ns at slow (release 1.2: output_min +0.016 ns at fast, now +0.507 ns) |
 | gate-level simulation with timing | passes | lane, block (both reset orders) and scan shift with SDF at slow and fast: 14 runs passed, no timing-check message |
-| metal-only change | base layers of release 1.1 | 99 spare cells of the top in use; no cell added, moved, resized or removed; masks Metal1 to Metal5 and Via1 to Via4 change, nothing below Metal1 nor the top metals (record `runs/metal-eco-1.rst`) |
-| counters saturate | every counter | all seven hold 0xFFFFFFFF while the others count, in a unit testbench and by one proof each; both fail on release 1.1 (run counters-1) |
 | sample path, port to first window register | same for all lanes, at most 5 | 5 cycles in every lane, RTL and final netlist |
 | transform interval / N | 1.0 | 1.000 (bench `workload`) |
 | merge cycles per result | 1.0 to 2.0 | 2.000 (bench `workload`) |
-| clock insertion from the corner port | 5.1 ns | 3.039 ns at slow with derates (2.894 ns without) |
-| clock skew across the domain, lanes included | 0.7 ns | 0.507 ns at slow with 5% derates, 0.229 ns without; lane `clk` pins within 0.011 ns |
-| clock gating throughout | | 328 gates in the top, 961 in the lane, as in release 1.1; the two saturation flags are one-bit flags, ungated by the rule of the specification, section Clock gating |
-| hold buffers | under 10% of cell area | 3.03% over the top and four lanes (lane 2.87%, top 4.82%) |
-| static IR drop | 3% per rail (2.0% lane, 1.0% top) | VDD 0.093% + 0.079% = 0.173%, VSS 0.203% + 0.075% = 0.277% |
-| starting utilization | 52% | 51.97% over the whole core (placed 63.56%) |
+| clock insertion from the corner port | 5.1 ns | 3.137 ns at slow with derates (2.987 ns without) |
+| clock skew across the domain, lanes included | 0.7 ns | 0.621 ns at slow with 5% derates, 0.339 ns without; lane `clk` pins within 0.062 ns |
+| full scan and clock gating throughout | | every flip-flop on a chain, the 504 spare flip-flops included; 327 gates in the top, 962 in the lane |
+| hold buffers | under 10% of cell area | 3.10% over the top and four lanes (lane 2.74%, top 7.26%) |
+| static IR drop | 3% per rail (2.0% lane, 1.0% top) | VDD 0.090% + 0.062% = 0.152%, VSS 0.066% + 0.059% = 0.125% |
+| starting utilization | 52% | 52.62% over the whole core (placed 64.99%) |
 | plain channels between lanes | at most 40 um | 20.16 um, 996 of 996 hop wires straight on Metal3 |
-| spare cells | | 2% of the lane's cells and 4% of the top's, 54 and 28 clusters of 20 gates and 2 flip-flops; 99 of the top's in use, none of the lane's |
-| lane cells (estimate 19,000) | | 46,946 after synthesis, 59,277 routed |
-| top cells (estimate 13,000) | | 10,270 after synthesis of revision 0x02 (10,122 of release 1.1), 16,864 routed |
-| power, workload at the typical corner | | 279.7 mW with the four lanes (65.6 mW a lane) |
-| coverage (90% lines and branches) | | top 98.9% and 97.5%, lane 99.6% and 97.5% |
+| spare cells | | 2% of the lane's cells and 4% of the top's, 56 and 28 clusters of 20 gates and 2 scan flip-flops; none in use |
+| lane cells (estimate 19,000) | | 48,521 after synthesis, 62,604 routed |
+| top cells (estimate 13,000) | | 10,216 after synthesis, 17,783 routed |
+| power, workload at the typical corner | 250 mW | 222.9 mW with the four lanes, 51.5 mW a lane (release 1.2: 279.7 mW and 65.6 mW) |
+| coverage (90% lines and branches) | | top 98.95% and 97.54%, lane 99.64% and 97.53% |
 | mutants caught (sign-off bars 26 of 30, 14 of 20) | | top 27 of 30 and 20 of 20; lane 27 of 30 and 20 of 20 |
 | block views against flat timing | 2% or 20 ps | every port at slow and fast, in both modes, within 4.2 ps |
-| the kit's whole DRC deck with fill | no marker | top none after the change (decks-4); lane TM2.c alone, unchanged since release 1.1 (TopMetal2 is the top's over the lanes) |
+| the kit's whole DRC deck with fill | no marker but the lane's TM2.c | lane TM2.c alone (decks-5, on the release GDS); top: density rules passed with no marker (Metal1 to Metal5 at 38.7% to 44.0%) and the main rules passed in sign-off's `drc`, but the extra rules had not finished when this release was recorded (open) |
 
-Figures name the run in `runs/runs.csv`, with its record in `runs/`. The SRAM
-timing comes from the PDK's Liberty views. `doc/bus_table.rst` lists every
-top-level bus hop by hop from the routed database, `doc/spare_cells.rst` lists
-the spare clusters and those in use, and `doc/integration.rst` is the chip
-team's reference. `doc/images/emi_scan_metal_eco.png` shows the part of the
-top that the metal change touched.
+**Power before and after.** Sign-off's power check on the same workload at
+the typical corner, split by `make power-breakdown` (records
+`runs/power-1.rst` and `runs/power-2.rst`):
 
-**Changed since 1.1.** Only the top changed, and only in metal.
-- `DWELLS`, `TRACES`, `OVERRUNS`, `DROPPED`, `BLOCKED`, `STEP_LOST` and
-  `SKIPPED` saturate at 0xFFFFFFFF, and `ID` reads 0x454D5302 (Interface
-  document, section Registers). The trace number in the header stops at
-  0xFFFF once `TRACES` has saturated.
-- The patch (`flow/emi_scan/metal_patch.tcl`) is mapped onto 99 spare gates and
-  flip-flops of release 1.1's routed top, and the nets of the revision ties of
-  bits 0 and 1 are swapped; 320 nets are routed again (record
-  `runs/metal-eco-1.rst`). Sign-off compares the patched netlist with the
-  synthesis of the new RTL.
-- A unit testbench and seven proofs show each counter saturating
-  (verification document, section Counter saturation); the landing checks run
-  them.
+| Class | Release 1.2 (mW) | Release 1.3 (mW) |
+|---|---|---|
+| lane flip-flops | 31.19 | 20.98 |
+| lane clock-tree buffers | 17.29 | 13.54 |
+| lane clock gates | 4.01 | 3.19 |
+| lane combinational logic | 7.08 | 7.98 |
+| lane hold cells, SRAMs and spares | 6.02 | 5.77 |
+| one lane | 65.58 | 51.47 |
+| the top's own cells | 17.39 | 16.98 |
+| block, four lanes and the top | 279.71 | 222.87 |
 
-**Open.** Three mutants survive on argument alone: lane mutant 6 and top
-mutants 18 and 23 (`doc/verification.rst`, section Mutants). The carry-in-flight
-term of the summed counters is redundant logic, so a fault there is seen by no
-test. The patch was mapped by hand from the new RTL and is tied to it by the
-equivalence and RTL checks, not by synthesis onto the pool. The fill is timed
-as grounded metal, which overstates its load, and sign-off's own extraction
-does not read fill. Crosstalk, electromigration and dynamic IR drop were not
-run (`doc/integration.rst`, section Estimates and checks not run).
+**Changed since 1.2.**
+- The FFT's flip-flop delay lines of four words and more are circular
+  buffers: a sample writes only the oldest word, so one word is clocked per
+  sample instead of the whole line (Annecy-TDS specification, section Power).
+  The lines of stages 3 to 6 took 19.2 mW of each lane in release 1.2 and
+  take 7.5 mW now. A unit testbench and a proof a depth show the line equal to
+  a shift register once it is full (verification document, section FFT delay
+  line).
+- Both spare flip-flops of a cluster are scan flip-flops with `D` and `RESET_B`
+  tied, spliced into the nearest link of a `clk` chain, and the floorplan and
+  scan check fails a spare flip-flop that is in use and stands on no chain. The
+  top's clusters follow the registers of the step queue and the sequencer,
+  which hold the event counters (integration notes, section Spare cells and
+  metal-only changes).
+- Lane 0's ports that meet the top's own logic are held to the lane's budgets
+  by bounds that the top's flow reads: its result outputs get hold padding at
+  the top's receivers and its inputs from the top a maximum delay. Lane 0's
+  thinnest margin was 0.016 ns in release 1.2 (record `runs/budgets-1.rst`).
+- The top is built from the checkout's RTL again, and `ID[7:0]` reads 0x03
+  from the revision ties, which stay metal-programmable.
+
+**Open.** The kit's extra DRC rules on the top's GDS of release 1.3 had not
+finished when the release was recorded (run decks-5, still running after two
+hours beside the release run), so the top's whole deck is not yet shown clean;
+its density rules passed, and its main rules passed in sign-off. Three
+mutants survive on argument alone: lane mutant 6 and top mutants 18 and 22,
+the latter numbered 23 in the draws of releases 1.1 and 1.2
+(`doc/verification.rst`, section Mutants). The carry-in-flight term of the
+summed counters is redundant logic, so a fault there is seen by no test. Fill is timed as grounded metal, which overstates its load, and
+sign-off's own extraction does not read fill. Crosstalk, electromigration and
+dynamic IR drop were not run (`doc/integration.rst`, section Estimates and
+checks not run). Sign-off's activity has no cell delays, so glitch power, which
+the delay lines' read multiplexers can add, is in no power figure. The lanes'
+`clk` pins arrive within 0.062 ns of each other at slow, against 0.011 ns in
+release 1.2, because the trunk's east half came out later after its tap
+buffers. The lane's own clock spread (0.278 ns without derates) is above the
+0.2 ns share of the specification's clocking budget, and the top's branch
+arrives 0.055 ns after the lanes' mean against its 0.05 ns share; the totals
+hold, 0.339 ns of 0.35 ns without derates and 0.621 ns of 0.64 ns with them.
+
+## Release 1.2
+
+Release 1.2 is revision 0x02, made in metal alone on the base layers of
+release 1.1: the seven counters of the register map saturate at 0xFFFFFFFF,
+and `ID[7:0]` reads 0x02. It is made from commit 449edbd (run release-1.2,
+record `runs/release-1.2.rst`). `make signoff` from a clean clone ended with
+exit status 0 in 175 minutes. Both levels gave SIGNOFF PASS with `--release`,
+the top's `frozen` check found release 1.1's base layers, pins, pin order and
+outline unchanged, and every own check passed. Setup was +0.576 ns in the lane
+and +0.961 ns in the top, hold +0.140 ns and +0.149 ns, and the block drew
+279.7 mW. The change used 99 spare cells of the top, which
+`doc/images/emi_scan_metal_eco.png` shows, drawn by that commit's `make images`.
+
+Two of those spares are the plain flip-flops `dfrbpq_1` that release 1.1's
+clusters held. They hold the saturation flags of `OVERRUNS` and `SKIPPED` and
+stand on no scan chain, so release 1.2 is not fully scanned. Its floorplan and
+scan check set every spare aside and did not see it. This is open in release
+1.2 and mended in release 1.3.
 
 ## Release 1.1
 
@@ -106,7 +145,12 @@ hold +0.140 ns and +0.149 ns, and the block drew 279.7 mW. It added the spare
 cells and the revision ties, the buffer at the `reg_clk` pin that brought the
 views within 4.2 ps of the flat run, Activ and GatPoly fill at the top, the
 timing with fill and the gate-level simulations with SDF. Its counters wrap
-and its `ID` reads 0x454D5301.
+and its `ID` reads 0x454D5301. Release 1.1's own floorplan and scan check
+fails at its release commit 15a9d5d, on the lane's 54 spare `dfrbpq_1`
+flip-flops, which it counted as flip-flops without scan ("FAIL 54 flops are no
+scan flops"); it was mended in commit b1cd3f9, which counted spares apart. That
+check ran in the landing checks, not in `make signoff`, so release-1.1 did not
+run it.
 
 **RTL freeze.** The RTL was frozen at commit 536a7e3. It changed after the
 freeze only in the top: for clock gating and `SKIPPED` (commit 96bff60), as the
@@ -130,6 +174,15 @@ the run ended with exit status 2: the views missed the flat port timing on 24
 register-domain holds at slow by 0.3 to 0.5 ps beyond the 20 ps tolerance.
 Setup was +0.149 ns in the lane and +0.960 ns in the top, hold +0.138 ns and
 +0.159 ns, and the block drew 277.0 mW. It stays buildable from its commit.
+
+## Building an earlier release
+
+Each release is built from its own commit, with a build folder that starts
+empty: clone the repository, check out the commit (d2ae081 for release 1.3,
+449edbd for 1.2, 15a9d5d for 1.1, 5186d70 for 1.0), and run `make signoff`.
+Release 1.2's flow takes the base layers of its top from release 1.1's sources,
+which it reads from the repository's history, so its clone must hold the whole
+history. Each commit's README gives the tools and times of its run.
 
 ## Layout of the repository
 
