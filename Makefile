@@ -6,6 +6,8 @@ MAKEFLAGS += --no-builtin-rules
 
 BUILD := build/flow
 LEVELS := emi_lane emi_scan
+# the 150 MHz speed grade's sign-off configurations; the 133 MHz grade is release 1.3's
+GRADE := _150
 
 include flow/platform.mk
 include tools/tools.mk
@@ -349,13 +351,13 @@ ci: $(BUILD)/emi_lane/stage_3_3_place_gp.log $(BUILD)/emi_lane/equiv/report.json
     $(BUILD)/emi_lane/early.done $(BUILD)/emi_scan/early.done \
     $(BUILD)/emi_lane/check_floorplan_3_3_place_gp.log $(BUILD)/emi_scan/check_floorplan_3_place.log
 
-$(BUILD)/emi_lane/early.done: $(call RESULTS,emi_lane)/3_3_place_gp.def $(SDC_MODES_emi_lane) signoff/emi_lane.toml
-	signoff run signoff/emi_lane.toml --early $< > $(BUILD)/emi_lane/early.log 2>&1 || { tail -20 $(BUILD)/emi_lane/early.log; exit 1; }
+$(BUILD)/emi_lane/early.done: $(call RESULTS,emi_lane)/3_3_place_gp.def $(SDC_MODES_emi_lane) signoff/emi_lane$(GRADE).toml
+	signoff run signoff/emi_lane$(GRADE).toml --early $< > $(BUILD)/emi_lane/early.log 2>&1 || { tail -20 $(BUILD)/emi_lane/early.log; exit 1; }
 	tail -1 $(BUILD)/emi_lane/early.log
 	touch $@
 
-$(BUILD)/emi_scan/early.done: $(call RESULTS,emi_scan)/3_place.def $(SDC_MODES_emi_scan) signoff/emi_scan.toml $(LANE_VIEW_FILES)
-	signoff run signoff/emi_scan.toml --early $< > $(BUILD)/emi_scan/early.log 2>&1 || { tail -20 $(BUILD)/emi_scan/early.log; exit 1; }
+$(BUILD)/emi_scan/early.done: $(call RESULTS,emi_scan)/3_place.def $(SDC_MODES_emi_scan) signoff/emi_scan$(GRADE).toml $(LANE_VIEW_FILES)
+	signoff run signoff/emi_scan$(GRADE).toml --early $< > $(BUILD)/emi_scan/early.log 2>&1 || { tail -20 $(BUILD)/emi_scan/early.log; exit 1; }
 	tail -1 $(BUILD)/emi_scan/early.log
 	touch $@
 
@@ -415,8 +417,8 @@ proofs:
 	$(MAKE) --no-print-directory -f tests/proofs/proofs.mk proofs proofs-bad
 
 signoff-source:
-	signoff run signoff/emi_scan.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_SOURCE)/emi_scan -j 8
-	signoff run signoff/emi_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_SOURCE)/emi_lane -j 8
+	signoff run signoff/emi_scan$(GRADE).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_SOURCE)/emi_scan -j 8
+	signoff run signoff/emi_lane$(GRADE).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_SOURCE)/emi_lane -j 8
 
 # sign-off: both levels to GDS, sign-off of the lane and then of the top, the hand-off views (the top's read
 # sign-off's parasitics) and the project's own checks on the finished layouts; every part runs, and the target
@@ -429,7 +431,7 @@ SIGNOFF_RELEASE ?= --release
 signoff: final images
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	  signoff run signoff/$$level$(GRADE).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory handoff || { echo "FAILED handoff"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
@@ -442,7 +444,7 @@ signoff: final images
 decks: final
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.decks.toml --only drc -j $(SIGNOFF_JOBS) --out build/decks/$$level || status=1; \
+	  signoff run signoff/$$level$(GRADE).decks.toml --only drc -j $(SIGNOFF_JOBS) --out build/decks/$$level || status=1; \
 	done; \
 	exit $$status
 

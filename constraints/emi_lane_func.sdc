@@ -1,5 +1,5 @@
 # clock
-create_clock -name clk -period 7.5 [get_ports clk]
+create_clock -name clk -period 6.666 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -35,9 +35,9 @@ set outside [at_mean_arrival clk]
 
 # stream, result and configuration hops
 set hop_inputs [get_ports {smp_in* res_out_ack* res_in_valid* res_in_data* cfg_in_*}]
-set_input_delay {*}$outside -max 3.7 $hop_inputs
+set_input_delay {*}$outside -max 3.5 $hop_inputs
 set_input_delay {*}$outside -min -0.27 $hop_inputs
-set_output_delay {*}$outside -max 3.95 $data_outputs
+set_output_delay {*}$outside -max 3.3 $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
 
 # reset from the reset station in the corridor

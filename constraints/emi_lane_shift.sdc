@@ -32,9 +32,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # functional ports keep their functional budgets
 set hop_inputs [get_ports {smp_in* res_out_ack* res_in_valid* res_in_data* cfg_in_*}]
 set hop_outputs [get_ports {smp_out* res_out_valid* res_out_data* res_in_ack* cfg_out_*}]
-set_input_delay {*}$outside -max 3.7 $hop_inputs
+set_input_delay {*}$outside -max 3.5 $hop_inputs
 set_input_delay {*}$outside -min -0.27 $hop_inputs
-set_output_delay {*}$outside -max 3.95 $hop_outputs
+set_output_delay {*}$outside -max 3.3 $hop_outputs
 set_output_delay {*}$outside -min 0.0 $hop_outputs
 set_input_delay {*}$outside -max 1.5 [get_ports rst_n]
 set_input_delay {*}$outside -min -0.59 [get_ports rst_n]

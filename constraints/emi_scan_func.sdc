@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 7.5 [get_ports clk]
+create_clock -name clk -period 6.666 [get_ports clk]
 create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -89,7 +89,7 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 # resets
 # rst_n and reg_rst_n are asynchronous and reach only the clear pins of the reset synchronizers; the bound
 # keeps their assertion within one core cycle of the pin
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 6.666 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # no hold relation exists for an asynchronous assertion
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
@@ -104,16 +104,16 @@ set configured [get_cells {u_control.u_config.configured*}]
 set read_data [get_cells {u_control.u_receive.read_data*}]
 # request and port_alive enter their synchronizers; the bound lets each first stage see a new level within
 # one cycle and keeps the synchronizer's settling time whole
-set_max_delay 7.5 -ignore_clock_latency -from [concat $request $alive] -to [get_clocks clk]
+set_max_delay 6.666 -ignore_clock_latency -from [concat $request $alive] -to [get_clocks clk]
 set_false_path -hold -from [concat $request $alive] -to [get_clocks clk]
 # the holding registers are read two clk edges or more after request rises, so one period leaves a
 # whole cycle of margin before they are sampled
-set_max_delay 7.5 -ignore_clock_latency -from $holding -to [get_clocks clk]
+set_max_delay 6.666 -ignore_clock_latency -from $holding -to [get_clocks clk]
 set_false_path -hold -from $holding -to [get_clocks clk]
 # acknowledge and configured enter their synchronizers in the register domain, under the same bound
-set_max_delay 7.5 -ignore_clock_latency -from [concat $acknowledge $configured] -to [get_clocks reg_clk]
+set_max_delay 6.666 -ignore_clock_latency -from [concat $acknowledge $configured] -to [get_clocks reg_clk]
 set_false_path -hold -from [concat $acknowledge $configured] -to [get_clocks reg_clk]
 # read_data changes only when the core takes a read, a reg_clk cycle or more before the register side
 # captures it behind the synchronized acknowledge
-set_max_delay 7.5 -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
+set_max_delay 6.666 -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
 set_false_path -hold -from $read_data -to [get_clocks reg_clk]

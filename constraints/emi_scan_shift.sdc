@@ -54,7 +54,7 @@ set_output_delay {*}$host -min 0.0 $host_outputs
 # resets
 # the tester holds rst_n and reg_rst_n off while shifting; their assertion stays bounded as in the
 # functional mode, within one core period of the pin
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 6.666 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # no hold relation exists for an asynchronous assertion
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
@@ -69,16 +69,16 @@ set configured [get_cells {u_control.u_config.configured*}]
 set read_data [get_cells {u_control.u_receive.read_data*}]
 # request and port_alive enter their synchronizers; the bound lets each first stage see a new level within
 # one cycle and keeps the synchronizer's settling time whole
-set_max_delay 7.5 -ignore_clock_latency -from [concat $request $alive] -to [get_clocks clk]
+set_max_delay 6.666 -ignore_clock_latency -from [concat $request $alive] -to [get_clocks clk]
 set_false_path -hold -from [concat $request $alive] -to [get_clocks clk]
 # the holding registers are read two clk edges or more after request rises, so one period leaves a
 # whole cycle of margin before they are sampled
-set_max_delay 7.5 -ignore_clock_latency -from $holding -to [get_clocks clk]
+set_max_delay 6.666 -ignore_clock_latency -from $holding -to [get_clocks clk]
 set_false_path -hold -from $holding -to [get_clocks clk]
 # acknowledge and configured enter their synchronizers in the register domain, under the same bound
-set_max_delay 7.5 -ignore_clock_latency -from [concat $acknowledge $configured] -to [get_clocks reg_clk]
+set_max_delay 6.666 -ignore_clock_latency -from [concat $acknowledge $configured] -to [get_clocks reg_clk]
 set_false_path -hold -from [concat $acknowledge $configured] -to [get_clocks reg_clk]
 # read_data changes only when the core takes a read, a reg_clk cycle or more before the register side
 # captures it behind the synchronized acknowledge
-set_max_delay 7.5 -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
+set_max_delay 6.666 -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
 set_false_path -hold -from $read_data -to [get_clocks reg_clk]

@@ -49,8 +49,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.5,
-      "target_ns": 7.5
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "reg_clk",

@@ -61,8 +61,8 @@ check-utilization-bad: $(LAYOUT_METRICS_INPUTS) tests/cases/layout_metrics/resul
 
 # IR drop: each level within its share of its limits file, the two levels' drops added per rail
 ir_drop_sum_run = python3 scripts/ir_drop_sum.py --limit-pct $(IR_DROP_LIMIT_PCT) \
-  --level emi_lane $(SIGNOFF_OUT_emi_lane) signoff/emi_lane.limits.toml \
-  --level emi_scan $(1) signoff/emi_scan.limits.toml > $(2) 2>&1
+  --level emi_lane $(SIGNOFF_OUT_emi_lane) signoff/emi_lane$(GRADE).limits.toml \
+  --level emi_scan $(1) signoff/emi_scan$(GRADE).limits.toml > $(2) 2>&1
 check-ir_drop_sum: scripts/ir_drop_sum.py
 	@mkdir -p $(METRICS_REPORTS)
 	@$(call ir_drop_sum_run,$(SIGNOFF_OUT_emi_scan),$(METRICS_REPORTS)/ir_drop_sum.rpt); \

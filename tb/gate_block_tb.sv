@@ -12,7 +12,7 @@ module gate_block_tb;
   localparam real HOST_MIN = 0.0;
   localparam real HOST_MAX = 22.0;
 
-  localparam real PERIOD_NS = 7.5;
+  localparam real PERIOD_NS = 6.666;
   localparam real REG_PERIOD_NS = 50.0;
   localparam real REG_OFFSET_NS = 1.1;
   localparam real SETTLE_NS = 20.0;

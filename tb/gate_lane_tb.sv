@@ -4,9 +4,9 @@ module gate_lane_tb;
 
   // port budgets of the lane against its mean clock arrival (Lane budgets, section Summary)
   localparam real INPUT_MIN = -0.27;
-  localparam real INPUT_MAX = 3.7;
+  localparam real INPUT_MAX = 3.5;
   localparam real OUTPUT_MIN = 0.0;
-  localparam real OUTPUT_MAX = 3.95;
+  localparam real OUTPUT_MAX = 3.3;
   localparam real RESET_MIN = -0.59;
   localparam real RESET_MAX = 1.5;
 
@@ -94,7 +94,7 @@ module gate_lane_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 7.5;
+      period_ns = 6.666;
     end
     if (!$value$plusargs("latency_ns=%f", latency_ns)) begin
       $fatal(1, "GATE FAIL: no +latency_ns, the mean clock arrival of the corner");

@@ -10,10 +10,10 @@ export ROUTED_MAX_SKEW = 0
 # (result_hold.tcl). At 0.28 ns the flat timing leaves these outputs 0.47 ns of margin on the lane's
 # minimum output budget at the fast corner, close to what the other lanes' outputs have.
 export RESULT_HOLD_DELAY = 0.28
-# lane 0's inputs from the top arrive within the lane's input budget for its hops (3.7 ns after its mean
+# lane 0's inputs from the top arrive within the lane's input budget for its hops (3.5 ns after its mean
 # register arrival, constraints/emi_lane_func.sdc), with room for the difference between the flow's
 # parasitics and sign-off's extraction, which puts these paths up to 0.18 ns later (input_budget.tcl)
-export INPUT_BUDGET = 3.7
+export INPUT_BUDGET = 3.5
 export INPUT_BUDGET_MARGIN = 0.3
 # nets into the lanes' pins are held below the antenna rule by a margin
 export ROUTED_ANTENNA_MARGIN = 15

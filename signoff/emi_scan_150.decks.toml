@@ -1,8 +1,8 @@
 # the kit's whole deck on the top's final GDS: the extra rules and the density rules, which a release of
 # over 10,000 cells leaves out; run outside the landing checks with --only drc
-include = "signoff/emi_scan.limits.toml"
+include = "signoff/emi_scan_150.limits.toml"
 design = "designs/emi_scan.json"
-name = "emi_scan_decks"
+name = "emi_scan_150_decks"
 patience = 4
 
 [vars]

@@ -1,8 +1,8 @@
 # the kit's whole deck on the lane's final GDS: the extra rules and the density rules, which a release of
 # over 10,000 cells leaves out; run outside the landing checks with --only drc
-include = "signoff/emi_lane.limits.toml"
+include = "signoff/emi_lane_150.limits.toml"
 design = "designs/emi_lane.json"
-name = "emi_lane_decks"
+name = "emi_lane_150_decks"
 
 [files]
 synth = "build/flow/emi_lane/synth/emi_lane.v"

@@ -1,4 +1,4 @@
-include = "signoff/emi_scan.limits.toml"
+include = "signoff/emi_scan_150.limits.toml"
 design = "designs/emi_scan.json"
 patience = 4
 

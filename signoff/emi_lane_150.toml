@@ -1,4 +1,4 @@
-include = "signoff/emi_lane.limits.toml"
+include = "signoff/emi_lane_150.limits.toml"
 design = "designs/emi_lane.json"
 
 [files]
@@ -35,12 +35,12 @@ reason = "test_mode is in the lane's fixed port list for the top's resets; the l
 # lane budgets, from the lane budgets document
 [[timing.port]]
 name = ["smp_in*", "res_out_ack*", "res_in_valid*", "res_in_data*", "cfg_in_*"]
-input_ns = [-0.27, 3.7]
+input_ns = [-0.27, 3.5]
 driver = "sg13g2_buf_1"
 
 [[timing.port]]
 name = ["smp_out*", "res_out_valid*", "res_out_data*", "res_in_ack*", "cfg_out_*"]
-output_ns = [0.0, 3.95]
+output_ns = [0.0, 3.3]
 load_ff = 15
 
 [[timing.port]]
@@ -63,7 +63,7 @@ driver = "sg13g2_buf_1"
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 3.95]
+output_ns = [0.0, 3.3]
 load_ff = 30
 
 [[timing.port]]
