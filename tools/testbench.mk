@@ -46,7 +46,7 @@ bench-verilator: $(BENCH_BUILD)/bench/emi_scan_tb
 	@status=0; for t in $(BENCH_TESTS); do \
 	  log=$(BENCH_BUILD)/bench/$$t.log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BUILD)/bench/emi_scan_tb +test=$$t +period_ns=7.5 > $$log 2>&1; \
+	  $(BENCH_BUILD)/bench/emi_scan_tb +test=$$t +period_ns=6.666 > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  printf '%-20s %6.2f s  %s\n' $$t $$(echo "$$end - $$start" | bc) "$$last"; \
@@ -58,16 +58,16 @@ bench-verilator: $(BENCH_BUILD)/bench/emi_scan_tb
 bench-broken: $(BENCH_BUILD)/bench/emi_scan_tb
 	@for c in trace read; do \
 	  log=$(BENCH_BUILD)/bench/broken_$$c.log; \
-	  $(BENCH_BUILD)/bench/emi_scan_tb +test=overlap_tone +corrupt=$$c +period_ns=7.5 > $$log 2>&1; \
+	  $(BENCH_BUILD)/bench/emi_scan_tb +test=overlap_tone +corrupt=$$c +period_ns=6.666 > $$log 2>&1; \
 	  grep -q '^BENCH FAIL' $$log || { echo "testbench passed a corrupted $$c"; exit 1; }; \
 	  grep -m1 '^ERROR' $$log; \
 	done
 
 # one cycle short must fail
 align-verilator: $(BENCH_BUILD)/align/alignment_tb
-	$(BENCH_BUILD)/align/alignment_tb +period_ns=7.5 > $(BENCH_BUILD)/align/good.log 2>&1 || { tail -20 $(BENCH_BUILD)/align/good.log; exit 1; }
+	$(BENCH_BUILD)/align/alignment_tb +period_ns=6.666 > $(BENCH_BUILD)/align/good.log 2>&1 || { tail -20 $(BENCH_BUILD)/align/good.log; exit 1; }
 	@grep '^ALIGN PASS' $(BENCH_BUILD)/align/good.log
-	@if $(BENCH_BUILD)/align/alignment_tb +bad +period_ns=7.5 > $(BENCH_BUILD)/align/bad.log 2>&1; then \
+	@if $(BENCH_BUILD)/align/alignment_tb +bad +period_ns=6.666 > $(BENCH_BUILD)/align/bad.log 2>&1; then \
 	  echo "alignment passed at 4 cycles"; exit 1; fi
 	@grep -m1 'ALIGN FAIL' $(BENCH_BUILD)/align/bad.log
 
@@ -76,7 +76,7 @@ $(BENCH_BUILD)/sim/files.f: tools/testbench.mk
 	printf '%s\n' +define+FUNCTIONAL $(BENCH_SRAM_MODELS) $(BENCH_RTL) tb/alignment_tb.sv > $@
 
 ALIGN_POPPY = $(POPPY) sim -f $(BENCH_BUILD)/sim/files.f --top alignment_tb --timescale 1ns/1ps --seed 1 \
-  --threads $(BENCH_THREADS) --cache $(BENCH_BUILD)/sim/cache +notimingchecks +period_ns=7.5
+  --threads $(BENCH_THREADS) --cache $(BENCH_BUILD)/sim/cache +notimingchecks +period_ns=6.666
 
 align-sim: $(BENCH_BUILD)/sim/files.f
 	$(ALIGN_POPPY) > $(BENCH_BUILD)/sim/good.log 2>&1 || { tail -20 $(BENCH_BUILD)/sim/good.log; exit 1; }
