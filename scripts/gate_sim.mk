@@ -146,7 +146,7 @@ $(GATE_ALIGN)/alignment_tb: $(GATE_SIM)/cells.v $(GATE_NETLISTS_emi_scan) $(GATE
 check-align_netlist: $(GATE_ALIGN)/alignment_tb
 	@mkdir -p $(GATE_CHECKS)
 	@start=$$(date +%s); \
-	$(GATE_ALIGN)/alignment_tb $(GATE_RUN) +period_ns=7.5 > $(GATE_ALIGN)/good.log 2>&1; status=$$?; \
+	$(GATE_ALIGN)/alignment_tb $(GATE_RUN) +period_ns=6.666 > $(GATE_ALIGN)/good.log 2>&1; status=$$?; \
 	echo "alignment: $$(( $$(date +%s) - start )) s" >> $(GATE_ALIGN)/good.log; \
 	grep -E "^(compared|ALIGN|lane)|Fatal|%Error" $(GATE_ALIGN)/good.log; \
 	cycles=$$(sed -n -E 's/^ALIGN PASS: every lane at ([0-9]+) cycles$$/\1/p' $(GATE_ALIGN)/good.log); \
@@ -160,6 +160,6 @@ check-align_netlist: $(GATE_ALIGN)/alignment_tb
 
 # one cycle fewer than the design's must fail
 check-align_netlist-bad: $(GATE_ALIGN)/alignment_tb
-	$(GATE_ALIGN)/alignment_tb $(GATE_RUN) +period_ns=7.5 +bad > $(GATE_ALIGN)/bad.log 2>&1; test $$? -ne 0
+	$(GATE_ALIGN)/alignment_tb $(GATE_RUN) +period_ns=6.666 +bad > $(GATE_ALIGN)/bad.log 2>&1; test $$? -ne 0
 	grep -m1 "ALIGN FAIL: .* depth 4 cycles" $(GATE_ALIGN)/bad.log
 	@echo "check-align_netlist-bad: alignment at 4 cycles failed"
