@@ -28,7 +28,7 @@ FILL_LIBS_emi_scan_slow = $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   $(LANE_VIEWS)/emi_lane_slow.lib
 FILL_LIBS_emi_scan_fast = $(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST_LIBS_emi_scan) \
   $(LANE_VIEWS)/emi_lane_fast.lib
-FILL_SCRIPTS := scripts/fill_boxes.py scripts/fill_extract.tcl scripts/fill_slack.tcl scripts/fill_compare.py \
+FILL_SCRIPTS := scripts/fill_boxes.py scripts/fill_extract.tcl scripts/fill_slack.tcl scripts/level_load.tcl scripts/fill_compare.py \
   scripts/flat_load.tcl
 
 # fill list: $(1) level; extraction: $(1) level, $(2) output folder, $(3) fill list if any
