@@ -15,19 +15,30 @@ module lane_fft_delay_flops #(
   // is clocked per sample instead of the whole line
   if (DEPTH >= 4) begin : g_circular
     logic [POINTER_BITS-1:0] oldest;
+    logic [POINTER_BITS-1:0] next_oldest;
+    logic [31:0]             oldest_word;
 
     // the pointer wraps by overflow
     if ((DEPTH & (DEPTH - 1)) != 0) begin : g_depth_check
       $error("lane_fft_delay_flops: DEPTH %0d is not a power of two", DEPTH);
     end
 
-    assign dout = line[oldest];
+    // the read word is registered, so that the butterfly starts from a flop rather than from the line's
+    // read multiplexer. A shift takes the word after the oldest one, which the same shift does not write.
+    assign next_oldest = oldest + 1'b1;
+    assign dout = oldest_word;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         oldest <= '0;
       end else if (shift) begin
-        oldest <= oldest + 1'b1;
+        oldest <= next_oldest;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (shift) begin
+        oldest_word <= line[next_oldest];
       end
     end
 

@@ -2,7 +2,7 @@ module top_revision (
   output logic [7:0] revision
 );
 
-  localparam logic [7:0] REVISION = 8'h03;
+  localparam logic [7:0] REVISION = 8'h04;
 
   // each bit has a high and a low tie cell side by side, both kept; a metal change moves the bit's wire
   // from one to the other, so the revision can step without new base layers

@@ -5,7 +5,7 @@ module top_control_tb;
   localparam logic [15:0] LANE_RESET [9] = '{16'd2, 16'h6B85, 16'h8000, 16'h147B, 16'h007E,
                                              16'h0191, 16'h0191, 16'h00C9, 16'd9};
   localparam logic [15:0] CONTROL_RESET = 16'h000F;
-  localparam logic [31:0] ID_VALUE = 32'h454D5303;
+  localparam logic [31:0] ID_VALUE = 32'h454D5304;
   localparam longint HOST_TIMEOUT = 4000;
 
   typedef enum int {STREAM_IDLE, STREAM_VECTOR, STREAM_TRAFFIC, STREAM_DIRECT} stream_mode_t;
