@@ -15,14 +15,16 @@ FFT_DELAY_TB := tb/unit/lane_fft_delay_tb.sv
 FFT_DELAY_RTL := rtl/lane/lane_fft_delay_flops.sv
 
 # broken copies, each an edit of one line and the depths whose output it changes
-FFT_DELAY_BAD := shift_ignored pointer_unwrapped depth_short line_held
-FFT_DELAY_EDIT_shift_ignored := s/if (shift && oldest == /if (oldest == /
-FFT_DELAY_REACH_shift_ignored := 4 8 16 32
+FFT_DELAY_BAD := read_stale pointer_unwrapped depth_short line_held
+# a write of the oldest word without a shift, the first edit here, changes nothing since the read word is
+# registered: that word is never read between shifts. A stale read takes its place.
+FFT_DELAY_EDIT_read_stale := s/oldest_word <= line\[next_oldest\];/oldest_word <= line[oldest];/
+FFT_DELAY_REACH_read_stale := 4 8 16 32
 FFT_DELAY_EDIT_pointer_unwrapped := s/? $$clog2(DEPTH) : 1/? $$clog2(DEPTH) + 1 : 1/
 FFT_DELAY_REACH_pointer_unwrapped := 4 8 16 32
-FFT_DELAY_EDIT_depth_short := s/assign dout = line\[oldest\];/assign dout = line[oldest + 1'\''b1];/
+FFT_DELAY_EDIT_depth_short := s/oldest_word <= line\[next_oldest\];/oldest_word <= line[next_oldest + 1'\''b1];/
 FFT_DELAY_REACH_depth_short := 4 8 16 32
-FFT_DELAY_EDIT_line_held := s/^      if (shift) begin$$/      if (1'\''b1) begin/
+FFT_DELAY_EDIT_line_held := /g_shift/,$$ s/^      if (shift) begin$$/      if (1'\''b1) begin/
 FFT_DELAY_REACH_line_held := 1 2
 
 FFT_DELAY_COPIES := $(FFT_DELAY_BAD:%=$(FFT_DELAY_BUILD)/bad/%/lane_fft_delay_flops.sv)
