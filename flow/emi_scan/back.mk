@@ -17,3 +17,9 @@ export INPUT_BUDGET = 3.5
 export INPUT_BUDGET_MARGIN = 0.3
 # nets into the lanes' pins are held below the antenna rule by a margin
 export ROUTED_ANTENNA_MARGIN = 15
+
+# setup margins
+# the metal fill takes about 0.13 ns of setup slack from the top at the slow corner (release 1.3), and the
+# flow's extraction reads up to 0.06 ns better than sign-off's
+export SETUP_SLACK_MARGIN = 0.1
+export ROUTED_SETUP_MARGIN = 0.35
