@@ -38,6 +38,12 @@ if {![string is double -strict $margin] || ![string is integer -strict $count] |
   exit 2
 }
 
+# the open timer links a netlist only against a technology: the flat run names its LEF files in LEFS
+if {$level eq "flat" && [info exists ::env(LEFS)]} {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+}
 source [file join [file dirname [info script]] level_load.tcl]
 if {$faults > 0} {
   puts "FAULT the design could not be read in full"
