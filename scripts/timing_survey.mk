@@ -17,11 +17,9 @@ survey_level = rm -f $(SURVEY)/$(1)_$(2)_slow.tsv; LEVEL=$(1) MODE=$(2) CORNER=s
   SDC=constraints/$(1)_$(2).sdc MARGIN=$(SURVEY_MARGIN_$(1)) COUNT=$(SURVEY_COUNT) PATHS=$(SURVEY)/$(1)_$(2)_slow.tsv \
   $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/timing_survey.tcl > $(SURVEY)/$(1)_$(2)_slow.log 2>&1; \
   echo "EXIT $$?" >> $(SURVEY)/$(1)_$(2)_slow.log;
-# the flat session runs in the open timer, since the router reads a path's points in another form
 survey_flat = rm -f $(SURVEY)/flat_$(1)_slow.tsv; $(call flat_env,$(1),slow) LEVEL=flat MARGIN=$(SURVEY_MARGIN_flat) \
-  LEFS="$(TECH_LEF) $(CELL_LEF) $(sort $(MACRO_LEFS_emi_lane) $(MACRO_LEFS_emi_scan))" \
   COUNT=$(SURVEY_COUNT) PATHS=$(SURVEY)/flat_$(1)_slow.tsv \
-  $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/timing_survey.tcl > $(SURVEY)/flat_$(1)_slow.log 2>&1; \
+  $(PNR) -threads $(THREADS) -no_splash -exit scripts/timing_survey.tcl > $(SURVEY)/flat_$(1)_slow.log 2>&1; \
   echo "EXIT $$?" >> $(SURVEY)/flat_$(1)_slow.log;
 
 .PHONY: timing-survey timing-survey-bad

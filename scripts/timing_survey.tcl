@@ -38,12 +38,6 @@ if {![string is double -strict $margin] || ![string is integer -strict $count] |
   exit 2
 }
 
-# the open timer links a netlist only against a technology: the flat run names its LEF files in LEFS
-if {$level eq "flat" && [info exists ::env(LEFS)]} {
-  foreach lef $::env(LEFS) {
-    read_lef $lef
-  }
-}
 source [file join [file dirname [info script]] level_load.tcl]
 if {$faults > 0} {
   puts "FAULT the design could not be read in full"
@@ -87,9 +81,12 @@ foreach path $paths {
   set wire 0.0
   set stages 0
   set previous ""
+  # the router's timer cannot read the pin or arrival of some points of a long flat path; those points
+  # are passed over, and their delay counts with the next point's
   foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
+    if {[catch {get_property $point pin} pin] || [catch {get_property $point arrival} arrival]} {
+      continue
+    }
     if {$previous ne ""} {
       set delay [expr {$arrival - $previous}]
       if {[get_property $pin direction] eq "output" && [llength [get_cells -quiet -of_objects $pin]]} {
