@@ -61,6 +61,12 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits [need SYNTH_GATE_MIN_BITS] -max
 
 read_sdc -read_dir [need SYNTH_SDC_DIR] [need SYNTH_SDC]
 
+# the core clock is built with more setup uncertainty than the constraints give, so that the logic keeps
+# room for the metal fill and the layout, which the estimate does not see
+if {[get_clocks -quiet clk] ne ""} {
+  set_clock_uncertainty -setup [need SYNTH_CLOCK_UNCERTAINTY] [get_clocks clk]
+}
+
 synthesize -effort [need SYNTH_EFFORT] -stages $out/stages
 write_hints $out/hints
 

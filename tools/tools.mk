@@ -13,6 +13,9 @@ SYNTH_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_s
 SYNTH_GATE_MIN_BITS := 1
 SYNTH_GATE_MAX_BITS := 8
 SYNTH_EFFORT := medium
+# the constraints' 0.25 ns of setup uncertainty on clk, and 0.4 ns for what the layout and fill take: the
+# 150 MHz lane's multipliers came out of synthesis at 5.4 ns of logic whether split into halves or not
+SYNTH_CLOCK_UNCERTAINTY := 0.65
 # scan flops come in after the floorplan, and the flow keeps the rest of these out too
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_antennanp \
                   sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
@@ -25,7 +28,7 @@ define synth_run
 	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILE_LIST=$(2)/sources.txt SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_$(1))" \
 	SYNTH_CELL_LIB=$(SYNTH_LIBS) SYNTH_MACRO_LIBS="$(MACRO_SLOW_LIBS_$(1))" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) SYNTH_MACRO_LEFS="$(MACRO_LEFS_$(1))" \
-	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_UNCERTAINTY=$(SYNTH_CLOCK_UNCERTAINTY) \
 	SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(SYNTH_GATE_MAX_BITS) \
 	SYNTH_RESETS="$(RESETS_$(1))" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS_$(1))" SYNTH_SDC=$(SDC_FLOW_$(1)) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	$(SYNTH) --run-record $(2)/run.json tools/synth.tcl > $(2)/synth.log 2>&1
