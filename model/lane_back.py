@@ -484,7 +484,7 @@ def group_by_dwell(words):
     return groups
 
 
-FRONT_LATENCY = {256: 37, 128: 36}
+FRONT_LATENCY = {256: 34, 128: 33}
 
 
 def dwell_words(bins, events, registers, max_points=256):

@@ -19,7 +19,7 @@ COSINE_TABLE = (
 )
 
 # cycles from a sample in first_window_sample to the output registers
-LATENCY = {256: 37, 128: 36}
+LATENCY = {256: 34, 128: 33}
 
 # entries of the dwell-end queue
 EVENT_QUEUE_ENTRIES = 4

@@ -84,60 +84,25 @@ module lane_twiddle #(
     end
   end
 
-  // half products: each coefficient is split into bytes, so that one cycle holds a 16 x 8 multiply
-  logic               partial_valid;
-  logic [5:0]         partial_bundle;
-  logic signed [23:0] re_cosine_high;
-  logic signed [23:0] re_cosine_low;
-  logic signed [23:0] im_sine_high;
-  logic signed [23:0] im_sine_low;
-  logic signed [23:0] im_cosine_high;
-  logic signed [23:0] im_cosine_low;
-  logic signed [23:0] re_sine_high;
-  logic signed [23:0] re_sine_low;
-  logic               partial_cosine_negative;
-  logic               partial_sine_negative;
-
-  always_ff @(posedge clk) begin
-    if (lookup_valid) begin
-      partial_bundle <= lookup_bundle;
-      re_cosine_high <= $signed(lookup_re) * $signed({1'b0, lookup_cosine[15:8]});
-      re_cosine_low <= $signed(lookup_re) * $signed({1'b0, lookup_cosine[7:0]});
-      im_sine_high <= $signed(lookup_im) * $signed({1'b0, lookup_sine[15:8]});
-      im_sine_low <= $signed(lookup_im) * $signed({1'b0, lookup_sine[7:0]});
-      im_cosine_high <= $signed(lookup_im) * $signed({1'b0, lookup_cosine[15:8]});
-      im_cosine_low <= $signed(lookup_im) * $signed({1'b0, lookup_cosine[7:0]});
-      re_sine_high <= $signed(lookup_re) * $signed({1'b0, lookup_sine[15:8]});
-      re_sine_low <= $signed(lookup_re) * $signed({1'b0, lookup_sine[7:0]});
-      partial_cosine_negative <= lookup_cosine_negative;
-      partial_sine_negative <= lookup_sine_negative;
-    end
-  end
-
-  // signed products, at most 2^30 in size
+  // products, at most 2^30 in size
   logic               product_valid;
   logic [5:0]         product_bundle;
   logic signed [31:0] re_cosine;
   logic signed [31:0] im_sine;
   logic signed [31:0] im_cosine;
   logic signed [31:0] re_sine;
-  logic signed [31:0] re_cosine_whole;
-  logic signed [31:0] im_sine_whole;
-  logic signed [31:0] im_cosine_whole;
-  logic signed [31:0] re_sine_whole;
-
-  assign re_cosine_whole = (32'(re_cosine_high) <<< 8) + 32'(re_cosine_low);
-  assign im_sine_whole = (32'(im_sine_high) <<< 8) + 32'(im_sine_low);
-  assign im_cosine_whole = (32'(im_cosine_high) <<< 8) + 32'(im_cosine_low);
-  assign re_sine_whole = (32'(re_sine_high) <<< 8) + 32'(re_sine_low);
+  logic               product_cosine_negative;
+  logic               product_sine_negative;
 
   always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      product_bundle <= partial_bundle;
-      re_cosine <= partial_cosine_negative ? -re_cosine_whole : re_cosine_whole;
-      im_cosine <= partial_cosine_negative ? -im_cosine_whole : im_cosine_whole;
-      im_sine <= partial_sine_negative ? -im_sine_whole : im_sine_whole;
-      re_sine <= partial_sine_negative ? -re_sine_whole : re_sine_whole;
+    if (lookup_valid) begin
+      product_bundle <= lookup_bundle;
+      re_cosine <= $signed(lookup_re) * $signed({1'b0, lookup_cosine});
+      im_sine <= $signed(lookup_im) * $signed({1'b0, lookup_sine});
+      im_cosine <= $signed(lookup_im) * $signed({1'b0, lookup_cosine});
+      re_sine <= $signed(lookup_re) * $signed({1'b0, lookup_sine});
+      product_cosine_negative <= lookup_cosine_negative;
+      product_sine_negative <= lookup_sine_negative;
     end
   end
 
@@ -149,8 +114,12 @@ module lane_twiddle #(
   logic [15:0]        saturated_re;
   logic [15:0]        saturated_im;
 
-  assign sum_re = 34'(re_cosine) + 34'(im_sine) + 34'sd16384;
-  assign sum_im = 34'(im_cosine) - 34'(re_sine) + 34'sd16384;
+  assign sum_re = (product_cosine_negative ? -34'(re_cosine) : 34'(re_cosine))
+                + (product_sine_negative ? -34'(im_sine) : 34'(im_sine))
+                + 34'sd16384;
+  assign sum_im = (product_cosine_negative ? -34'(im_cosine) : 34'(im_cosine))
+                - (product_sine_negative ? -34'(re_sine) : 34'(re_sine))
+                + 34'sd16384;
   assign rounded_re = sum_re >>> 15;
   assign rounded_im = sum_im >>> 15;
 
@@ -182,13 +151,11 @@ module lane_twiddle #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
-      partial_valid <= 1'b0;
       product_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       lookup_valid <= in_valid;
-      partial_valid <= lookup_valid;
-      product_valid <= partial_valid;
+      product_valid <= lookup_valid;
       out_valid <= product_valid;
     end
   end

@@ -3,7 +3,7 @@ module lane_front_tb;
   parameter int MAX_POINTS = 256;
 
   localparam int RECORDS = 131072;
-  localparam int LATENCY = (MAX_POINTS == 256) ? 37 : 36;
+  localparam int LATENCY = (MAX_POINTS == 256) ? 34 : 33;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
