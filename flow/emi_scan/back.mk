@@ -12,14 +12,17 @@ export ROUTED_MAX_SKEW = 0
 export RESULT_HOLD_DELAY = 0.28
 # lane 0's inputs from the top arrive within the lane's input budget for its hops (3.5 ns after its mean
 # register arrival, constraints/emi_lane_func.sdc), with room for the difference between the flow's
-# parasitics and sign-off's extraction, which puts these paths up to 0.18 ns later (input_budget.tcl)
+# parasitics and sign-off's extraction (input_budget.tcl). Release 1.3's bound of 3.4 ns left these paths
+# at least 0.29 ns inside 3.5 ns at sign-off (timing-1). Tighter bounds pull stream 3, whose pins lie beside
+# the result buffer's lower corner, over that SRAM on Metal5: 3.2 ns left the route with shorts there, and
+# 3.35 ns overflowed global routing there on 940 edges against 371 at 3.4 ns.
 export INPUT_BUDGET = 3.5
-export INPUT_BUDGET_MARGIN = 0.3
+export INPUT_BUDGET_MARGIN = 0.1
 # nets into the lanes' pins are held below the antenna rule by a margin
 export ROUTED_ANTENNA_MARGIN = 15
 
 # setup margins
 # the metal fill takes about 0.13 ns of setup slack from the top at the slow corner (release 1.3), and the
-# flow's extraction reads up to 0.06 ns better than sign-off's
-export SETUP_SLACK_MARGIN = 0.1
-export ROUTED_SETUP_MARGIN = 0.35
+# flow's extraction reads up to 0.06 ns better than sign-off's, which the routed repair keeps in hand;
+# placement repairs to no margin, since a margin there crowded the column's east edge
+export ROUTED_SETUP_MARGIN = 0.3

@@ -62,7 +62,9 @@ if {[llength $merge] != 1 || [llength $buffers] != 2} {
 lassign [master_size RM_IHPSG13_1P_256x48_c2_bm_bist] merge_width merge_height
 lassign [master_size RM_IHPSG13_2P_256x32_c2_bm_bist] buffer_width buffer_height
 set top_gap 23.0
-set pin_channel 40.0
+# the last 256x32 faces the gap to lane 0, which carries lane 0's buses beside it as well as its pins:
+# 30 um channels leave that gap 88 um wide, where 40 um left 68 um and the route shorts over its corner
+set pin_channel 30.0
 set x [snap [expr {$core_x + 10.0}] $core_x $site_width]
 set y [snap [expr {$core_top - $top_gap - $merge_width}] $core_y $row_height]
 place_macro -macro_name [lindex $merge 0] -location [list $x $y] -orientation R90 -exact
