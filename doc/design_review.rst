@@ -275,3 +275,80 @@ synth-1 and ci-1 are those of the project's run table.
        blocked until a step number waits.
      - ``resets``, and ``top_control_tb`` (step number before a core reset)
      - covered (``resets``, ``top_control_tb``)
+
+150 MHz speed grade
+-------------------
+
+The plan's section on the 150 MHz speed grade was reviewed against the
+requirements and the grade's limits before the grade's layout work. Its four
+rows are numbered S1 to S4 within this table and are not the rows of the same
+names above. Record timing-1 times release 1.3's layout at 6.666 ns, and the
+changes that follow name their reasons there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 28 14 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - S1
+     - Release 1.3 scaled to 150 MHz takes 222.9 x 7.5 / 6.666 = 250.8 mW. A
+       register bit clocked in every cycle costs 8.65 to 10.2 uW at 150 MHz, so
+       a register in every butterfly and twiddle multiplier and in the detector
+       update (about 450 bits a lane) reaches 265 to 269 mW, over a goal of
+       260 mW before any growth of the clock tree.
+     - high
+     - The goal is derived from a register budget of about 2,800 new bits
+       (some 600 a lane and 200 in the top) and set at 280 mW. The grade adds
+       128 register bits a lane, the read words of the flip-flop delay lines,
+       and none in the top. A first build that also split each twiddle
+       multiply over two cycles added 725 bits a lane and 14.7 mW a lane over
+       release 1.3's 51.5 mW, more than the goal allowed, and gained no logic
+       depth (record timing-1).
+     - sign-off's goal on ``power_mw`` of ``emi_scan_150``, and
+       ``make power-breakdown`` against release 1.3
+     - open until release-1.4
+   * - S2
+     - Lane 0's stream inputs from the top arrive 3.41 ns after lane 0's mean
+       register arrival whatever the period. An even split of the hop budget
+       (I = 3.39 ns) leaves that input at -0.02 ns, while its flat slack keeps
+       it off the list of worst paths.
+     - high
+     - The hop budget is split unevenly, I = 3.50 ns and O = 3.30 ns (6.80 of
+       the 6.786 ns needed; Lane budgets, section Hops between lanes), and the
+       worst paths are also taken from the flat lane-budget check.
+     - ``check-flat_timing``: the budgets of every lane at slow and fast in
+       both modes; ``timing-survey`` on the flat run
+     - open until release-1.4
+   * - S3
+     - The merge reads its single-port SRAM one cycle after a grant and writes
+       the entry three cycles later. A register between the read and the write
+       moves the write onto the next grant's read, and grants must then come
+       three cycles apart, against the limit of 2.0 cycles a result.
+     - high
+     - Any register added to the merge goes ahead of the read, with the entry
+       address, so that the read and the write move together. Timing-1 found
+       no merge path of logic depth (its one path near the limit is the SRAM's
+       read into ``sram_data``), so the grade adds no merge register and the
+       schedule stays as it is.
+     - ``top_merge_tb`` at N = 256 with lanes 0 and 1 enabled: entries
+       revisited two, four and six cycles apart, 2.00 cycles a result; the
+       workload's ``merge_cycles_per_result``
+     - covered (``top_merge_tb``, ``workload``)
+   * - S4
+     - A register between the detector's state read and its write delays the
+       last write and the drain by one cycle. At N = 64 and a gap of
+       N + 11 = 75 cycles the drain's 64th read meets the next dwell's first
+       bin, and the status word reports 63 bins with overrun set.
+     - high
+     - Any register added to the detectors goes ahead of the
+       read-modify-write, so that the lossless gap stays N + 11. Timing-1
+       found the detectors' paths near the limit to be the state SRAMs' reads
+       and clock skew, not logic depth, so the grade adds no detector register.
+     - ``lane_back_tb`` case ``drain`` (for every N, the shortest lossless gap
+       and one cycle less), ``short_dwells``
+     - covered (``lane_back_tb``, ``short_dwells``)

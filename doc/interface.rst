@@ -24,7 +24,7 @@ Ports of the top level
      - in
      - 1
      -
-     - core clock, 133 MHz (7.5 ns)
+     - core clock, 150 MHz (6.666 ns); 133 MHz (7.5 ns) in release 1.3
    * - ``rst_n``
      - in
      - 1
@@ -286,9 +286,9 @@ Word addresses.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x454D5303
-     - [31:8] 0x454D53 (``EMS``), [7:0] revision: 0x03 (0x02 in release 1.2,
-       0x01 in release 1.1)
+     - 0x454D5304
+     - [31:8] 0x454D53 (``EMS``), [7:0] revision: 0x04, the 150 MHz grade
+       (0x03 in release 1.3, 0x02 in release 1.2, 0x01 in release 1.1)
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -343,7 +343,8 @@ core reset, and a counter that has stopped leaves the others counting.
 0xFFFFFFFF from the event whose sum would pass it. Revision 0x01 (release 1.1)
 wrapped them instead; the host tells the two apart by ``ID[7:0]``. A count that
 wraps reads as a small number after hours of scanning and hides a fault, so
-revision 0x02 makes them saturate, and revision 0x03 counts as 0x02 does.
+revision 0x02 makes them saturate, and revisions 0x03 and 0x04 count as 0x02
+does.
 Lane registers and ``CONTROL`` are held in the register domain and sent to
 the core domain. A value written takes effect in a lane at the lane's next dwell
 start, and in the merge at the next trace.

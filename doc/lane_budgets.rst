@@ -63,16 +63,23 @@ west) pin, d_recv the receiving lane's path from its pin to the capturing
 register, and S = 0.32 ns the derated lane-to-lane difference. The hop closes
 when
 
-    d_send + 0.05 + d_recv + t_setup + S + 0.25 <= 7.5 ns
+    d_send + 0.05 + d_recv + t_setup + S + 0.25 <= 6.666 ns
 
 Each lane times its own half against the port delays: the output delay O and the
-input delay I. The sender meets d_send <= 7.5 - 0.25 - O, and the receiver
-d_recv + t_setup <= 7.5 - 0.25 - I. Both halves subtract the uncertainty, so the
+input delay I. The sender meets d_send <= 6.666 - 0.25 - O, and the receiver
+d_recv + t_setup <= 6.666 - 0.25 - I. Both halves subtract the uncertainty, so the
 two together close the hop when
 
-    I + O >= 7.5 - 0.25 + 0.05 + S = 7.62 ns
+    I + O >= 6.666 - 0.25 + 0.05 + S = 6.786 ns
 
-The budgets share the cycle evenly between the two lanes:
+The cycle is not shared evenly. Lane 0's inputs from the top cross the top
+column from the deskew registers, and their arrival at lane 0's pins does not
+shrink with the period. The review of the speed grade (Design review, section
+150 MHz speed grade, row S2) put stream 3's step (``smp_in[121]``) 3.41 ns after
+lane 0's mean register arrival, which an even split (I = 3.39 ns) would fail
+while the flat slack of the same path still looked sound. The input budget is
+therefore the larger one. The top's flow holds these paths to I less 0.3 ns, and
+the flat lane-budget check measures every lane's ports at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -81,16 +88,18 @@ The budgets share the cycle evenly between the two lanes:
      - Value
      - Left inside the lane
    * - input delay, maximum (I)
-     - 3.7 ns
-     - 3.18 ns to the register, with t_setup = 0.37 ns of a scan flop
+     - 3.50 ns
+     - 2.55 ns to the register, with t_setup = 0.37 ns of a scan flop
    * - output delay, maximum (O)
-     - 3.95 ns
-     - 3.3 ns from the register to the pin
+     - 3.30 ns
+     - 3.12 ns from the register to the pin
    * - I + O
-     - 7.65 ns
-     - 0.03 ns over the 7.62 ns needed
+     - 6.80 ns
+     - 0.014 ns over the 6.786 ns needed
 
-3.2 ns inside a lane covers a wire across the whole lane (1,157 um, roughly
+The 133 MHz grade (release 1.3) had I = 3.7 ns and O = 3.95 ns against 7.62 ns.
+
+2.5 ns inside a lane covers a wire across the whole lane (1,157 um, roughly
 0.6 ns with repeaters on Metal3) with its register and port buffers, so a station
 can sit anywhere in the central band.
 
@@ -143,7 +152,7 @@ register's clock-to-output (0.31 ns), one buffer (0.2 ns) and 50 um of wire, so
    * - input delay, minimum
      - 0.05 - 0.64 = -0.59 ns
 
-The lane's reset tree then has 7.5 - 0.25 - 1.5 = 5.75 ns, less the recovery
+The lane's reset tree then has 6.666 - 0.25 - 1.5 = 4.92 ns, less the recovery
 time, to reach every register, so every lane register leaves reset in the same
 cycle.
 
@@ -224,13 +233,13 @@ Summary
    * - ``smp_in``, ``res_out_ack``, ``res_in_valid``, ``res_in_data``,
        ``cfg_in_*``
      - both
-     - -0.27, 3.7
+     - -0.27, 3.5
      -
    * - ``smp_out``, ``res_out_valid``, ``res_out_data``, ``res_in_ack``,
        ``cfg_out_*``
      - both
      -
-     - 0.0, 3.95
+     - 0.0, 3.3
    * - ``rst_n``
      - both
      - -0.59, 1.5
@@ -246,7 +255,7 @@ Summary
    * - ``scan_out``
      - func
      -
-     - 0.0, 3.95
+     - 0.0, 3.3
    * - ``scan_in``
      - shift
      - 3.1, 12.7

@@ -16,8 +16,9 @@ trace leaves through the result buffer over a 64-bit valid/ready link. A
 request/acknowledge register port on its own 20 MHz clock configures the block
 and reads its counters.
 
-The block is built in IHP SG13G2 (PDK ihp-sg13g2) for a 133 MHz core clock
-(7.5 ns). The top level is ``emi_scan``. The lane is ``emi_lane``, hardened once
+The block is built in IHP SG13G2 (PDK ihp-sg13g2) for a 150 MHz core clock
+(6.666 ns), the speed grade of release 1.4. Release 1.3 is the same function at
+133 MHz (7.5 ns). The top level is ``emi_scan``. The lane is ``emi_lane``, hardened once
 and placed four times as ``u_lane0`` to ``u_lane3`` from west to east. The ports,
 registers, word formats and link protocols are given in the Interface document
 and are not repeated here.
@@ -210,7 +211,7 @@ Clocks, resets and modes
      - ``shift``
    * - ``clk``
      - ``clk``, south-west corner
-     - 7.5 ns (133 MHz)
+     - 6.666 ns (150 MHz)
      - 40 ns (25 MHz)
    * - ``reg_clk``
      - ``reg_clk``, north edge
@@ -473,9 +474,10 @@ west to east. The units are specified in `Lane front end`_ and `Lane back end`_.
        stage. The delay lines of 128 and 64 samples are held in the two 64x64
        SRAMs, two samples a word, read and written on alternate cycles. The other
        delay lines are flip-flops. Lines of four words and more are circular
-       buffers, in which a sample writes only the oldest word and the output
-       is read through a multiplexer, so that one word is clocked per sample
-       (see `Power`_). The lines of one and two words shift. The contents of a
+       buffers, in which a sample writes only the oldest word, so that one word
+       is clocked per sample (see `Power`_). The word that leaves the line is
+       read through a multiplexer into a register one sample ahead, so the
+       butterfly starts from a flip-flop. The lines of one and two words shift. The contents of a
        line are not reset. 128 and 64 points bypass the leading stages
    * - magnitude
      - pipelined, one bin a cycle
@@ -747,8 +749,10 @@ buffer sit near the north edge, and the register port lies beside them below the
 ``reg_*`` pins. The three SRAMs are turned (R90), because a 256x32 two-port SRAM
 is 703 um wide and would not fit the column. Turned, they stand 118.78, 136.97
 and 136.97 um wide, the 256x48 first from the west, each with its pins facing
-east into a 40 um pin channel. With their pin channels they take x = 9.60 to
-521.61 um of the column. They hang 23 to 27 um below the north edge of the core,
+east into a 30 um pin channel. The last one faces the 88 um gap to lane 0,
+which also carries lane 0's buses that enter beside it. In the 133 MHz grade
+the channels were 40 um and that gap 68 um, and at 150 MHz the route left
+shorts on Metal5 over the SRAM's corner there. They hang 23 to 27 um below the north edge of the core,
 which leaves rows of cells between them and the ``res_*`` pins: the 256x48
 (596.48 um high) spans y = 1,126.44 to 1,722.92 um, and the two 256x32 (702.83 um
 high) y = 1,016.82 to 1,719.65 um. The rest of the column's logic lies in the pin
