@@ -1009,16 +1009,46 @@ Targets
 ``tools/fft_delay.mk`` runs the testbench in Verilator and in the simulator at
 seeds 1 to 3 and the six proofs (``fft-delay``), and the same on four broken
 copies of the module (``fft-delay-bad``), each made by an edit of one line in
-the build folder: a write enable that ignores ``shift``, a pointer one bit wider
-that does not wrap, a read of the word after the oldest (a delay of
-``DEPTH`` - 1) and a shift register that shifts in every cycle. Each copy must
+the build folder: a read register that takes the oldest word instead of the one
+after it (a delay of ``DEPTH`` + 1), a pointer one bit wider that does not wrap,
+a read of the word two after the oldest (a delay of ``DEPTH`` - 1) and a shift
+register that shifts in every cycle. From release 1.4 the line registers the
+word it reads one shift ahead, and the first copy of release 1.3, a write
+enable that ignores ``shift``, changes no output any more: it writes only the
+oldest word, which is overwritten by the next shift and never read before it.
+Its place is taken by the stale read. Each copy must
 fail the testbench in both simulators at every depth its edit reaches, and the
 proof at each of those depths. The landing checks run both targets. On the
 module of release 1.3, ``fft-delay`` passed in 28 s and ``fft-delay-bad`` in
-81 s, with the proof of depth 32 the longest at 12 s.
+81 s, with the proof of depth 32 the longest at 12 s. On the module of release
+1.4 both passed again, every proof included (depth 32 in 7.0 s).
 
 The line's pointer wraps by overflow, so a circular line must have a depth that
 is a power of two, and elaboration stops on any other. The FFT uses 4 to 32.
+
+Merge unit testbench
+--------------------
+
+``tb/unit/top_merge_tb.sv`` tests the top's overlap merge (``top_merge``) alone,
+with the SRAM's model, against a reference written from the Interface
+document's trace format: the point of each bin for its lane's N and overlap,
+the largest value of each reading kept per point, the written flag, zero
+readings on points that no result reached, and the header fields that the merge
+fills. The testbench acts as the lane heads and as the result buffer, with a
+drain of random rate. Its cases are lanes 0 and 1 at N = 256 waiting in every
+cycle, with bins chosen so that consecutive grants meet the same entry (entries
+read again two, four and six cycles after the previous read), all four lanes
+at N = 256, mixed N with overlaps of 1 to 32 and lanes disabled, and 24 random
+traces. It prints ``merge cycles per result`` for the back-to-back case and
+fails above 2.0.
+
+``tools/top_merge.mk`` runs it in Verilator and in the simulator at seeds 1 to
+3 (``top-merge``), and on two broken copies (``top-merge-bad``): a merge without
+its read-after-write bypass, which keeps the wrong reading on 132 to 134 points
+a seed, and one whose grants skip a slot, which takes 3.99 cycles a result.
+Both must fail. On the RTL of release 1.4 every case passed with no wrong word,
+and the back-to-back case took 2.00 cycles a result (4,413 cycles with results
+waiting for 2,208 results at seed 1). The landing checks run both targets.
 
 Checks on the layouts
 ---------------------

@@ -69,3 +69,7 @@ budgets-1,2026-12-21,emi_scan,89842c3,flat timing,0.653,0.00,0.137,,,,,"lane 0's
 power-2,2026-12-21,both,588f2ab,power breakdown,,,,,,,,"the circular FFT delay lines: lane 65.58 to 51.47 mW (flip-flops 31.19 to 20.98, clock tree 17.29 to 13.54, logic 7.08 to 7.98 mW), block 279.71 to 222.87 mW on the workload at typical, from signoff-lane-10 and signoff-top-11"
 release-1.3,2026-12-22,both,d2ae081,make signoff from a clean checkout,0.653,0.00,0.137,,0,361681,17783,"release 1.3: lane SIGNOFF PASS and top SIGNOFF PASS with --release, lock included; every own check passed, fill-timing (setup with fill lane +0.355, top +0.681, flat +0.351 ns) and gate-sdf (14 runs) among them; views within 4.2 ps; 222.9 mW; GDS of both levels byte-identical to the working build's; exit status 0 in 7,705 s. A first attempt on 1d5fd68 was stopped when the whole deck found the lane's Metal3 to Metal5 global density under 35%"
 decks-5,2026-12-22,both,d2ae081,the kit's whole deck with fill,,,,,1,,,"make decks' runs on the working build, whose GDS of both levels is byte-identical to release-1.3's: the lane leaves TM2.c alone (3,250 s); the top's density rules leave no marker (Metal1 to Metal5 38.7% to 44.0%, Activ 36.74%), its extra rules had not finished after two hours beside the release run. The first lane run, on the fill of 1d5fd68, also failed M3.j, M4.j and M5.j (34.4%, 32.7%, 34.8%)"
+decks-6,2026-12-22,emi_scan,d2ae081,the kit's whole deck with fill,,,,,0,,,"release 1.3's top GDS (the build of d2ae081, SHA-256 107ef166...) through the main, extra and density rules with nothing beside it: drc 3 of 3 items passed in 2,393 s, no marker; the lane's part is its own run (decks-5, TM2.c alone)"
+timing-1,2026-12-22,both,9b77e67,timing of release 1.3's layout at 6.666 ns,-0.181,-1.663,0.137,,,,,"sign-off's timing under emi_lane_150 and emi_scan_150 on the build of d2ae081: lane -0.177 ns (4 endpoints), top -0.022 ns (2); flat -0.181 ns (21); with fill lane -0.479, top -0.153, flat -0.483 ns; every lane within its new budgets (lane 0 input_max +0.290 ns); bus table 59 hops met, smallest setup 0.298 ns; causes by the timing survey: logic depth in the twiddles, butterflies, window and magnitude, wire at stage 1's SRAM line and the reset tree, clock skew at the SRAM reads"
+signoff-lane-11,2026-12-22,emi_lane,e98225a,sign-off,0.235,0.00,0.134,,0,1052400,,"SIGNOFF PASS with --record under emi_lane_150 (trial c): twiddles in one cycle, synthesis at 0.65 ns of setup uncertainty, registered read words of the delay lines; 59.77 mW; with fill +0.105 ns (res_out_ack to the result station's clock gates), +0.257 ns inside the lane; mutants 27 of 30 and 19 of 20, survivors 6, 12, 21 and 109"
+signoff-top-12,2026-12-22,emi_scan,e98225a,sign-off,0.162,0.00,0.154,,0,364310,,"SIGNOFF PASS with --record under emi_scan_150 (trial f) with signoff-lane-11's run: 30 um pin channels in the top column, 258.69 mW with the four lanes; with fill +0.112 ns (res_ready to the result buffer's read enables); survivors 17, 18, 20 and 23"
