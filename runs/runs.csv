@@ -73,3 +73,4 @@ decks-6,2026-12-22,emi_scan,d2ae081,the kit's whole deck with fill,,,,,0,,,"rele
 timing-1,2026-12-22,both,9b77e67,timing of release 1.3's layout at 6.666 ns,-0.181,-1.663,0.137,,,,,"sign-off's timing under emi_lane_150 and emi_scan_150 on the build of d2ae081: lane -0.177 ns (4 endpoints), top -0.022 ns (2); flat -0.181 ns (21); with fill lane -0.479, top -0.153, flat -0.483 ns; every lane within its new budgets (lane 0 input_max +0.290 ns); bus table 59 hops met, smallest setup 0.298 ns; causes by the timing survey: logic depth in the twiddles, butterflies, window and magnitude, wire at stage 1's SRAM line and the reset tree, clock skew at the SRAM reads"
 signoff-lane-11,2026-12-22,emi_lane,e98225a,sign-off,0.235,0.00,0.134,,0,1052400,,"SIGNOFF PASS with --record under emi_lane_150 (trial c): twiddles in one cycle, synthesis at 0.65 ns of setup uncertainty, registered read words of the delay lines; 59.77 mW; with fill +0.105 ns (res_out_ack to the result station's clock gates), +0.257 ns inside the lane; mutants 27 of 30 and 19 of 20, survivors 6, 12, 21 and 109"
 signoff-top-12,2026-12-22,emi_scan,e98225a,sign-off,0.162,0.00,0.154,,0,364310,,"SIGNOFF PASS with --record under emi_scan_150 (trial f) with signoff-lane-11's run: 30 um pin channels in the top column, 258.69 mW with the four lanes; with fill +0.112 ns (res_ready to the result buffer's read enables); survivors 17, 18, 20 and 23"
+power-3,2026-12-22,both,81b200a,power breakdown,,,,,,,,"the 150 MHz grade on the workload at typical: block 258.69 mW (release 1.3 222.87 mW, 250.76 mW scaled to 150 MHz), lane 59.77 mW, the top's own 19.62 mW; 512 new register bits (the delay lines' read words); trial b's two-cycle twiddles had drawn 66.14 mW a lane"
