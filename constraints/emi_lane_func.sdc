@@ -40,6 +40,11 @@ set_input_delay {*}$outside -min -0.27 $hop_inputs
 set_output_delay {*}$outside -max 3.3 $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
 
+# the scan outputs reach the top's scan ports, whose functional budget of 4.0 ns leaves the whole path from
+# the lane's register 2.4 ns; the corridor wire and the top's port buffer take 0.3 ns of it, and the top's
+# mean arrival can lie 0.12 ns ahead of the lane's, so the lane's part is held to 1.8 ns
+set_output_delay {*}$outside -max 4.6 [get_ports scan_out*]
+
 # reset from the reset station in the corridor
 set_input_delay {*}$outside -max 1.5 [get_ports rst_n]
 set_input_delay {*}$outside -min -0.59 [get_ports rst_n]

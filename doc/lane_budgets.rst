@@ -166,8 +166,14 @@ lane's pins, across the corridor.
 In functional mode sign-off holds ``scan_en`` at 0. The layout flow reads the
 same constraints with ``scan_en`` free, so that the shift paths from one flop to
 the next get hold repair. ``scan_en``, ``test_mode`` and ``scan_in`` are timed
-like corridor signals, 2.0 ns at most and -0.27 ns at least, and ``scan_out``
-like an output to a neighbour. ``scan_en`` only changes between shift and
+like corridor signals, 2.0 ns at most and -0.27 ns at least. ``scan_out``
+runs to the top's scan ports, whose functional budget of 4.0 ns leaves the whole
+path from the lane's register 6.666 - 0.25 - 4.0 = 2.42 ns. The corridor wire
+and the top's port buffer take 0.3 ns, and the mean arrival that the top's
+ports count from can lie 0.12 ns ahead of the lane's in flat timing, so the
+lane's own part is held to 1.8 ns, an output delay of 4.6 ns. At 3.3 ns, the
+hop budget, the first 150 MHz layout left the flat path from a chain's last
+flip-flop in lane 2 to ``scan_out[9]`` 0.023 ns. ``scan_en`` only changes between shift and
 capture, so the flow gives its paths four cycles.
 
 In shift mode the budgets follow the top's shift budgets (the Annecy-TDS
@@ -255,7 +261,7 @@ Summary
    * - ``scan_out``
      - func
      -
-     - 0.0, 3.3
+     - 0.0, 4.6
    * - ``scan_in``
      - shift
      - 3.1, 12.7

@@ -63,7 +63,7 @@ driver = "sg13g2_buf_1"
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 3.3]
+output_ns = [0.0, 4.6]
 load_ff = 30
 
 [[timing.port]]
