@@ -431,7 +431,7 @@ SIGNOFF_RELEASE ?= --release
 signoff: final images
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level$(GRADE).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	  signoff run signoff/$${level}$(GRADE).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory handoff || { echo "FAILED handoff"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
@@ -444,7 +444,7 @@ signoff: final images
 decks: final
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level$(GRADE).decks.toml --only drc -j $(SIGNOFF_JOBS) --out build/decks/$$level || status=1; \
+	  signoff run signoff/$${level}$(GRADE).decks.toml --only drc -j $(SIGNOFF_JOBS) --out build/decks/$$level || status=1; \
 	done; \
 	exit $$status
 
