@@ -24,5 +24,7 @@ export ROUTED_ANTENNA_MARGIN = 15
 # setup margins
 # the metal fill takes about 0.13 ns of setup slack from the top at the slow corner (release 1.3), and the
 # flow's extraction reads up to 0.06 ns better than sign-off's, which the routed repair keeps in hand;
-# placement repairs to no margin, since a margin there crowded the column's east edge
-export ROUTED_SETUP_MARGIN = 0.3
+# placement repairs to no margin, since a margin there crowded the column's east edge. At +0.30 ns the
+# fill took 0.31 ns from a clock-gate enable in the result buffer, whose weak drivers the repair left
+# alone (release-1.4-a), so the repair aims at +0.45 ns as the lane's does.
+export ROUTED_SETUP_MARGIN = 0.45
