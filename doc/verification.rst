@@ -595,6 +595,22 @@ enable (lane 109, top 101). ``workload`` catches three of them and
 ``lane_disable`` the fourth. The lines' own testbench and proofs are given in
 `FFT delay line`_.
 
+On the RTL of the 150 MHz grade (the lane in run release-1.4-a, the top in run
+signoff-top-12) the lane's draw catches 27 of 30 with survivors 6, 12 and 21,
+the same three changes as before (13 is now 12), and 19 of 20 in control logic.
+The new survivor, lane 109, holds ``shift`` at 1 in a word's write enable of the
+circular delay line. Since the line now registers the word it reads one shift
+ahead, the oldest word is written again between shifts but never read before
+the next shift overwrites it, so no output changes; this rests on that
+argument, and the line's proof harness, which also compares the line's own
+words with its reference, cannot show it. The top's draw catches 26 of 30 and
+20 of 20. Its survivors are 17 and 18 (as before), 23 (``charge`` of lane 3's
+registers never reset, which like 18 depends on the order of a replay's
+writes, with no proof) and 20, which inverts bit 1 of a four-word line's next
+pointer: the pointer then steps by three, still through all four words, and
+the read follows the same pointer, so the line is unchanged at its output. Both
+sign-off bars are met at both levels.
+
 Top level
 ^^^^^^^^^
 

@@ -74,3 +74,5 @@ timing-1,2026-12-22,both,9b77e67,timing of release 1.3's layout at 6.666 ns,-0.1
 signoff-lane-11,2026-12-22,emi_lane,e98225a,sign-off,0.235,0.00,0.134,,0,1052400,,"SIGNOFF PASS with --record under emi_lane_150 (trial c): twiddles in one cycle, synthesis at 0.65 ns of setup uncertainty, registered read words of the delay lines; 59.77 mW; with fill +0.105 ns (res_out_ack to the result station's clock gates), +0.257 ns inside the lane; mutants 27 of 30 and 19 of 20, survivors 6, 12, 21 and 109"
 signoff-top-12,2026-12-22,emi_scan,e98225a,sign-off,0.162,0.00,0.154,,0,364310,,"SIGNOFF PASS with --record under emi_scan_150 (trial f) with signoff-lane-11's run: 30 um pin channels in the top column, 258.69 mW with the four lanes; with fill +0.112 ns (res_ready to the result buffer's read enables); survivors 17, 18, 20 and 23"
 power-3,2026-12-22,both,81b200a,power breakdown,,,,,,,,"the 150 MHz grade on the workload at typical: block 258.69 mW (release 1.3 222.87 mW, 250.76 mW scaled to 150 MHz), lane 59.77 mW, the top's own 19.62 mW; 512 new register bits (the delay lines' read words); trial b's two-cycle twiddles had drawn 66.14 mW a lane"
+release-1.4-a,2026-12-22,both,90519ca,make signoff from a clean checkout (stopped),0.240,0.00,0.122,,,,,"both levels built byte-identical to the working build (lane f94d6f13..., top 4dfd23d1...); the lane's sign-off passed 28 checks and failed record (wire_length_um 3.1928e+06 against 3.2702e+06 recorded from the layout before the scan output budget of 4.6 ns); stopped in the top's sign-off. The same layouts' timing with fill, on the working build: top -0.019 ns and flat -0.018 ns (read_taken to clockgate$_312), lane +0.098 ns"
+decks-7,2026-12-22,emi_lane,90519ca,the kit's whole deck with fill,,,,,1,,,"the 150 MHz lane's GDS (f94d6f13..., as built by release-1.4-a): TM2.c alone, 2,946 s"
