@@ -36,11 +36,16 @@ between two lanes. In die coordinates the lanes lie at:
      - 4,102.08 to 5,259.36
      - 60.48 to 1,776.60
 
-The layout described here is that of release 1.3 (run release-1.3, commit
+The layout figures here are those of release 1.3 (run release-1.3, commit
 d2ae081): both levels with their spare cells and fill, built from a clean
 checkout. Both levels gave SIGNOFF PASS with ``--release`` in that run. The
 ports, registers and word formats are given in the Interface document, and the
 block's function and floorplan in the Annecy-TDS specification.
+
+The 150 MHz grade (release 1.4, not yet made from a clean checkout) runs the
+same ports at 6.666 ns; its timing, clock, power and deck figures are given in
+the README and its run records, and the figures below were not measured again
+on its layouts.
 
 Pins
 ----
@@ -174,7 +179,7 @@ budgets, drivers and loads.
      - 90 fF
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous. Each reaches only the clear pins
-of its reset synchronizer, within 7.5 ns of the pin with no clock latency
+of its reset synchronizer, within 6.666 ns of the pin with no clock latency
 counted, and has no hold requirement. ``scan_en`` and ``test_mode`` are held
 constant in each mode (see `Scan and test`_). ``reg_wdata[31:16]`` is not read.
 
@@ -204,7 +209,7 @@ Clocks
      - Source
    * - ``clk``
      - west, y = 32.16 um
-     - 133 MHz (7.5 ns)
+     - 150 MHz (6.666 ns); 133 MHz (7.5 ns) in release 1.3
      - 25 MHz
      - channelizer clock
    * - ``reg_clk``
@@ -344,7 +349,7 @@ Every flip-flop is a scan flip-flop, and the test enable of every clock gate is
    * - functional
      - 0
      - 0
-     - ``clk`` 133 MHz, ``reg_clk`` 20 MHz
+     - ``clk`` 150 MHz, ``reg_clk`` 20 MHz
      - ``func``
    * - scan shift
      - 1
@@ -354,7 +359,7 @@ Every flip-flop is a scan flip-flop, and the test enable of every clock gate is
    * - capture
      - 0
      - 1
-     - ``clk`` at 133 MHz or slower, ``reg_clk`` at 20 MHz or slower
+     - ``clk`` at 150 MHz or slower, ``reg_clk`` at 20 MHz or slower
      - ``func``
 
 While ``test_mode`` is 1 the synchronized resets are held inactive, so every
@@ -367,7 +372,7 @@ layout flow times its paths. The functional constraints of both levels
 (``constraints/emi_scan_func.sdc`` and ``constraints/emi_lane_func.sdc``, read
 without ``SIGNOFF_MODE``) give every path from ``scan_en`` four cycles of its
 register's clock for setup, with hold at the launching edge. ``scan_en`` must
-therefore be held at 0 for at least four ``clk`` cycles (30 ns at 133 MHz)
+therefore be held at 0 for at least four ``clk`` cycles (27 ns at 150 MHz)
 before a capture edge, and at 1 for at least four cycles before the first shift
 edge after the capture. For chain 17 the same holds in ``reg_clk`` cycles.
 
@@ -590,7 +595,7 @@ so that they time the paths through the lanes as the flat timing does.
        clock-to-output at the outputs. The setup and hold arcs include the 5%
        derates, and the clock-to-output arcs take the derates of the session
        that reads them. ``scan_en``, ``test_mode`` and ``reg_wdata[31:16]`` have
-       no arcs. ``rst_n`` and ``reg_rst_n`` are bounded by 7.5 ns from the pin
+       no arcs. ``rst_n`` and ``reg_rst_n`` are bounded by 6.666 ns from the pin
        and not by the model.
    * - ``emi_scan_fast.lib``
      - as ``emi_scan_slow.lib``, at fast_1p32V_m40C

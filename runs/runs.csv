@@ -76,3 +76,5 @@ signoff-top-12,2026-12-22,emi_scan,e98225a,sign-off,0.162,0.00,0.154,,0,364310,,
 power-3,2026-12-22,both,81b200a,power breakdown,,,,,,,,"the 150 MHz grade on the workload at typical: block 258.69 mW (release 1.3 222.87 mW, 250.76 mW scaled to 150 MHz), lane 59.77 mW, the top's own 19.62 mW; 512 new register bits (the delay lines' read words); trial b's two-cycle twiddles had drawn 66.14 mW a lane"
 release-1.4-a,2026-12-22,both,90519ca,make signoff from a clean checkout (stopped),0.240,0.00,0.122,,,,,"both levels built byte-identical to the working build (lane f94d6f13..., top 4dfd23d1...); the lane's sign-off passed 28 checks and failed record (wire_length_um 3.1928e+06 against 3.2702e+06 recorded from the layout before the scan output budget of 4.6 ns); stopped in the top's sign-off. The same layouts' timing with fill, on the working build: top -0.019 ns and flat -0.018 ns (read_taken to clockgate$_312), lane +0.098 ns"
 decks-7,2026-12-22,emi_lane,90519ca,the kit's whole deck with fill,,,,,1,,,"the 150 MHz lane's GDS (f94d6f13..., as built by release-1.4-a): TM2.c alone, 2,946 s"
+signoff-lane-12,2026-12-22,emi_lane,edad955,sign-off,0.240,0.00,0.122,,0,1044000,,"SIGNOFF PASS with --record under emi_lane_150 on the lane of release-1.4-a (scan outputs held to 4.6 ns); 59.44 mW; with fill +0.098 ns"
+signoff-top-13,2026-12-22,emi_scan,edad955,sign-off,0.357,0.00,0.146,,0,356890,,"SIGNOFF PASS with --record under emi_scan_150 with signoff-lane-12's run, the top's routed repair at +0.45 ns; 257.23 mW with the four lanes; with fill +0.045 ns, flat +0.046 ns; an earlier run of the same top started before the lane's run had ended and failed levels, counting the lanes by their Liberty power alone. The top's whole deck was started and stopped unfinished"

@@ -8,8 +8,9 @@ or 256 points, takes the magnitude of every bin and keeps peak, quasi-peak and
 average detectors for each bin through a dwell. The top level (`emi_scan`)
 merges the four subbands into one trace per dwell and sends it to the host over
 a 64-bit valid/ready link. A request/acknowledge register port on its own
-20 MHz clock configures the block. The design is built in IHP SG13G2 for a
-133 MHz core clock, with 19 SRAMs.
+20 MHz clock configures the block. The design is built in IHP SG13G2 with 19
+SRAMs, in two speed grades: release 1.4 runs the core clock at 150 MHz
+(6.666 ns), release 1.3 at 133 MHz (7.5 ns).
 
 ![Routed top level](doc/images/emi_scan.png)
 
@@ -18,6 +19,88 @@ SRAMs, the four lanes as hardened blocks from west to east, and the clock trunk
 along the south corridor. The magenta boxes mark the spare-cell clusters.
 `doc/images/emi_lane.png` shows the routed lane with its own clusters. Both
 pictures are made by `make images`.
+
+## Release 1.4 (150 MHz grade, not yet released)
+
+Release 1.4 is the block's 150 MHz speed grade: `clk` at 6.666 ns, with the
+function, register map (apart from `ID`, which reads 0x454D5304), SRAMs, levels,
+ports and outline of release 1.3. It is signed off under its own
+configurations, `signoff/emi_lane_150.toml` and `signoff/emi_scan_150.toml`,
+which include the grade's locked limits. The 133 MHz configurations are left to
+release 1.3's commit, since the grade's constraints, lane budgets and layouts
+replace the 133 MHz ones in this branch.
+
+Release 1.4 has not yet been made from a clean checkout. The first release run
+(run release-1.4-a, commit 90519ca) built both levels byte-identical to the
+working build, but the lane's sign-off failed its `record` check, since its
+wire had moved 2.4% from the figures recorded on an earlier layout, and the
+timing with fill of those layouts failed on one path in the top
+(`runs/release-1.4-a.rst`). The flow now aims the top's routed repair higher,
+and the figures are recorded from the layouts to be released (runs
+signoff-lane-12 and signoff-top-13, both SIGNOFF PASS). What remains is one
+`make signoff` from a clean clone of the current commit, and the kit's whole
+deck on the top's GDS.
+
+What was changed for the grade, each change from the timing of release 1.3's
+layout at 6.666 ns (record `runs/timing-1.rst`, tables by unit and cause in
+`runs/timing-1-survey.rst`, made by `make timing-survey`):
+
+- Synthesis builds `clk` with 0.65 ns of setup uncertainty, 0.4 ns beyond the
+  constraints, for the layout and the metal fill that its estimate does not
+  see. A split of the twiddle multiplies over two cycles was tried first: it
+  gained no logic depth, since synthesis spends whatever the cycle leaves, and
+  cost 7.6 mW a lane, so it was taken back.
+- The FFT's circular delay lines register the word they read, one shift
+  ahead, so the butterflies start from a flip-flop (no change of latency).
+- The lane's hop budgets are I = 3.50 ns and O = 3.30 ns, split unevenly for
+  lane 0's inputs from the top (`doc/lane_budgets.rst`; Design review, section
+  150 MHz speed grade, row S2), and its scan outputs are held to 4.6 ns for the
+  top's scan ports.
+- The top column's SRAM pin channels are 30 um, which widens the gap beside
+  lane 0 from 68 to 88 um; at 40 um the top's route left shorts on Metal5 over
+  the last SRAM's corner.
+- The routed repair aims at the metal fill's cost: +0.45 ns in the lane and in
+  the top.
+- The review rows S1 to S4 of the grade are in `doc/design_review.rst`, with a
+  merge unit testbench at N = 256 with two lanes enabled (row S3,
+  `tb/unit/top_merge_tb.sv`).
+
+Figures of the working build, each from the run named (not yet from a release
+run):
+
+| Target (requirements) | Limit | Measured |
+|---|---|---|
+| setup, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | lane +0.240 ns (release-1.4-a, signoff-lane-12), top +0.357 ns (signoff-top-13); flat +0.146 ns |
+| hold | >= 0 | lane +0.122 ns, top +0.146 ns (same runs); flat +0.122 ns at fast |
+| setup with fill in the extraction, slow (own check: no negative slack) | +0.10 ns | lane +0.098 ns, top +0.045 ns, flat +0.046 ns (`make fill-timing` on the working build: the lane of release-1.4-a, the top of trial h); missed by 2 ps in the lane and 55 ps in the top; hold at fast with fill: flat +0.056 ns |
+| each lane against its own budgets, flat | > 0 | every lane within its budgets at slow and fast in both modes on the layouts of release-1.4-a; lane 0's thinnest input margin +0.369 ns at fast, output +0.372 ns at fast |
+| clock insertion, skew, lane spread | 5.1 ns, 0.7 ns, 0.2 ns | insertion 2.822 ns and skew 0.463 ns at slow with derates (2.688 and 0.204 ns without); the lane's own spread 0.176 ns, lane `clk` pins within 0.028 ns, the top's branch 0.033 ns after lane 0's mean (`make check-clock_domain`, same build) |
+| power on the workload, typical | 280 mW | 257.23 mW with the four lanes, 59.44 mW a lane (signoff-top-13 and signoff-lane-12); 258.69 mW on the layouts of power-3; release 1.3 took 222.87 mW, 250.76 mW scaled to 150 MHz |
+| coverage, mutants | 90%; sign-off's bars | lane 99.64% and 97.54%, 27 of 30 and 19 of 20 (release-1.4-a); top 98.95% and 97.55%, 26 of 30 and 20 of 20 (signoff-top-12 and -13) |
+| the kit's whole DRC deck | no marker but the lane's TM2.c | lane: TM2.c alone (decks-7, the lane of release-1.4-a); top: not finished (started on the top of signoff-top-13 and stopped at the end of the session) |
+
+**Power before and after** (record `runs/power-3.rst`, from signoff-lane-11
+and signoff-top-12):
+
+| Class | Release 1.3 (mW) | Release 1.3 at 150 MHz (mW) | 150 MHz grade (mW) |
+|---|---|---|---|
+| lane flip-flops | 20.98 | 23.60 | 24.31 |
+| lane clock-tree buffers | 13.54 | 15.23 | 16.10 |
+| lane clock gates | 3.19 | 3.59 | 3.91 |
+| lane combinational logic | 7.98 | 8.98 | 8.84 |
+| lane hold cells, SRAMs and spares | 5.77 | 6.49 | 6.60 |
+| one lane | 51.47 | 57.91 | 59.77 |
+| the top's own cells | 16.98 | 19.10 | 19.62 |
+| block | 222.87 | 250.76 | 258.69 |
+
+**Open in release 1.4.** The release run itself, from a clean clone, has not
+been made, so no figure above is yet a release figure. The kit's whole deck
+has not run on the top's 1.4 GDS. The own checks on the layouts (flat timing,
+clock domain, IR drop sum, views against flat timing, gate-level simulations
+with SDF and the rest) ran only in part on the working build: see the figures'
+runs. New surviving mutants rest on argument: lane 109 and top 20, each in the
+circular delay line, change no output (`doc/verification.rst`, section
+Mutants). The carried items of release 1.3 below stay open.
 
 ## Release 1.3
 
@@ -59,7 +142,7 @@ comes from that run unless its row names another (record
 | coverage (90% lines and branches) | | top 98.95% and 97.54%, lane 99.64% and 97.53% |
 | mutants caught (sign-off bars 26 of 30, 14 of 20) | | top 27 of 30 and 20 of 20; lane 27 of 30 and 20 of 20 |
 | block views against flat timing | 2% or 20 ps | every port at slow and fast, in both modes, within 4.2 ps |
-| the kit's whole DRC deck with fill | no marker but the lane's TM2.c | lane TM2.c alone (decks-5, on the release GDS); top: density rules passed with no marker (Metal1 to Metal5 at 38.7% to 44.0%) and the main rules passed in sign-off's `drc`, but the extra rules had not finished when this release was recorded (open) |
+| the kit's whole DRC deck with fill | no marker but the lane's TM2.c | lane TM2.c alone (decks-5, on the release GDS); top: no marker in the main, extra and density rules (decks-6, on the release GDS, run alone after this release was recorded, 2,393 s) |
 
 **Power before and after.** Sign-off's power check on the same workload at
 the typical corner, split by `make power-breakdown` (records
@@ -97,10 +180,10 @@ the typical corner, split by `make power-breakdown` (records
 - The top is built from the checkout's RTL again, and `ID[7:0]` reads 0x03
   from the revision ties, which stay metal-programmable.
 
-**Open.** The kit's extra DRC rules on the top's GDS of release 1.3 had not
-finished when the release was recorded (run decks-5, still running after two
-hours beside the release run), so the top's whole deck is not yet shown clean;
-its density rules passed, and its main rules passed in sign-off. Three
+**Open.** The kit's extra DRC rules on the top's GDS had not finished when the
+release was recorded (run decks-5). Run alone afterwards on the same GDS (run
+decks-6), the top's whole deck, main, extra and density rules, found no marker,
+so nothing of the deck is open in release 1.3. Three
 mutants survive on argument alone: lane mutant 6 and top mutants 18 and 22,
 the latter numbered 23 in the draws of releases 1.1 and 1.2
 (`doc/verification.rst`, section Mutants). The carry-in-flight term of the
