@@ -290,16 +290,36 @@ $(LANE_VIEW_FILES) &: $(BUILD)/emi_lane/stamps/abstract scripts/clip_obstruction
 
 $(BUILD)/emi_scan/stamps/orfs_synth: $(LANE_VIEW_FILES)
 
-# hand-off views of each level: GDS, netlist and the constraints of each mode written out plain. The lane
-# adds the flow's parasitics and its LEF and Liberty at each corner. The top adds its LEF and Liberty
-# (scripts/top_views.mk) and, for timing through the lanes, sign-off's parasitics of both levels at each
-# corner, the lane's netlist and the list of its instances, so its hand-off waits for both sign-off runs.
+# hand-off views of each level: GDS, netlist and the constraints of each mode written out plain, each mode's
+# with SIGNOFF_MODE set to it, as sign-off reads them. The lane adds the flow's parasitics, its LEF and its
+# Liberty at each corner. The top adds its LEF and Liberty (scripts/top_views.mk) and, for timing through the
+# lanes, sign-off's parasitics of both levels at each corner, the lane's netlist and the list of its
+# instances, so its hand-off waits for both sign-off runs.
 HANDOFF := build/handoff
 TOP_VIEWS = $(BUILD)/emi_scan/views
 TOP_VIEW_CORNERS := slow fast typ
-HANDOFF_VIEWS_emi_lane = $(LANE_VIEW_FILES)
+HANDOFF_VIEWS_emi_lane = $(LANE_VIEWS)/emi_lane.lef $(HANDOFF_LANE_LIBS)
 HANDOFF_VIEWS_emi_scan = $(addprefix $(TOP_VIEWS)/,emi_scan.lef emi_scan_lanes.txt emi_lane.v \
   $(foreach corner,$(TOP_VIEW_CORNERS),emi_scan_$(corner).lib emi_scan_$(corner).spef emi_lane_$(corner).spef))
+# the lane's Liberty views of the hand-off: written as the views that the top was built with, from the same
+# database and parasitics without the drivers, but from the func constraints as sign-off reads them
+# (scan_en held at 0), in a flow variant of their own so that the top's inputs do not change
+HANDOFF_LANE_DIR = $(BUILD)/emi_lane/orfs/results/ihp-sg13g2/emi_lane/handoff
+HANDOFF_LANE_LIBS = $(addprefix $(HANDOFF_LANE_DIR)/,emi_lane_slow.lib emi_lane_fast.lib emi_lane_typ.lib)
+$(HANDOFF_LANE_LIBS) &: $(LANE_VIEWS)/6_final.odb $(LANE_VIEWS)/6_final.spef constraints/emi_lane_func.sdc \
+    flow/write_handoff_sdc.tcl
+	rm -rf $(HANDOFF_LANE_DIR) && mkdir -p $(HANDOFF_LANE_DIR)
+	cp $(LANE_VIEWS)/6_final.odb $(HANDOFF_LANE_DIR)/6_handoff.odb
+	cp $(LANE_VIEWS)/6_final.spef $(HANDOFF_LANE_DIR)/6_handoff.spef
+	SIGNOFF_MODE=func ODB=$(LANE_VIEWS)/6_final.odb SDC=constraints/emi_lane_func.sdc OUT=$(HANDOFF_LANE_DIR)/func.sdc \
+	  LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS_emi_lane)" \
+	  $(PNR) -exit flow/write_handoff_sdc.tcl > $(HANDOFF_LANE_DIR)/func.log 2>&1
+	grep -q "set_case_analysis 0 .*scan_en" $(HANDOFF_LANE_DIR)/func.sdc
+	grep -v set_driving_cell $(HANDOFF_LANE_DIR)/func.sdc > $(HANDOFF_LANE_DIR)/6_handoff.sdc
+	$(foreach corner,slow fast typ,$(call ORFS,emi_lane) FLOW_VARIANT=handoff do-generate_abstract \
+	  ABSTRACT_SOURCE=6_handoff CORNERS=$(corner) &&) true
+	$(foreach lib,$(HANDOFF_LANE_LIBS),test -s $(lib) &&) true
+
 HANDOFF_SPEF_emi_lane = $(call RESULTS,emi_lane)/6_final.spef
 HANDOFF_SPEF_emi_scan =
 define handoff_rule
@@ -310,9 +330,10 @@ $(HANDOFF)/$(1)/SHA256SUMS: $(call FINAL,$(1))/6_final.gds $(call FINAL,$(1))/6_
 	cp $(call FINAL,$(1))/6_final.v $$(@D)/$(1).v
 	$$(foreach spef,$(HANDOFF_SPEF_$(1)),cp $$(spef) $$(@D)/$(1).spef &&) true
 	$$(foreach view,$(HANDOFF_VIEWS_$(1)),cp $$(view) $$(@D)/$$(notdir $$(view)) &&) true
-	$$(foreach mode,func shift,ODB=$(call FINAL,$(1))/6_final.odb SDC=constraints/$(1)_$$(mode).sdc \
+	$$(foreach mode,func shift,SIGNOFF_MODE=$$(mode) ODB=$(call FINAL,$(1))/6_final.odb SDC=constraints/$(1)_$$(mode).sdc \
 	  OUT=$$(@D)/$(1)_$$(mode).sdc LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS_$(1)) $(VIEW_SLOW_LIBS_$(1))" \
 	  $(PNR) -exit flow/write_handoff_sdc.tcl > $$(@D)/$(1)_$$(mode).log 2>&1 && test -s $$(@D)/$(1)_$$(mode).sdc &&) true
+	grep -q "set_case_analysis 0 .*scan_en" $$(@D)/$(1)_func.sdc
 	rm -f $$(@D)/*.log
 	cd $$(@D) && sha256sum $$$$(ls | grep -v SHA256SUMS) > SHA256SUMS
 endef
