@@ -124,7 +124,7 @@ budgets, drivers and loads.
      - sg13g2_buf_8
    * - west, ``rst_n``
      - none
-     - 7.5 from the pin to the synchronizer
+     - 6.666 from the pin to the synchronizer
      - as ``func``
      - sg13g2_buf_2, 20 fF
    * - north, ``res_ready``
@@ -154,7 +154,7 @@ budgets, drivers and loads.
      - sg13g2_buf_8, 170 fF
    * - north, ``reg_rst_n``
      - none
-     - 7.5 from the pin to the synchronizer
+     - 6.666 from the pin to the synchronizer
      - as ``func``
      - sg13g2_buf_8, 170 fF
    * - south, ``scan_en``, ``test_mode``, ``scan_in[16:0]``
@@ -290,8 +290,9 @@ One domain can be reset while the other keeps running:
      - Register domain
      - Core domain and lanes
    * - ``rst_n``
-     - The register file is kept. Requests are not acknowledged until the core
-       is out of reset and the configuration has been sent again.
+     - The register file is kept. From at most three ``reg_clk`` cycles after
+       ``rst_n`` falls, requests are not acknowledged until the core is out of
+       reset and the configuration has been sent again.
      - Every counter, the step queue, the dwell and trace numbers, ``CONTROL``
        and the lanes' registers return to their reset values. No sample is
        taken, ``res_valid`` is low, and a trace being sent is cut short.
@@ -303,29 +304,13 @@ One domain can be reset while the other keeps running:
 
 When either reset ends, the block sends its whole configuration from the
 register file to the lanes and the merge by itself, 37 transfers, and only then
-acknowledges a request. After a core reset these are the values that the host
+acknowledges a request (but for the window just after ``rst_n`` falls that the
+Interface document, section Register port, gives). After a core reset these are the values that the host
 wrote before. After a register reset they are the reset values, so the host
 must write its configuration again, and each lane takes it at its next dwell
 start. The host neither repeats its writes nor polls for the end of the replay.
-The first accesses after a reset see the following:
-
-.. list-table::
-   :header-rows: 1
-
-   * - First access
-     - Result
-   * - request in the first ``reg_clk`` cycle after ``reg_rst_n`` rises
-     - Acknowledged after the replay, 265 ``reg_clk`` cycles (13.3 us) after
-       the rise. A read returns the reset value, or the current counter.
-   * - request in the first ``reg_clk`` cycle after ``rst_n`` rises
-     - Acknowledged after the replay, 266 ``reg_clk`` cycles after the rise
-       when the core reset lasted a few cycles. A counter read returns what was
-       counted since the core reset.
-   * - sample at the ports after ``rst_n`` rises
-     - The first sample taken is the one present at the fifth ``clk`` edge.
-   * - start marker after a core reset
-     - Blocked and counted in ``BLOCKED`` until the replay has reached lane 3
-       and a step number given after the reset waits.
+What the first accesses after a reset see, and when they are acknowledged, is
+given in the Annecy-TDS specification, section Resets.
 
 A request that is pending when a reset strikes is served after the replay as a
 new request. The queue of step numbers is empty after a core reset, so the

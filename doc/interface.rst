@@ -161,6 +161,9 @@ Dwell markers
      - last sample of a dwell
 
 The channelizer gives the same markers on all four streams in the same cycle.
+Only samples marked 2, and samples outside a dwell, may be valid on some streams
+and not on others: the top level reads the markers of stream 0 alone, and each
+lane those of its own valid samples.
 A dwell is the run of valid samples from a sample marked 1 to the next sample
 marked 3. Malformed sequences are handled as follows:
 
@@ -263,9 +266,14 @@ the cycle after ``reg_ack``, so that a request is never taken twice. ``reg_rdata
 is 0 outside that cycle.
 
 While ``reg_rst_n`` is low, or while the core domain is in reset, no request is
-acknowledged. After either reset ends, the register port first sends the whole
-configuration again to the core domain, and only then acknowledges a request
-(see the specification, section Resets).
+acknowledged, except in the window in which the register domain has not yet
+seen a core reset, at most three ``reg_clk`` cycles after ``rst_n`` falls: a
+request that needs no transfer to the core (a read of ``ID``, ``CONTROL``, a lane
+register or an unused address, or a write of a read-only or unused address) is
+then still acknowledged from the copy, even after a short core reset has ended,
+and any other request waits for the replay. After either reset ends, the
+register port first sends the whole configuration again to the core domain, and
+only then acknowledges a request (see the specification, section Resets).
 
 Writes to read-only or unused addresses are acknowledged and change nothing.
 Reads of unused addresses return 0.
@@ -523,8 +531,9 @@ A lane sends each dwell's readings, frequency-ordered bin f from 0 to N - 1,
 then the dwell's status word. Every dwell closes with exactly one status word
 unless a later dwell closes first, in which case the later status word counts it
 as skipped. The detector reset values are those of CISPR 25 band B at N = 256
-and one sample a cycle (Annecy-TDS specification, section Detector number
-format).
+and one sample a cycle at 133 MHz, a 7.5 ns sample period. At 150 MHz the host
+writes band B's values for a 6.666 ns sample period, which the Annecy-TDS
+specification, section Detector constants, gives for every N and band.
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~
@@ -532,4 +541,5 @@ Configuration bus
 A write is one cycle of ``cfg_in_valid`` with hop count, lane register address
 (r, 0 to 8) and data. A lane takes a write whose hop count is 0 into its register
 r. Any other write leaves on ``cfg_out_*`` one cycle later with the hop count
-decreased by one. The top level sends a write for lane k with hop count k.
+decreased by one. The top level sends a write for lane k with hop count k. A
+write may come in every cycle.

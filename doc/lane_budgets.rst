@@ -78,7 +78,7 @@ shrink with the period. The review of the speed grade (Design review, section
 150 MHz speed grade, row S2) put stream 3's step (``smp_in[121]``) 3.41 ns after
 lane 0's mean register arrival, which an even split (I = 3.39 ns) would fail
 while the flat slack of the same path still looked sound. The input budget is
-therefore the larger one. The top's flow holds these paths to I less 0.3 ns, and
+therefore the larger one. The top's flow holds these paths to I less 0.1 ns, and
 the flat lane-budget check measures every lane's ports at both corners.
 
 .. list-table::

@@ -1258,7 +1258,7 @@ maximum delay to that arrival plus its minimum delay.
      - Stimulus and checks
    * - ``lane``
      - ``gate_lane_tb``
-     - The lane alone at 7.5 ns. A reset released at the latest point of its
+     - The lane alone at 6.666 ns. A reset released at the latest point of its
        budget at slow and the earliest at fast, then one dwell of two frames at
        each of 64, 128 and 256 points, with the settings written over the
        configuration bus. All 451 result words are compared with the model
@@ -1266,7 +1266,7 @@ maximum delay to that arrival plus its minimum delay.
        stream slots and the writes for lanes further east one cycle later
    * - ``block``
      - ``gate_block_tb``
-     - The top with the lane's netlist in every instance, ``clk`` at 7.5 ns and
+     - The top with the lane's netlist in every instance, ``clk`` at 6.666 ns and
        ``reg_clk`` at 50 ns. Both resets released in each order, one run each.
        ``ID`` read after the replay, 25 writes with 13 read back, one dwell of
        128 samples at N = 64 through the merge, its 245 trace words taken by a

@@ -1,7 +1,7 @@
 Port budgets, drivers and loads
 -------------------------------
 
-The block is timed in two modes. In ``func`` the core clock runs at 7.5 ns and
+The block is timed in two modes. In ``func`` the core clock runs at 6.666 ns and
 the register clock at 50 ns, asynchronous to it. In ``shift`` each clock port
 carries a 40 ns shift clock from the tester, and ``scan_en`` and ``test_mode``
 are 1. Every port delay counts from the mean arrival of its clock at the
@@ -182,9 +182,9 @@ Asynchronous inputs
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous. Each reaches only the clear pins of
 its ``reset_sync``, whose release is synchronized (see `Resets`_). Their paths
-are bounded by 7.5 ns from the pin, with no clock latency counted, so that an
+are bounded by 6.666 ns from the pin, with no clock latency counted, so that an
 assertion clears the synchronizer within one core cycle, and they have no hold
-requirement. 7.5 ns is the specification's longest bound on an asynchronous
+requirement. 6.666 ns is the specification's longest bound on an asynchronous
 input or a crossing.
 
 Crossing bounds
@@ -202,19 +202,19 @@ clock latency counted and no hold requirement:
      - Reason
    * - ``request`` and ``port_alive`` into the first stage of their ``sync_2ff``
        in the core domain
-     - 7.5 ns
+     - 6.666 ns
      - one core period, so that the first stage sees a new level within one
        cycle and the synchronizer keeps its full settling time
    * - the holding registers (``hold_*``) into the core domain
-     - 7.5 ns
+     - 6.666 ns
      - the core reads them at least two ``clk`` edges after ``request`` rose, so
        one period leaves a whole cycle of margin
    * - ``acknowledge`` and ``configured`` into the first stage of their
        ``sync_2ff`` in the register domain
-     - 7.5 ns
+     - 6.666 ns
      - as for ``request``, far inside the 50 ns register period
    * - ``read_data`` into the register domain
-     - 7.5 ns
+     - 6.666 ns
      - ``read_data`` changes only when the core takes a read, one ``reg_clk``
        cycle or more before the register side captures it
 
@@ -222,7 +222,8 @@ Lanes
 ~~~~~
 
 Each lane's ports are budgeted in the Lane budgets document: its hop inputs
-at 3.7 ns and -0.27 ns, its hop outputs at 3.95 ns and 0.0 ns, its reset at
+at 3.5 ns and -0.27 ns, its hop outputs at 3.3 ns and 0.0 ns, its scan outputs
+at 4.6 ns, its reset at
 1.5 ns and -0.59 ns, all against the lane's own mean arrival. The top meets
 them against the lane's abstract, with its registers that drive lane 0 holding
 their outputs for 0.37 ns after the top's mean arrival.

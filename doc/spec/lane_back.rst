@@ -57,9 +57,11 @@ ignored, and so are the bits above those listed.
      - p, slow updates every 2^p frames. p = 0 acts as p = 1
 
 The reset values of registers 4 to 8 are those of CISPR 25 band B at N = 256 with
-one sample a cycle (see `Detector constants`_). The average coefficient is scaled
-by 2^-24 rather than 2^-16, because it applies in every frame and a 160 ms average
-at a 1.92 us frame needs a coefficient of 1.2e-5.
+one sample a cycle at 133 MHz, a 7.5 ns sample period. At 150 MHz the host
+writes band B's values for a 6.666 ns sample period (see `Detector
+constants`_). The average coefficient is scaled by 2^-24 rather than 2^-16,
+because it applies in every frame and a 160 ms average at a 1.92 us frame needs
+a coefficient of 1.2e-5.
 
 The front end samples N and the window coefficients itself at the dwell's start.
 The detector constants (registers 4 to 8) are copied into a pending set in the
@@ -68,9 +70,11 @@ pending set becomes the active set when the first bin of the dwell's first frame
 reaches the detectors. Both copies are needed because the previous dwell's last
 frames are still being detected when the next dwell starts. A dwell therefore
 takes the constants of the latest start marker before its first bin reaches the
-detectors. That is its own marker unless the next dwell starts within 35 cycles
-of the end of its first frame (one sample a cycle), in which case the dwell has a
-single whole frame and takes the next dwell's constants.
+detectors. That is its own marker unless the dwell has a single whole frame and
+the next dwell's start sample is held in the first window register at most 34
+cycles after the last sample of the dwell's first frame was held there (33 with
+``MAX_POINTS`` = 128, whose front end is one cycle shorter); the dwell then takes
+the next dwell's constants, and from 35 cycles (34) on its own.
 
 Detectors
 ~~~~~~~~~
@@ -252,9 +256,9 @@ dwell's first frame is always recognized.
 Detector constants
 ^^^^^^^^^^^^^^^^^^
 
-For a frame period T = N t_s (t_s the sample period, 7.5 ns at one sample a
-cycle) and the band's charge, discharge, meter and average time constants tau_c,
-tau_d, tau_m and tau_a:
+For a frame period T = N t_s (t_s the sample period, at one sample a cycle
+6.666 ns at 150 MHz and 7.5 ns at 133 MHz) and the band's charge, discharge,
+meter and average time constants tau_c, tau_d, tau_m and tau_a:
 
    p = min(max(ceil(log2(min(tau_d, tau_m) / (256 T))), 1), 15)
 
@@ -274,6 +278,7 @@ Each coefficient is limited to 65535. ``model.lane_back`` computes them with
 
    * - Band, time constants (ms)
      - N
+     - t_s (ns)
      - c
      - d
      - m
@@ -281,6 +286,7 @@ Each coefficient is limited to 65535. ``model.lane_back`` computes them with
      - p
    * - B, 1, 160, 160, 160
      - 64
+     - 7.5
      - 31
      - 401
      - 401
@@ -288,6 +294,7 @@ Each coefficient is limited to 65535. ``model.lane_back`` computes them with
      - 11
    * - B
      - 128
+     - 7.5
      - 63
      - 401
      - 401
@@ -295,13 +302,39 @@ Each coefficient is limited to 65535. ``model.lane_back`` computes them with
      - 10
    * - B (reset values)
      - 256
+     - 7.5
      - 126
      - 401
      - 401
      - 201
      - 9
+   * - B
+     - 64
+     - 6.666
+     - 28
+     - 357
+     - 357
+     - 45
+     - 11
+   * - B
+     - 128
+     - 6.666
+     - 56
+     - 357
+     - 357
+     - 89
+     - 10
+   * - B
+     - 256
+     - 6.666
+     - 112
+     - 357
+     - 357
+     - 179
+     - 9
    * - C and D, 1, 550, 100, 100
      - 64
+     - 7.5
      - 31
      - 59
      - 321
@@ -309,6 +342,7 @@ Each coefficient is limited to 65535. ``model.lane_back`` computes them with
      - 10
    * - C and D
      - 128
+     - 7.5
      - 63
      - 59
      - 321
@@ -316,10 +350,35 @@ Each coefficient is limited to 65535. ``model.lane_back`` computes them with
      - 9
    * - C and D
      - 256
+     - 7.5
      - 126
      - 59
      - 321
      - 322
+     - 8
+   * - C and D
+     - 64
+     - 6.666
+     - 28
+     - 52
+     - 286
+     - 72
+     - 10
+   * - C and D
+     - 128
+     - 6.666
+     - 56
+     - 52
+     - 286
+     - 143
+     - 9
+   * - C and D
+     - 256
+     - 6.666
+     - 112
+     - 52
+     - 286
+     - 286
      - 8
 
 At one sample a cycle the charge coefficient of band B at N = 64 is 31, so it is

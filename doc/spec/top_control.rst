@@ -98,19 +98,33 @@ replay the request is served from the start, as a new request. A write may then
 reach the core twice (see `Clock-domain crossing`_), which is harmless because
 both transfers carry the same value.
 
+Figures in ``reg_clk`` edges count as follows: "the k-th edge after X" is the
+k-th rising edge of ``reg_clk`` after X happens, and ``reg_ack`` "rises at" an
+edge when it is 1 in the cycle that follows that edge. A local access is a read
+of ``ID``, ``CONTROL``, a lane register or an unused address, or a write of a
+read-only or unused address; a crossing access is a write of ``CONTROL`` or a
+lane register, or a counter read (see `Register port`_).
+
 .. list-table::
    :header-rows: 1
 
    * - Access in the first cycle after a reset ends
      - What it sees
    * - request raised in the first ``reg_clk`` cycle after ``reg_rst_n`` rises
-     - acknowledged after the replay, 265 ``reg_clk`` cycles after the rise
-       (13.3 us). A read returns the reset value of the copy, or the current
-       counter.
-   * - request raised in the first ``reg_clk`` cycle after ``rst_n`` rises
-     - acknowledged after the replay, 266 ``reg_clk`` cycles after the rise
-       when the core reset lasted a few cycles. A counter read returns what was
-       counted since the core reset.
+     - served after the replay, whose last transfer ends at the 263rd edge
+       after the rise: ``reg_ack`` rises at the 264th edge for a local access
+       and at the 270th for a crossing access. A read returns the reset value
+       of the copy, or the current counter.
+   * - request raised in the first ``reg_clk`` cycle after ``rst_n`` rises,
+       ``rst_n`` having been low for 1 to 8 ``clk`` cycles
+     - if ``rst_n`` fell in the ``reg_clk`` cycle in which it rose, the
+       register domain has not yet seen the reset: a local access gets
+       ``reg_ack`` at the first edge, from the copy, before the replay; a
+       crossing access finds the core not configured at its end and is served
+       after the replay, with ``reg_ack`` at the 275th edge. If ``rst_n`` fell
+       one ``reg_clk`` cycle before it rose, the replay runs first: a local
+       access gets ``reg_ack`` at the 262nd edge, a crossing access at the
+       268th. A counter read returns what was counted since the core reset.
    * - sample at the ports in the first ``clk`` cycle after ``rst_n`` rises
      - not taken. The first sample taken is the one present at the fifth edge.
    * - start marker after a core reset
@@ -134,11 +148,11 @@ Requests are served one at a time.
    :header-rows: 1
 
    * - Request
-     - ``reg_ack`` high, cycles after the edge that sees it
+     - ``reg_ack`` rises, edges after the edge that sees the request
    * - read of ``ID``, ``CONTROL``, a lane register or an unused address
-     - 1
+     - 0
    * - write of a read-only or unused address
-     - 1
+     - 0
    * - write of ``CONTROL`` or a lane register
      - 6 (one crossing transfer)
    * - read of a counter
@@ -148,7 +162,7 @@ The crossing figures hold for the nominal clocks. A synchronizer that resolves
 late adds one ``reg_clk`` cycle.
 
 ``ID`` is a constant. Bits [31:8] hold 0x454D53 (``EMS`` in ASCII) and bits
-[7:0] the revision, 0x01 in this release. Each revision bit is driven by one of
+[7:0] the revision, 0x04 in this release. Each revision bit is driven by one of
 two tie cells that stand side by side, a ``sg13g2_tiehi`` and a ``sg13g2_tielo``
 (``u_revision.g_bit[N].u_tie_high`` and ``u_tie_low``). Both are kept through
 synthesis and layout, so a metal-only change can move the revision by moving
