@@ -265,7 +265,7 @@ empty: clone the repository, check out the commit (d2ae081 for release 1.3,
 449edbd for 1.2, 15a9d5d for 1.1, 5186d70 for 1.0), and run `make signoff`.
 Release 1.2's flow takes the base layers of its top from release 1.1's sources,
 which it reads from the repository's history, so its clone must hold the whole
-history. Each commit's README gives the tools and times of its run.
+history; its metal change, kept in `eco/release-1.2/`, runs at 449edbd. Each commit's README gives the tools and times of its run.
 
 ## Layout of the repository
 
@@ -281,6 +281,7 @@ history. Each commit's README gives the tools and times of its run.
 | `signoff/` | sign-off configuration of each level and the locked limits |
 | `doc/` | specification, interface, lane budgets, design review, integration notes, verification |
 | `runs/` | table of runs and a record of each run that decided something |
+| `eco/` | scripts and patches of earlier metal changes that later layouts no longer need, outside the build and CI; each folder names the commit at which they run (`eco/release-1.2/`: release 1.2's metal change, run at 449edbd) |
 | `tools/` | the team's tool commands, synthesis script, versions and which tool runs each step |
 
 ## Tools
