@@ -59,21 +59,27 @@ check-utilization-bad: $(LAYOUT_METRICS_INPUTS) tests/cases/layout_metrics/resul
 	  SYNTH_RESULTS=tests/cases/layout_metrics/results_without_area.txt); test $$? -ne 0
 	grep -E "^CHECK FAIL: no area in tests/cases/layout_metrics/results_without_area.txt" $(METRICS_CASES)/no_area.log
 
-# IR drop: each level within its share of its limits file, the two levels' drops added per rail
+# IR drop: each level within its share of its limits file, the two levels' drops added per rail; each
+# report must carry the name of the level's sign-off configuration
+IR_NAME_emi_lane ?= emi_lane$(GRADE)
+IR_NAME_emi_scan ?= emi_scan$(GRADE)
 ir_drop_sum_run = python3 scripts/ir_drop_sum.py --limit-pct $(IR_DROP_LIMIT_PCT) \
-  --level emi_lane $(SIGNOFF_OUT_emi_lane) signoff/emi_lane$(GRADE).limits.toml \
-  --level emi_scan $(1) signoff/emi_scan$(GRADE).limits.toml > $(2) 2>&1
+  --level $(IR_NAME_emi_lane) $(SIGNOFF_OUT_emi_lane) signoff/emi_lane$(GRADE).limits.toml \
+  --level $(3) $(1) signoff/emi_scan$(GRADE).limits.toml > $(2) 2>&1
 check-ir_drop_sum: scripts/ir_drop_sum.py
 	@mkdir -p $(METRICS_REPORTS)
-	@$(call ir_drop_sum_run,$(SIGNOFF_OUT_emi_scan),$(METRICS_REPORTS)/ir_drop_sum.rpt); \
+	@$(call ir_drop_sum_run,$(SIGNOFF_OUT_emi_scan),$(METRICS_REPORTS)/ir_drop_sum.rpt,$(IR_NAME_emi_scan)); \
 	status=$$?; cat $(METRICS_REPORTS)/ir_drop_sum.rpt; exit $$status
 
-# the bad cases: a top whose VSS log has lost its IR report, and a limit tighter than the drops
+# the bad cases: a top whose VSS log has lost its IR report, a limit tighter than the drops, and a top's
+# report of another configuration (the cases carry the name emi_scan)
 check-ir_drop_sum-bad: scripts/ir_drop_sum.py
 	@mkdir -p $(METRICS_CASES)
-	! $(call ir_drop_sum_run,tests/cases/ir_drop_sum/damaged,$(METRICS_CASES)/ir_drop_damaged.rpt)
+	! $(call ir_drop_sum_run,tests/cases/ir_drop_sum/damaged,$(METRICS_CASES)/ir_drop_damaged.rpt,emi_scan)
 	grep -E "^CHECK FAIL: .*damaged/ir/VSS.log has no IR report" $(METRICS_CASES)/ir_drop_damaged.rpt
+	! $(call ir_drop_sum_run,tests/cases/ir_drop_sum/top,$(METRICS_CASES)/ir_drop_other.rpt,emi_scan_150)
+	grep -E "^CHECK FAIL: .*top/report.json is the report of emi_scan, not emi_scan_150" $(METRICS_CASES)/ir_drop_other.rpt
 	! $(MAKE) --no-print-directory check-ir_drop_sum METRICS_REPORTS=$(METRICS_CASES) IR_DROP_LIMIT_PCT=0.1 \
-	  SIGNOFF_OUT_emi_scan=tests/cases/ir_drop_sum/top
+	  SIGNOFF_OUT_emi_scan=tests/cases/ir_drop_sum/top IR_NAME_emi_scan=emi_scan
 	grep -E "^FAIL ir_drop_VDD .* over 0.1%" $(METRICS_CASES)/ir_drop_sum.rpt
 	grep -E "^FAIL ir_drop_VSS .* over 0.1%" $(METRICS_CASES)/ir_drop_sum.rpt
