@@ -353,7 +353,8 @@ that ``func`` times. The tester holds ``rst_n`` and ``reg_rst_n`` inactive while
 it shifts.
 
 Sign-off holds ``scan_en`` at 0 in ``func`` and at 1 in ``shift``, so only the
-layout flow times its paths. The functional constraints of both levels
+layout flow times its paths, and the hand-off views, which are sign-off's, time
+none of them. The functional constraints of both levels
 (``constraints/emi_scan_func.sdc`` and ``constraints/emi_lane_func.sdc``, read
 without ``SIGNOFF_MODE``) give every path from ``scan_en`` four cycles of its
 register's clock for setup, with hold at the launching edge. ``scan_en`` must
@@ -611,8 +612,9 @@ so that they time the paths through the lanes as the flat timing does.
    * - ``emi_lane_typ.spef``
      - as ``emi_lane_slow.spef``, at typ_1p20V_25C
    * - ``emi_scan_func.sdc``
-     - constraints of ``emi_scan`` for the ``func`` mode, written out plain
-       behind the built clock tree
+     - constraints of ``emi_scan`` for the ``func`` mode as sign-off reads
+       them, with ``scan_en`` held at 0, written out plain behind the built
+       clock tree
    * - ``emi_scan_shift.sdc``
      - as ``emi_scan_func.sdc``, for the ``shift`` mode
 
@@ -627,16 +629,56 @@ so that they time the paths through the lanes as the flat timing does.
      - abstract of ``emi_lane``, as the top was built with it
    * - ``emi_lane_slow.lib``, ``emi_lane_fast.lib``, ``emi_lane_typ.lib``
      - timing models of ``emi_lane`` at each corner, from the flow's extraction
+       and the ``func`` constraints as sign-off reads them, so that ``scan_en``
+       has no arcs
    * - ``emi_lane.v``
      - Verilog of ``emi_lane`` after scan insertion and routing
    * - ``emi_lane.spef``
      - parasitics of ``emi_lane`` from the flow's extraction
    * - ``emi_lane_func.sdc``, ``emi_lane_shift.sdc``
-     - constraints of ``emi_lane`` for each mode, written out plain
+     - constraints of ``emi_lane`` for each mode as sign-off reads them
+       (``scan_en`` at 0 in ``func``), written out plain
 
-The lane's views are those that the top was built and signed off with. The chip
-needs only the top's: the lane's Liberty views carry the flow's extraction and
-were seen to miss the flat port timing by up to 0.19 ns (run views-1).
+The lane's LEF is the one that the top was built with. The top was built with
+Liberty views of the lane written from the same database and parasitics, but
+from the layout flow's ``func`` constraints, which also time ``scan_en``; these
+stay in the build and are not handed off. The chip needs only the top's views:
+the lane's Liberty views carry the flow's extraction and were seen to miss the
+flat port timing by up to 0.19 ns (run views-1).
+
+The ``SHA256SUMS`` of the 150 MHz layouts, as ``make signoff`` wrote them from
+a clean clone of commit 9cc3ccf (run handoff-1):
+
+``build/handoff/emi_scan``::
+
+   d19d86f6f1f756f904fd625f5eb13943bd6c400d483390292415744c370d1377  emi_lane.v
+   1b2baf853288625ae34cef02280a41e88c4f0ed4351a9c2fc13e6a9fa9adc4e1  emi_lane_fast.spef
+   de8769e49d99bdaf46766abfe2cbfab389f16468092863d23afd4190d861497f  emi_lane_slow.spef
+   fe3beb66d4f04769b48d60a3b23b4667ea4893f696371540dce90dd8989b2f94  emi_lane_typ.spef
+   dcea413ecf4faef8d69d7a8cccde6467c71391a97a38699d58cd358570dbcfb3  emi_scan.gds
+   5a42c320ae7317e4f7726b793e1a65b24b31242109a1a962b8655732c1bea04e  emi_scan.lef
+   76b8e026a0d697287dc936d849f69390864c0877afff0563a6b52915cfcdd3c7  emi_scan.v
+   70feb08fde1c9c40da1d73898a8c58a633d4f2312a132a002069c58a4a9a5b3f  emi_scan_fast.lib
+   167f71819508f68d5e5d1837bf5ad34904929ee59db9b8b8d5f45d14f8231abb  emi_scan_fast.spef
+   9f81e8c17a5f1aa0e0d0e6fe6985725b26216c3038ce5448b928fc7d2fe9e7ad  emi_scan_func.sdc
+   3b2d63b982616d229199e36c4d2b1e3f4b0e16a756a634c0a015b8341538a744  emi_scan_lanes.txt
+   1d55b327eb716c3f9bcbfaddf29db4aa03ab3da60263e3475ed64368c1f5ba52  emi_scan_shift.sdc
+   3f32d16372f67610aa78c12287ebb361ec86edcc51fb59b95776a9755c43b905  emi_scan_slow.lib
+   703665843d0e56fa1adfe93c5451c340563bedc741b068087d6765e77415683e  emi_scan_slow.spef
+   f5b5e06a20576703484a77d300524b4fae2a87e87dae8fbf30d57820583d5370  emi_scan_typ.lib
+   46cfcee76dc6a0bcf89b307f5e6353f0f6e3c29d0d1f4a1768e9d722e9e2e72f  emi_scan_typ.spef
+
+``build/handoff/emi_lane``::
+
+   f94d6f1341ea54c49c6e06072b2ef0da9742d73498af7d73af11b2f1ea059469  emi_lane.gds
+   081b9a340e230b621aca3fc1f1c1c1f9d8a25a57d40801d9cd2204e9a4b02dad  emi_lane.lef
+   826a9bd7e725a297e3833860f24de7b32c69cd62a809c058069ecdd1d1c01288  emi_lane.spef
+   d19d86f6f1f756f904fd625f5eb13943bd6c400d483390292415744c370d1377  emi_lane.v
+   a7ee33702941d431e432169eb31632167867ebfb77b8b3254064e16eeb40e086  emi_lane_fast.lib
+   fc70eebc304101423211ef290b94afc7f8f02f688761de0bf593d83845b9c525  emi_lane_func.sdc
+   e15af516cd7512188d7412e9f27a59e93d5e2bb5448b0584a10903a6b9a4a7df  emi_lane_shift.sdc
+   e8f0024eb31488d653456b07a2fb10654ee8bf48fdb7fb5986b43553d282d3b9  emi_lane_slow.lib
+   499d704b046cbd407b82a8b0a85b65803ba4494872386bdba3bf601f31f24af2  emi_lane_typ.lib
 
 ``make correlate-views`` reads each of the top's Liberty views in place of the
 block and compares its port timing with the flat timing of both netlists at
