@@ -30,16 +30,24 @@ which include the grade's locked limits. The 133 MHz configurations are left to
 release 1.3's commit, since the grade's constraints, lane budgets and layouts
 replace the 133 MHz ones in this branch.
 
-Release 1.4 has not yet been made from a clean checkout. The first release run
-(run release-1.4-a, commit 90519ca) built both levels byte-identical to the
-working build, but the lane's sign-off failed its `record` check, since its
-wire had moved 2.4% from the figures recorded on an earlier layout, and the
-timing with fill of those layouts failed on one path in the top
-(`runs/release-1.4-a.rst`). The flow now aims the top's routed repair higher,
-and the figures are recorded from the layouts to be released (runs
-signoff-lane-12 and signoff-top-13, both SIGNOFF PASS). What remains is one
-`make signoff` from a clean clone of the current commit, and the kit's whole
-deck on the top's GDS.
+Release 1.4 has not been recorded as a release. The first release run
+(run release-1.4-a, commit 90519ca) stopped when the lane's sign-off failed
+its `record` check on figures recorded from an earlier layout
+(`runs/release-1.4-a.rst`); the figures were then recorded from the layouts to
+be released (runs signoff-lane-12 and signoff-top-13). `make signoff` from a
+clean clone of commit 9cc3ccf (run handoff-1, `runs/handoff-1.rst`, 8,827 s)
+built both levels byte-identical to those layouts, gave SIGNOFF PASS at both
+levels with `--release`, `lock` included, wrote the hand-off views and ran the
+own checks: every one passed but the summed IR drop check, which stopped on a
+fault of its own script (it expected the report name `emi_lane`, not the
+grade's `emi_lane_150`) and exited with status 2. The check is mended in
+commit 0bd8612 and passes on that run's output.
+
+The hand-off constraints of each mode are those that sign-off timed: the
+`func` files hold `scan_en` at 0 and carry none of the layout flow's
+exceptions on it, and the lane's hand-off Liberty views are written from the
+same constraints (`doc/integration.rst`, section Hand-off views, with the
+checksums of run handoff-1).
 
 What was changed for the grade, each change from the timing of release 1.3's
 layout at 6.666 ns (record `runs/timing-1.rst`, tables by unit and cause in
@@ -65,19 +73,27 @@ layout at 6.666 ns (record `runs/timing-1.rst`, tables by unit and cause in
   merge unit testbench at N = 256 with two lanes enabled (row S3,
   `tb/unit/top_merge_tb.sv`).
 
-Figures of the working build, each from the run named (not yet from a release
-run):
+Figures of run handoff-1 (`make signoff` from a clean clone of 9cc3ccf) unless
+a row names another run:
 
 | Target (requirements) | Limit | Measured |
 |---|---|---|
-| setup, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | lane +0.240 ns (release-1.4-a, signoff-lane-12), top +0.357 ns (signoff-top-13); flat +0.146 ns |
-| hold | >= 0 | lane +0.122 ns, top +0.146 ns (same runs); flat +0.122 ns at fast |
-| setup with fill in the extraction, slow (own check: no negative slack) | +0.10 ns | lane +0.098 ns, top +0.045 ns, flat +0.046 ns (`make fill-timing` on the working build: the lane of release-1.4-a, the top of trial h); missed by 2 ps in the lane and 55 ps in the top; hold at fast with fill: flat +0.056 ns |
-| each lane against its own budgets, flat | > 0 | every lane within its budgets at slow and fast in both modes on the layouts of release-1.4-a; lane 0's thinnest input margin +0.369 ns at fast, output +0.372 ns at fast |
-| clock insertion, skew, lane spread | 5.1 ns, 0.7 ns, 0.2 ns | insertion 2.822 ns and skew 0.463 ns at slow with derates (2.688 and 0.204 ns without); the lane's own spread 0.176 ns, lane `clk` pins within 0.028 ns, the top's branch 0.033 ns after lane 0's mean (`make check-clock_domain`, same build) |
-| power on the workload, typical | 280 mW | 257.23 mW with the four lanes, 59.44 mW a lane (signoff-top-13 and signoff-lane-12); 258.69 mW on the layouts of power-3; release 1.3 took 222.87 mW, 250.76 mW scaled to 150 MHz |
-| coverage, mutants | 90%; sign-off's bars | lane 99.64% and 97.54%, 27 of 30 and 19 of 20 (release-1.4-a); top 98.95% and 97.55%, 26 of 30 and 20 of 20 (signoff-top-12 and -13) |
-| the kit's whole DRC deck | no marker but the lane's TM2.c | lane: TM2.c alone (decks-7, the lane of release-1.4-a); top: not finished (started on the top of signoff-top-13 and stopped at the end of the session) |
+| setup, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | lane +0.240 ns, top +0.357 ns (sign-off); flat +0.146 ns |
+| hold | >= 0 | lane +0.122 ns, top +0.146 ns (sign-off); flat +0.122 ns at fast |
+| setup with fill in the extraction, slow (own check: no negative slack) | +0.10 ns | lane +0.098 ns, top +0.045 ns, flat +0.046 ns (`make fill-timing`); missed by 2 ps in the lane and 55 ps in the top; hold at fast with fill: flat +0.056 ns |
+| each lane against its own budgets, flat | > 0 | every lane within its budgets at slow and fast in both modes; lane 0's thinnest input margin +0.369 ns at fast, output +0.372 ns at fast |
+| clock insertion, skew, lane spread | 5.1 ns, 0.7 ns, 0.2 ns | insertion 2.822 ns and skew 0.463 ns at slow with derates (2.688 and 0.204 ns without); the lane's own spread 0.176 ns, lane `clk` pins within 0.028 ns, the top's branch 0.033 ns after lane 0's mean (`make check-clock_domain`) |
+| hold buffers | under 10% of cell area | 2.91% over the top and four lanes (lane 2.65%, top 6.03%) |
+| static IR drop | 3% per rail (2.0% lane, 1.0% top) | VDD 0.087% + 0.072% = 0.159%, VSS 0.084% + 0.068% = 0.152% (the summed check run again on handoff-1's output with commit 0bd8612) |
+| starting utilization | 52% | 53.27% over the whole core |
+| sample path, throughput | 5 cycles, 1.0, 1.0 to 2.0 | 5 cycles in every lane; 1.000 and 2.000 |
+| plain channels and hop wires | straight | 996 of 996 hop wires straight; every hop of the bus table meets setup and hold |
+| scan | every flip-flop on a chain | 18 chains, 504 spare flip-flops among them, flushed at gate level, longest 2,880 cycles |
+| block views against flat timing | 2% or 20 ps | every port at slow and fast, in both modes, within 3.6 ps |
+| gate-level simulation with SDF | passes | 14 runs passed |
+| power on the workload, typical | 280 mW | 257.23 mW with the four lanes, 59.44 mW a lane; release 1.3 took 222.87 mW, 250.76 mW scaled to 150 MHz |
+| coverage, mutants | 90%; sign-off's bars | lane 99.64% and 97.54%, 27 of 30 and 19 of 20; top 98.95% and 97.55%, 26 of 30 and 20 of 20 |
+| the kit's whole DRC deck | no marker but the lane's TM2.c | lane: TM2.c alone (decks-7, on the same lane GDS); top: no marker in its 862 rules, density included (decks-8, on the top GDS of handoff-1, dcea413e...) |
 
 **Power before and after** (record `runs/power-3.rst`, from signoff-lane-11
 and signoff-top-12):
@@ -93,14 +109,12 @@ and signoff-top-12):
 | the top's own cells | 16.98 | 19.10 | 19.62 |
 | block | 222.87 | 250.76 | 258.69 |
 
-**Open in release 1.4.** The release run itself, from a clean clone, has not
-been made, so no figure above is yet a release figure. The kit's whole deck
-has not run on the top's 1.4 GDS. The own checks on the layouts (flat timing,
-clock domain, IR drop sum, views against flat timing, gate-level simulations
-with SDF and the rest) ran only in part on the working build: see the figures'
-runs. New surviving mutants rest on argument: lane 109 and top 20, each in the
-circular delay line, change no output (`doc/verification.rst`, section
-Mutants). The carried items of release 1.3 below stay open.
+**Open in release 1.4.** No release run has ended with exit status 0 and no
+release record is written; run handoff-1 stopped only on the summed IR drop
+check's own fault. Setup with fill is below the +0.10 ns target at all three
+levels. New surviving mutants rest on argument: lane 109 and top 20,
+each in the circular delay line, change no output (`doc/verification.rst`,
+section Mutants). The carried items of release 1.3 below stay open.
 
 ## Release 1.3
 
