@@ -647,7 +647,10 @@ the lane's Liberty views carry the flow's extraction and were seen to miss the
 flat port timing by up to 0.19 ns (run views-1).
 
 The ``SHA256SUMS`` of the 150 MHz layouts, as ``make signoff`` wrote them from
-a clean clone of commit 9cc3ccf (run handoff-1):
+a clean clone of commit 9cc3ccf (run handoff-1). The six ``.spef`` files of the
+top's folder are sign-off's extraction, whose header line ``*DATE`` holds the
+time of the run, so their sums differ from run to run; every other file
+repeats byte for byte (run handoff-2):
 
 ``build/handoff/emi_scan``::
 

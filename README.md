@@ -41,7 +41,10 @@ levels with `--release`, `lock` included, wrote the hand-off views and ran the
 own checks: every one passed but the summed IR drop check, which stopped on a
 fault of its own script (it expected the report name `emi_lane`, not the
 grade's `emi_lane_150`) and exited with status 2. The check is mended in
-commit 0bd8612 and passes on that run's output.
+commit 0bd8612 and passes on that run's output. `make signoff` from a clean
+clone of commit 6562b85 (run handoff-2, `runs/handoff-2.rst`, 8,398 s) then
+ended with exit status 0: both levels SIGNOFF PASS with `--release` on the
+same GDS, and every own check passed with handoff-1's figures.
 
 The hand-off constraints of each mode are those that sign-off timed: the
 `func` files hold `scan_en` at 0 and carry none of the layout flow's
@@ -73,8 +76,8 @@ layout at 6.666 ns (record `runs/timing-1.rst`, tables by unit and cause in
   merge unit testbench at N = 256 with two lanes enabled (row S3,
   `tb/unit/top_merge_tb.sv`).
 
-Figures of run handoff-1 (`make signoff` from a clean clone of 9cc3ccf) unless
-a row names another run:
+Figures of run handoff-1 (`make signoff` from a clean clone of 9cc3ccf), which
+handoff-2 repeated, unless a row names another run:
 
 | Target (requirements) | Limit | Measured |
 |---|---|---|
@@ -84,7 +87,7 @@ a row names another run:
 | each lane against its own budgets, flat | > 0 | every lane within its budgets at slow and fast in both modes; lane 0's thinnest input margin +0.369 ns at fast, output +0.372 ns at fast |
 | clock insertion, skew, lane spread | 5.1 ns, 0.7 ns, 0.2 ns | insertion 2.822 ns and skew 0.463 ns at slow with derates (2.688 and 0.204 ns without); the lane's own spread 0.176 ns, lane `clk` pins within 0.028 ns, the top's branch 0.033 ns after lane 0's mean (`make check-clock_domain`) |
 | hold buffers | under 10% of cell area | 2.91% over the top and four lanes (lane 2.65%, top 6.03%) |
-| static IR drop | 3% per rail (2.0% lane, 1.0% top) | VDD 0.087% + 0.072% = 0.159%, VSS 0.084% + 0.068% = 0.152% (the summed check run again on handoff-1's output with commit 0bd8612) |
+| static IR drop | 3% per rail (2.0% lane, 1.0% top) | VDD 0.087% + 0.072% = 0.159%, VSS 0.084% + 0.068% = 0.152% (handoff-2; the summed check stopped on its own fault in handoff-1) |
 | starting utilization | 52% | 53.27% over the whole core |
 | sample path, throughput | 5 cycles, 1.0, 1.0 to 2.0 | 5 cycles in every lane; 1.000 and 2.000 |
 | plain channels and hop wires | straight | 996 of 996 hop wires straight; every hop of the bus table meets setup and hold |
@@ -109,9 +112,9 @@ and signoff-top-12):
 | the top's own cells | 16.98 | 19.10 | 19.62 |
 | block | 222.87 | 250.76 | 258.69 |
 
-**Open in release 1.4.** No release run has ended with exit status 0 and no
-release record is written; run handoff-1 stopped only on the summed IR drop
-check's own fault. Setup with fill is below the +0.10 ns target at all three
+**Open in release 1.4.** No release record (`runs/release-1.4.rst`) is
+written, though run handoff-2 is a clean `make signoff` that ended with exit
+status 0. Setup with fill is below the +0.10 ns target at all three
 levels. New surviving mutants rest on argument: lane 109 and top 20,
 each in the circular delay line, change no output (`doc/verification.rst`,
 section Mutants). The carried items of release 1.3 below stay open.
