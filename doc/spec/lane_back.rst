@@ -381,10 +381,11 @@ Each coefficient is limited to 65535. ``model.lane_back`` computes them with
      - 286
      - 8
 
-At one sample a cycle the charge coefficient of band B at N = 64 is 31, so it is
-held to 1.5 %. Band A (charge 45 ms) gives c < 3 at one sample a cycle and needs
-a decimated stream, whose longer frames raise c in proportion. A coefficient
-below 100 is held to worse than 0.5 %.
+At one sample a cycle the charge coefficient of band B at N = 64 is 31 at
+133 MHz and 28 at 150 MHz, so it is held to 1.6 % and 1.8 % (0.5 / c). Band A
+(charge 45 ms) gives c < 3 at one sample a cycle and needs a decimated stream,
+whose longer frames raise c in proportion. A coefficient below 100 is held to
+worse than 0.5 %.
 
 Error against ideal detectors
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -392,10 +393,10 @@ Error against ideal detectors
 The ideal detectors of ``model.lane_back.ideal_readings`` run the same equations
 in double precision in every frame, with exact coefficients 1 - exp(-T / tau), no
 slow updates and no rounding. ``python3 -m model.lane_back error`` compares one
-bin over a 1 s dwell at N = 256 and one sample a cycle, with the register values
-of the table above. The magnitude is 30,000 where the input is on. The errors
-below are in per cent of the ideal reading, or in LSB where the ideal reading is
-below 100.
+bin over a 1 s dwell at N = 256 and one sample a cycle, with the table's
+constants at a 7.5 ns sample period (band B's are the reset values). The
+magnitude is 30,000 where the input is on. The errors below are in per cent of
+the ideal reading, or in LSB where the ideal reading is below 100.
 
 .. list-table::
    :header-rows: 1

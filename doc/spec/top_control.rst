@@ -100,7 +100,9 @@ both transfers carry the same value.
 
 Figures in ``reg_clk`` edges count as follows: "the k-th edge after X" is the
 k-th rising edge of ``reg_clk`` after X happens, and ``reg_ack`` "rises at" an
-edge when it is 1 in the cycle that follows that edge. A local access is a read
+edge when it is 1 in the cycle that follows that edge. A request raised in the
+first ``reg_clk`` cycle after X is driven just after the first edge after X, so
+the second edge is the first to see it. A local access is a read
 of ``ID``, ``CONTROL``, a lane register or an unused address, or a write of a
 read-only or unused address; a crossing access is a write of ``CONTROL`` or a
 lane register, or a counter read (see `Register port`_).
@@ -119,12 +121,14 @@ lane register, or a counter read (see `Register port`_).
        ``rst_n`` having been low for 1 to 8 ``clk`` cycles
      - if ``rst_n`` fell in the ``reg_clk`` cycle in which it rose, the
        register domain has not yet seen the reset: a local access gets
-       ``reg_ack`` at the first edge, from the copy, before the replay; a
-       crossing access finds the core not configured at its end and is served
-       after the replay, with ``reg_ack`` at the 275th edge. If ``rst_n`` fell
-       one ``reg_clk`` cycle before it rose, the replay runs first: a local
-       access gets ``reg_ack`` at the 262nd edge, a crossing access at the
-       268th. A counter read returns what was counted since the core reset.
+       ``reg_ack`` at the edge that sees it (the second after the rise), from
+       the copy, before the replay; a crossing access finds the core not
+       configured at its end and is served after the replay, with ``reg_ack``
+       at the 275th edge. Otherwise the replay runs first: a local access gets
+       ``reg_ack`` at the 263rd edge after ``rst_n`` falls and a crossing
+       access at the 269th (after the rise, the 262nd and 268th when it fell
+       one ``reg_clk`` cycle before the rise, the 261st and 267th when two). A
+       counter read returns what was counted since the core reset.
    * - sample at the ports in the first ``clk`` cycle after ``rst_n`` rises
      - not taken. The first sample taken is the one present at the fifth edge.
    * - start marker after a core reset
