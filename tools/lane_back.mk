@@ -163,3 +163,53 @@ back-broken: $(BACK_BUILD)/verilator/Vlane_back_tb $(BACK_BUILD)/verilator_link/
 	    > $(BACK_BUILD)/verilator_link/broken.log 2>&1; then echo "link bench passed half the rate"; exit 1; fi
 	@grep -q '^BENCH FAIL' $(BACK_BUILD)/verilator_link/broken.log
 	@echo "corrupted case and half-rate link fail as they must"
+
+# the part of these benches that the landing checks run; back-lint, back-link and back-error stay out of them
+.PHONY: back-test back-bad
+back-test: back-model back-verilator back-random back-sim back-broken
+
+# one-line edits of the back end that a case must catch, each with the case and the line that the failing run
+# must print. average_upper_complement drops the +1 of a complemented row of the average product's upper digits
+BACK_BAD := average_upper_complement
+BACK_FILE_average_upper_complement := rtl/lane/lane_detector.sv
+BACK_EDIT_average_upper_complement := s/^        average_rows\[digit + 7\]\[7 + 2 \* digit\] = s4_average_digits_upper\[digit - 1\]\[2\];$$/        ;/
+BACK_CASE_average_upper_complement := tests/cases/back_band_b
+BACK_SIGN_average_upper_complement := ^BENCH FAIL tests/cases/back_band_b: [1-9][0-9]* words differ
+
+back-bad: $(BACK_BAD:%=back-bad-%)
+
+.PRECIOUS: $(BACK_BUILD)/bad/%/copy.sv
+
+# the edit must change exactly one line, so that a change of the module stops here instead of passing
+$(BACK_BUILD)/bad/%/copy.sv: tools/lane_back.mk $(BACK_RTL)
+	mkdir -p $(@D)
+	sed -e '$(BACK_EDIT_$*)' $(BACK_FILE_$*) > $@.new
+	test "$$(diff $(BACK_FILE_$*) $@.new | grep -c '^>')" = 1 || { echo "the edit $* does not fit $(BACK_FILE_$*)"; exit 1; }
+	mv $@.new $@
+
+back_bad_rtl = $(patsubst $(BACK_FILE_$(1)),$(BACK_BUILD)/bad/$(1)/copy.sv,$(BACK_RTL))
+
+$(BACK_BUILD)/bad/%/verilator/Vlane_back_tb: $(BACK_BUILD)/bad/%/copy.sv tb/unit/lane_back_tb.sv
+	mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --assert --timescale 1ns/1ps -j $(BACK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -DFUNCTIONAL --Mdir $(@D) --top-module lane_back_tb -o Vlane_back_tb $(BACK_SRAM_MODELS) $(call back_bad_rtl,$*) \
+	  tb/unit/lane_back_tb.sv > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+# the run must exit non-zero with BENCH FAIL and the edit's own line; a time-out is no fail.
+# $(1) log, $(2) command, $(3) sign
+define back_run_bad
+	@status=0; timeout 300 $(2) +case=$(BACK_CASE_$*) > $(1) 2>&1 || status=$$?; \
+	test $$status -ne 0 || { echo "$(1): passed"; exit 1; }; \
+	test $$status -ne 124 || { echo "$(1): timed out"; exit 1; }; \
+	grep -q '^BENCH FAIL' $(1) || { tail -20 $(1); exit 1; }; \
+	grep -Eq '$(3)' $(1) || { echo "$(1): no line matching $(3)"; tail -20 $(1); exit 1; }; \
+	echo "$(1): exit $$status, $$(grep -c '^word ' $(1)) words shown, $$(grep -E '$(3)' $(1) | head -1)"
+endef
+
+$(BACK_BAD:%=back-bad-%): back-bad-%: $(BACK_BUILD)/bad/%/verilator/Vlane_back_tb
+	$(call back_run_bad,$(BACK_BUILD)/bad/$*/verilator/run.log,$<,$(BACK_SIGN_$*))
+	mkdir -p $(BACK_BUILD)/bad/$*/sim
+	printf '%s\n' +define+FUNCTIONAL $(BACK_SRAM_MODELS) $(call back_bad_rtl,$*) tb/unit/lane_back_tb.sv \
+	  > $(BACK_BUILD)/bad/$*/sim/back.f
+	$(call back_run_bad,$(BACK_BUILD)/bad/$*/sim/run.log,$(POPPY) sim -f $(BACK_BUILD)/bad/$*/sim/back.f \
+	  --top lane_back_tb --timescale 1ns/1ps --seed 1 --threads $(BACK_THREADS) --cache $(BACK_BUILD)/bad/$*/sim/cache,$(BACK_SIGN_$*))
