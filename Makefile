@@ -430,7 +430,7 @@ SIGNOFF_SOURCE := build/signoff-source
 test:
 	$(MAKE) --no-print-directory ci & flow=$$!; \
 	$(MAKE) --no-print-directory signoff-source align-verilator proofs counter-saturation counter-saturation-bad \
-	  fft-delay fft-delay-bad top-merge top-merge-bad; status=$$?; \
+	  fft-delay fft-delay-bad top-merge top-merge-bad front-test front-bad back-test back-bad; status=$$?; \
 	wait $$flow && exit $$status
 
 # the proofs that settle surviving mutants, each also seen to fail on a mutant that reaches an output

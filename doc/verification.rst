@@ -817,6 +817,87 @@ No proof was made for lane 6, top 18 or top 23. Mutant 6 needs the whole front
 end, and 18 and 23 depend on the order of the configuration writes of a replay,
 which a module-level miter cannot assume without restating the register port.
 
+Lane unit testbenches
+---------------------
+
+Two unit testbenches test the lane's halves alone, against the block model's
+lane parts, on cases that ``tests/cases/gen_front.py`` and
+``tests/cases/gen_back.py`` write from the model:
+
+* ``tb/unit/lane_front_tb.sv`` drives the front end (``lane_front``: window,
+  transform, magnitude and frame output) at its ports, one input a cycle from
+  the case file, and compares every bin (cycle, index, magnitude, first-frame
+  and last flags, dwell, N code) and every dwell end (cycle, number, N code,
+  flushed flag, frame count) with the case. It is built with ``MAX_POINTS`` at
+  256 (cases ``front_*``) and at 128 (cases ``front128_*``).
+* ``tb/unit/lane_back_tb.sv`` drives the detectors, the drain and the result
+  station (``lane_detector``, ``lane_drain``, ``lane_result_station``) from a
+  stand-in front end, and compares every word that leaves the station west,
+  through a link receiver as in the next lane, with the case. Its cases are
+  ``band_b``, ``band_cd``, ``drain``, ``reset`` and ``band_b_real``.
+
+``tools/front.mk`` and ``tools/lane_back.mk`` run them from the project root.
+The landing checks run the four targets below; ``front-lint``, ``back-lint``,
+``back-link`` and ``back-error`` stay outside them. ``front-lint`` fails on
+this RTL: Verilator warns that ``rst_n`` of ``lane_fft_delay_flops`` is unused,
+and its waivers do not cover that module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``front-test``
+     - the model's transform against NumPy's (4 LSB at most) and its square
+       root against Python's; every case in Verilator and in the simulator,
+       each ending in ``BENCH PASS``; a case with one expected bin corrupted,
+       which must end in ``BENCH FAIL``
+   * - ``back-test``
+     - the cases rebuilt from the model and compared with their files; every
+       case in Verilator, in Verilator from a random start of the registers
+       without reset and of the SRAM contents, and in the simulator, each
+       ending in ``BENCH PASS``; a case with one expected word corrupted,
+       which must end in ``BENCH FAIL``
+   * - ``front-bad``, ``back-bad``
+     - the one-line edits below, each on a copy of its module: the named case
+       must end in ``BENCH FAIL`` with the edit's own line, in Verilator and
+       in the simulator, and the edit must change exactly one line
+
+The edits are two mutants that pass the ten runs of the top-level testbench.
+Sign-off's bench check, run on a tree with each edit, passed 13 of 13 items
+both times (run units-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Edit
+     - Change
+     - Caught by (run units-1)
+   * - ``merge_plain_or_code``
+     - ``lane_frame_output``: a dwell end merges into the last entry of the
+       queue when the dwell is plain or when its N code is the entry's,
+       instead of when both hold
+     - ``front128_stress`` at ``MAX_POINTS`` = 128: dwell end 28 leaves with
+       N code 1 instead of 0 (cycle 5,525, one error). The lane's drain
+       takes that code as the dwell's N, for the number of bins it reads and
+       in the words it sends. At 256, ``front_event_queue`` fails with 84
+       errors
+   * - ``average_upper_complement``
+     - ``lane_detector``: the +1 of a complemented row of the average
+       product's upper digits is dropped, so the sum falls short by
+       2^(7 + 2j) for each negative upper digit j - 1 (j = 1 to 5): together
+       less than 1/96 of a code step of the 24-bit fraction that the dither
+       rounds
+     - ``band_b``: 2 of 130 words differ. ``band_cd`` (2 of 129) and
+       ``band_b_real`` (25 of 65) fail too; ``drain`` and ``reset`` pass.
+       Only a dithered rounding that falls that close to its threshold
+       changes, so a reading moves in few updates
+
+Run units-1 ran ``front-test``, ``front-bad``, ``back-test`` and ``back-bad``
+through the project's make on commit e07018b's RTL: all four passed, in 81 s
+together.
+
 Counter saturation
 ------------------
 

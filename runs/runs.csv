@@ -81,3 +81,4 @@ signoff-top-13,2026-12-22,emi_scan,edad955,sign-off,0.357,0.00,0.146,,0,356890,,
 handoff-1,2026-12-22,both,9cc3ccf,make signoff from a clean checkout,0.240,0.00,0.122,,0,,,"hand-off constraints written with SIGNOFF_MODE per mode (func files hold scan_en at 0; the flow's scan_en multicycle paths, reg_clk delays and false paths are gone), the lane's hand-off Liberty views from the same func constraints (no scan_en arcs, other arcs within 0.21 ps); GDS byte-identical to 1bf9ab5's (lane f94d6f13..., top dcea413e...); both levels SIGNOFF PASS with --release (lane +0.240 ns, top +0.357 ns, 257.23 mW); exit status 2 in 8,827 s, because the summed IR drop check expected the report name emi_lane (mended in 0bd8612, then 0.159% VDD and 0.152% VSS on the same output); every other own check passed"
 decks-8,2026-12-22,emi_scan,9cc3ccf,the kit's whole deck with fill,,,,,0,,,"the 150 MHz top's GDS as handoff-1 built it (dcea413e..., identical to signoff-top-13's): 862 rules with the extra and density rules, no marker, 2,831 s at 4 jobs beside another make signoff; the lane's GDS is that of decks-7 (f94d6f13..., TM2.c alone)"
 handoff-2,2026-12-22,both,6562b85,make signoff from a clean checkout,0.240,0.00,0.122,,0,,,"exit status 0 in 8,398 s: both levels SIGNOFF PASS with --release, every own check passed (summed IR drop 0.159% VDD, 0.152% VSS); GDS and hand-off files byte-identical to handoff-1's but the top folder's six sign-off SPEF files, whose *DATE line differs"
+units-1,2026-12-23,emi_lane,e07018b,unit testbenches,,,,,,,,"two one-line edits (lane_frame_output merge, lane_detector average complement) pass the top-level testbench (sign-off bench 13 of 13 on each edited copy) and fail the lane unit testbenches (front128_stress 1 error at MAX_POINTS 128, front_event_queue 84 at 256; back band_b 2 of 130 words, band_cd 2, band_b_real 25); front-test, front-bad, back-test and back-bad pass in 81 s and join the landing checks"

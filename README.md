@@ -318,10 +318,13 @@ The landing checks run with:
 
 They run sign-off's source checks (lock, design, bench, coverage, mutants), the
 alignment simulation, the proofs of surviving mutants, the counter saturation
-testbench and proofs, the FFT delay line's testbench and proofs with their
-broken copies, and the flow with its stage checks, the equivalence proof of the
-lane after global placement, sign-off's early checks on both levels and the
-floorplan and scan check.
+testbench and proofs, the FFT delay line's testbench and proofs and the merge
+unit testbench with their broken copies, the lane front end's and back end's
+unit testbenches with their corrupted cases and the one-line edits that they
+must catch (`doc/verification.rst`, section Lane unit testbenches), and the
+flow with its stage checks, the equivalence proof of the lane after global
+placement, sign-off's early checks on both levels and the floorplan and scan
+check.
 
     make signoff
 
