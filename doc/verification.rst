@@ -838,7 +838,8 @@ lane parts, on cases that ``tests/cases/gen_front.py`` and
 
 ``tools/front.mk`` and ``tools/lane_back.mk`` run them from the project root.
 The landing checks run the four targets below; ``front-lint``, ``back-lint``,
-``back-link`` and ``back-error`` stay outside them. ``front-lint`` fails on
+``back-link`` (the link testbench's passing runs) and ``back-error`` stay
+outside them. ``front-lint`` fails on
 this RTL: Verilator warns that ``rst_n`` of ``lane_fft_delay_flops`` is unused,
 and its waivers do not cover that module.
 
@@ -857,7 +858,9 @@ and its waivers do not cover that module.
        case in Verilator, in Verilator from a random start of the registers
        without reset and of the SRAM contents, and in the simulator, each
        ending in ``BENCH PASS``; a case with one expected word corrupted,
-       which must end in ``BENCH FAIL``
+       and the result link's testbench (``tb/unit/lane_link_tb.sv``) with a
+       west side that takes a word every other cycle, each of which must end
+       in ``BENCH FAIL``
    * - ``front-bad``, ``back-bad``
      - the one-line edits below, each on a copy of its module: the named case
        must end in ``BENCH FAIL`` with the edit's own line, in Verilator and
